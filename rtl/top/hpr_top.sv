@@ -1,0 +1,131 @@
+module hpr_top (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic         fabric_clk,
+  input  logic         fabric_rst_n,
+  input  logic [3:0]   block_id,
+
+  // scan
+  input  logic         scan_en,
+  input  logic         scan_mode,
+  input  logic [35:0]  scan_in,
+  output logic [35:0]  scan_out,
+
+  // port 0
+  input  logic         port0_rx_valid,
+  output logic         port0_rx_ready,
+  input  logic [511:0] port0_rx_data,
+  input  logic [13:0]  port0_rx_len,
+  output logic         port0_tx_valid,
+  input  logic         port0_tx_ready,
+  output logic [511:0] port0_tx_data,
+  output logic [13:0]  port0_tx_len,
+  output logic [6:0]   port0_tx_bytes,
+  output logic [6:0]   port0_tx_consumed,
+  output logic         port0_tx_error,
+
+  // buffer 0
+  output logic         buf0_tx_valid,
+  input  logic         buf0_tx_ready,
+  output logic [511:0] buf0_tx_data,
+  output logic [13:0]  buf0_tx_len,
+  output logic [6:0]   buf0_tx_bytes,
+  output logic [6:0]   buf0_tx_consumed,
+  output logic         buf0_tx_error,
+  input  logic         buf0_rx_valid,
+  output logic         buf0_rx_ready,
+  input  logic [511:0] buf0_rx_data,
+  input  logic [13:0]  buf0_rx_len,
+
+  // port 1
+  input  logic         port1_rx_valid,
+  output logic         port1_rx_ready,
+  input  logic [511:0] port1_rx_data,
+  input  logic [13:0]  port1_rx_len,
+  output logic         port1_tx_valid,
+  input  logic         port1_tx_ready,
+  output logic [511:0] port1_tx_data,
+  output logic [13:0]  port1_tx_len,
+  output logic [6:0]   port1_tx_bytes,
+  output logic [6:0]   port1_tx_consumed,
+  output logic         port1_tx_error,
+
+  // buffer 1
+  output logic         buf1_tx_valid,
+  input  logic         buf1_tx_ready,
+  output logic [511:0] buf1_tx_data,
+  output logic [13:0]  buf1_tx_len,
+  output logic [6:0]   buf1_tx_bytes,
+  output logic [6:0]   buf1_tx_consumed,
+  output logic         buf1_tx_error,
+  input  logic         buf1_rx_valid,
+  output logic         buf1_rx_ready,
+  input  logic [511:0] buf1_rx_data,
+  input  logic [13:0]  buf1_rx_len,
+
+  // port 2
+  input  logic         port2_rx_valid,
+  output logic         port2_rx_ready,
+  input  logic [511:0] port2_rx_data,
+  input  logic [13:0]  port2_rx_len,
+  output logic         port2_tx_valid,
+  input  logic         port2_tx_ready,
+  output logic [511:0] port2_tx_data,
+  output logic [13:0]  port2_tx_len,
+  output logic [6:0]   port2_tx_bytes,
+  output logic [6:0]   port2_tx_consumed,
+  output logic         port2_tx_error,
+
+  // buffer 2
+  output logic         buf2_tx_valid,
+  input  logic         buf2_tx_ready,
+  output logic [511:0] buf2_tx_data,
+  output logic [13:0]  buf2_tx_len,
+  output logic [6:0]   buf2_tx_bytes,
+  output logic [6:0]   buf2_tx_consumed,
+  output logic         buf2_tx_error,
+  input  logic         buf2_rx_valid,
+  output logic         buf2_rx_ready,
+  input  logic [511:0] buf2_rx_data,
+  input  logic [13:0]  buf2_rx_len,
+
+  // port 3
+  input  logic         port3_rx_valid,
+  output logic         port3_rx_ready,
+  input  logic [511:0] port3_rx_data,
+  input  logic [13:0]  port3_rx_len,
+  output logic         port3_tx_valid,
+  input  logic         port3_tx_ready,
+  output logic [511:0] port3_tx_data,
+  output logic [13:0]  port3_tx_len,
+  output logic [6:0]   port3_tx_bytes,
+  output logic [6:0]   port3_tx_consumed,
+  output logic         port3_tx_error,
+
+  // buffer 3
+  output logic         buf3_tx_valid,
+  input  logic         buf3_tx_ready,
+  output logic [511:0] buf3_tx_data,
+  output logic [13:0]  buf3_tx_len,
+  output logic [6:0]   buf3_tx_bytes,
+  output logic [6:0]   buf3_tx_consumed,
+  output logic         buf3_tx_error,
+  input  logic         buf3_rx_valid,
+  output logic         buf3_rx_ready,
+  input  logic [511:0] buf3_rx_data,
+  input  logic [13:0]  buf3_rx_len,
+
+  // AHB-Lite
+  input  logic         ahb_hsel,
+  input  logic [11:0]  ahb_haddr,
+  input  logic [1:0]   ahb_htrans,
+  input  logic         ahb_hwrite,
+  input  logic [2:0]   ahb_hsize,
+  input  logic [31:0]  ahb_hwdata,
+  input  logic         ahb_hready,
+  output logic         ahb_hreadyout,
+  output logic         ahb_hresp,
+  output logic [31:0]  ahb_hrdata
+);
+
+endmodule
