@@ -1,0 +1,50 @@
+include = "signoff/hpr_top.limits.toml"
+design = "designs/hpr_top.json"
+
+[files]
+synth = "build/hpr_top/synth.v"
+def = "build/hpr_top/final.def"
+gds = "build/hpr_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hpr_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hpr_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+# the kit's own model has single-port pins
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "hpr_slice"
+lef = "build/hpr_slice/hpr_slice.lef"
+gds = "build/hpr_slice/final.gds"
+lib = { slow = "build/hpr_slice/hpr_slice_slow.lib", typical = "build/hpr_slice/hpr_slice_typical.lib", fast = "build/hpr_slice/hpr_slice_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through the two-stage reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "scan_mode selects the reset pins past the synchronizers so the tester controls reset; they are held inactive while the chains shift"
