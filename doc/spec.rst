@@ -1,0 +1,629 @@
+Specification
+=============
+
+Design
+------
+
+Kokshetau-HPR compresses the Ethernet, VLAN, IPv4 or IPv6 and UDP headers of
+frames that enter a scale-up switch into a 16-byte fabric header, and restores
+them as the frames leave. The switch carries 16 such blocks, each serving a
+group of four 800G ports, for 51.2 Tb/s in all. The block is built on ASAP7 at
+1.44 GHz and brought to 1.5 GHz by timing ECO. It has two levels:
+
+* ``hpr_slice``, the port slice, a hardened partition placed four times. Each
+  slice serves one port with an ingress path from the port to the packet buffer,
+  an egress path from the packet buffer to the port, a template store and a
+  state store.
+* ``hpr_top``, the shared top. It holds the four slices, the destination key
+  table as four read replicas (one beside each slice), the learning allocator,
+  the host address registers, the AHB-Lite slave on ``fabric_clk`` and the
+  crossing between the two clocks.
+
+The ports, the fabric header, the formats, the register map and the protocols
+between slice and top are given in Interface. This document gives the function
+behind them, the pipelines, the clocks and resets, the floorplan and the
+budgets that the implementation is held to.
+
+===================  =====  ==============================  ===================================
+memory               level  macros                          content
+===================  =====  ==============================  ===================================
+template store       slice  8 ``fakeram_256x128``           512 templates of 64 bytes
+state store          slice  4 ``fakeregfile_128x64``, 1R1W  512 state words of 64 bits
+key table replica    top    4 ``fakeram_256x128`` each      512 entries of 256 bits
+===================  =====  ==============================  ===================================
+
+The block holds 64 SRAMs: 12 in each slice and 16 in the top. Every SRAM and
+register file stands behind a wrapper (``hpr_sram_256x128``, ``hpr_rf_128x64``),
+as do the clock gates and synchronizers.
+
+Rewrite lanes are the sizing parameter. ``REWRITE_LANES`` (lanes per direction,
+accepted from 4 to 10) is 8, the planned value, until the first synthesis. The
+figures below that depend on the slice's size come from the planned cell count
+and are estimates until then.
+
+Function
+--------
+
+Compressibility
+~~~~~~~~~~~~~~~
+
+Each slice takes one window, the first 64 bytes of a frame, per cycle. Ingress
+parses Ethernet II, at most one 802.1Q tag, IPv4 (IHL 5, not a fragment) or
+IPv6 (no extension header), and UDP, as Interface, section Formats, lists. A
+header is compressible when it passes every test of Interface, section
+Compression: a supported format, length fields equal to those that the frame
+length gives, a correct IPv4 header checksum, source addresses equal to the
+slice's host registers, and a local destination. A padded short frame fails
+the length test, so it is never restored with a wrong length.
+
+Each slice serves one port, behind which stands one host. Software writes that
+host's MAC, IPv4 and IPv6 addresses and a valid bit into the slice's host
+registers. Ingress compares the source MAC and source IP exactly with its own
+slice's registers, so a template, which holds the source addresses, is right
+for every frame that passes. The top compares the destination MAC of every
+lookup with the four valid host MACs and returns the result as ``local``. Only
+frames to a host on one of the block's own ports are compressed or learned, so
+a compressed frame leaves through the block that compressed it when the switch
+forwards by destination MAC.
+
+Key, static fields and lookup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The key (191 bits) holds the slice number, the destination MAC, the VLAN ID,
+the IP version and the destination IP. The slice number is part of the key
+because the template holds the source addresses of the slice's own host. The
+static fields (44 bits) are the format and the other header bits that the
+template holds beside the key: the DEI bit, the IPv4 flags and fragment
+offset, the protocol and the UDP destination port. A key entry holds both exactly,
+with a valid and a reserved bit, and a hit needs both to equal a valid entry.
+The set is an 8-bit function of the key computed in the slice, and the context
+index is the entry's place, ``{way, set}``. Interface, section The key and the
+static fields, gives every bit.
+
+Every compressible header is looked up, and the response decides its fate. A
+header that is not compressible is sent raw whatever the lookup returns, and
+the counters 0, 2 and 3 count only compressible headers.
+
+=====  =========  ======  ============================================================
+hit    key_match  full    result for a compressible header
+=====  =========  ======  ============================================================
+1      1          any     compressed with the entry's index (counter 0)
+0      1          any     static mismatch: raw (counters 1 and 2), no learn request
+0      0          0       raw (counter 1), and a learn request unless the slice holds one (counter 3)
+0      0          1       raw (counter 1)
+=====  =========  ======  ============================================================
+
+A key that matches with other static fields is never learned again, since the
+key table may hold a key in one valid entry only. Its frames go raw.
+
+Learning
+~~~~~~~~
+
+A learn request carries the key, the static fields, the set and the window as
+received, in six beats of 128 bits (Interface, section Slice ports toward the
+top). The frame that raised it is sent raw. The allocator takes one request at
+a time, round robin over the slices, and a waiting key command goes first. For
+each request it does the following, in order:
+
+1. It reads both ways of the set from the requesting slice's replica, which
+   holds that slice's lookup for the cycle. If a valid entry holds the key, it
+   drops the request and counts ``LEARN_DUP``.
+2. From the same read it picks the unreserved way, way 0 first. If both ways
+   are reserved, it drops the request and counts ``LEARN_FULL``.
+3. It writes the four quarters of the template into every slice's template
+   store, one quarter a cycle to all slices at once, and initializes the
+   index's state word in every slice.
+4. It writes the key entry, valid and reserved, into all four replicas in the
+   same cycle, and counts ``LEARNED``.
+
+The entry is written last, so that no slice can hit on an index whose template
+or state is not yet written. Step 1 sees every entry written before it,
+because the allocator runs nothing else in between, so a key is held by at
+most one valid entry. Lookups taken before the replica write of step 4 miss,
+and every lookup taken after it sees the entry.
+
+Software frees a context with two key commands. Invalidate clears the entry's
+valid bit in all four replicas, so no later lookup hits, then asks every slice
+to drain (``mgmt_drain_req``) and ends when every slice has sent the headers it
+held at the replica write. Release first drains every slice in the same way,
+so that no header inside the block still reads the old template, and then
+clears the reserved bit in all replicas. Only unreserved ways are given out, so
+an index is reused only after its release. ``STATUS`` bit 1 is high while a
+command runs.
+
+After a core reset the allocator clears every entry, one set a cycle in all 16
+SRAMs, which takes 256 cycles. Until it ends, ``table_ready`` is low, lookups
+are held, every ``portN_rx_ready`` is low and ``STATUS`` bit 0 is clear. A key
+command written during the clear waits for it.
+
+Restoration
+~~~~~~~~~~~
+
+Egress sorts each window by its first three bytes (Interface, section
+Restoration). For a compressed header of its own block it reads the template
+of the index, puts the carried bytes back, writes every length field from the
+restored length, and updates the IPv4 header checksum from the template's
+checksum over each changed word by RFC 1624, section 3
+(``HC' = ~(~HC + ~m + m')``). The template's checksum was correct when the
+header was learned, since the learn condition includes the checksum test, so
+the updated checksum is correct. The payload bytes of the window then follow
+the rebuilt header. A raw header loses its 16 bytes. Any other window leaves
+unchanged with the error flag, and a compressed header of another block is
+counted there (counter 6).
+
+The template store is two banks of four SRAMs. Bank ``b`` holds the templates
+of way ``b`` (index bit 8), each SRAM one 16-byte quarter, at the address
+given by index bits 7:0. A restore reads the four quarters of one bank at once.
+
+Rewrite lanes
+~~~~~~~~~~~~~
+
+Each carried field is moved by one rewrite lane, a byte selector that picks up
+to four bytes at any offset of its source and a field inserter that writes
+them at any offset of its output under a byte mask. Ingress lanes gather the
+fields of the window into the nine carried bytes. Egress lanes scatter the
+carried bytes into the template. Lengths and checksums are written by fixed
+logic at the format's offsets. A format needs 2 to 6 rewrites (Interface,
+section Formats). A header that needs more than ``REWRITE_LANES`` takes a
+second pass, and its link's ready is low for that cycle. With 6 lanes or more,
+every format passes in one cycle.
+
+State update
+~~~~~~~~~~~~
+
+Each slice keeps one 64-bit state word per index: sequence (32 bits),
+running checksum (16) and flags (16, bit 0 valid). Learning sets it to
+sequence 0, checksum 0 and flags 1. A compressed header reads the word, writes
+back the sequence plus one and the checksum plus the ones' complement sum of
+its carried words, and carries the low 16 bits of the new sequence and the new
+checksum (Interface, section Compression). Headers to one index are updated in
+the order of arrival, back to back included.
+
+The state store is four register files with one read and one write port. Index
+bits 8:7 select the file and bits 6:0 the word. A read of the word written at
+the same clock edge returns the old data. A read of any other word returns its
+current contents.
+
+Pipelines
+---------
+
+Clock edges are counted from the input transfer, which is edge 0 and loads the
+input register. Cycle ``n`` ends with edge ``n``, and the work listed for a
+cycle is registered at its end. The output register is loaded at the end of
+the last cycle but one and offers the window in the last cycle, whose end is
+the output transfer when the link is ready. Work may move between cycles where
+timing needs it. The cycle counts between the transfers are fixed, and they
+count no contention.
+
+Ingress, 13 cycles from ``port_rx`` to ``buf_tx``:
+
+=====  ===========================================================================
+cycle  work
+=====  ===========================================================================
+1      parse of Ethernet and the VLAN tag
+2      parse of IPv4 or IPv6 and UDP, field offsets and format
+3      key, set and static fields, length tests, source address compare and the first half of the IPv4 checksum sum
+4      IPv4 checksum test, and the lookup request into the slice's output register
+5      the request crosses to the top, and the replica SRAMs take the set at the end of the cycle
+6      replica read, both ways registered in the top
+7      compare of both ways, the full and local flags, into the response register
+8      the response crosses into the slice's input register
+9      state read: the register file takes the index at the end of the cycle
+10     state update with bypass, written back at the end of the cycle
+11     fabric header assembly
+12     merge of the fabric header and the shifted payload into the output register
+13     the output register offers the window on ``buf_tx``
+=====  ===========================================================================
+
+The request is taken at the end of cycle 5 and its response is valid in cycle
+8, three cycles later. The lane selection and the payload shift need only the
+parse, so they run in cycles 3 to 10 beside the lookup.
+
+Egress, 8 cycles from ``buf_rx`` to ``port_tx``:
+
+=====  ===========================================================================
+cycle  work
+=====  ===========================================================================
+1      fabric header decode, and the template SRAMs take the index at the end of the cycle
+2      template read with its data registered, and lane select from the carried bytes
+3      lane insert and length fields
+4      first half of the checksum update and of the payload shift
+5      second half of the checksum update and of the payload shift
+6      merge of the header and the payload
+7      output register, with ``len``, ``bytes``, ``consumed`` and ``error``
+8      the output register offers the window on ``port_tx``
+=====  ===========================================================================
+
+Stalls and contention
+~~~~~~~~~~~~~~~~~~~~~
+
+Each direction passes one header a cycle. A link that is not ready holds the
+header that it concerns and those behind it, and no header is dropped,
+duplicated or reordered. The lookup response cannot be held, so the ingress
+keeps what arrives during a stall. Besides the links, only these events hold
+a header, and the latency limits do not count them:
+
+==========================================================  ===============================================
+event                                                       held for one cycle
+==========================================================  ===============================================
+allocator access to a replica (read, entry write, clear)    lookups of the slice whose replica it is
+template write to a bank                                    that slice's egress read of the same bank
+state initialization                                        that slice's state update
+second pass of a header                                     the ready of its link
+==========================================================  ===============================================
+
+Replica writes happen once for each context learned and for each key command.
+A key that is already being learned is dropped at step 1 after one read of one
+replica, and a full set raises no request, so the allocator's load stays small
+against the spare cycles derived under Budgets.
+
+State update and bypass
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file takes a header's index at the end of cycle 9 and returns the
+word in cycle 10, where the update is computed and written back at the end of
+the cycle. The header directly ahead is written at that same edge, and its
+write is not seen by the read. The bypass forwards exactly that update. When
+the header that left cycle 10 at the edge at which a header's read was taken
+has the same index, its new state word replaces the read data. Every earlier
+write is returned by the register file. Back-to-back headers to one index
+therefore take the bypass, and headers one cycle or more apart take the
+register file.
+
+A stall holds cycles 9 and 10 together with the rest of the pipeline, and the
+read that counts is the one taken at the edge that moves the header into cycle
+10, so the rule holds across stalls. A state initialization takes the write
+port at its edge, and the update waits a cycle. An index is initialized only
+while no header that uses it is in the slice, so the bypass never forwards an
+initialization.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The learning protocol and the state update pipeline are model-checked in
+Murphi at the smallest size at which requests collide (``make model``, outside
+CI). The learning model holds two slices, one set of two ways and a few keys,
+with the lookups, the learn requests, the allocator, the replicas, the template
+and state writes, headers in flight and the key commands. It checks that a key
+is held by at most one valid entry, that a reserved way is never given out,
+that every header is restored from the template of the key it was compressed
+with, order and freedom from deadlock. The pipeline model steps the state
+update cycle by cycle with the register file's read-during-write behaviour,
+the bypass, the state initialization and the stall, and checks that each
+header sees the state that the previous header of its index wrote.
+
+Clocks, resets and test
+-----------------------
+
+Clocks
+~~~~~~
+
+================  ===============================================  ==========================================
+clock             frequency                                        serves
+================  ===============================================  ==========================================
+``core_clk``      1.44 GHz (694.4 ps) at freeze, 1.5 GHz after     the slices and the top's core logic
+                  the ECO (666.7 ps)
+``fabric_clk``    400 MHz (2.5 ns), asynchronous to ``core_clk``   the AHB slave and its half of the crossing
+both, scan shift  100 MHz                                          the scan chains
+================  ===============================================  ==========================================
+
+``core_clk`` enters on the south edge at the spine, runs up the spine and
+branches to each slice's clock pin, which stands at the middle of the slice's
+spine edge, so the four branches are of one length. The top's own registers
+are balanced to the slices' latency from clock pin to register, read from the
+slice's timing views, so that paths between slice and top registers see little
+skew. ``fabric_clk`` enters on the west edge at the channel and serves only the
+AHB slave and the fabric half of the crossing.
+
+The AHB crossing is a four-phase request and acknowledge handshake. The fabric
+half holds the address, direction and data stable from request to
+acknowledge, and the core half holds the read data likewise. Each side takes
+the other's handshake signal through a two-stage synchronizer.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``fabric_rst_n`` are asynchronous inputs, active low. Each
+passes a two-stage reset synchronizer in its own domain, and the registers
+behind it use synchronous reset. Datapath registers have no reset and are
+qualified by a valid bit that has one. The synchronizer samples the raw reset
+on both edges, so its clock must run while the reset is low. In scan mode the
+pin drives the reset directly.
+
+While a reset is low, no port accepts a transfer into the logic behind it.
+Each reset alone has this effect:
+
+=======================  ==================================================  ==================================================
+effect                   ``core_rst_n`` alone                                ``fabric_rst_n`` alone
+=======================  ==================================================  ==================================================
+logic reset              every slice, and the top's core logic, allocator,   the AHB slave and the fabric half of the crossing
+                         counters, host registers and core half of the
+                         crossing
+headers                  headers inside the block are lost, and windows      traffic goes on
+                         offered on ``buf_tx`` and ``port_tx`` are
+                         withdrawn
+key table and contexts   every entry is cleared in 256 cycles after the      unchanged, and core registers keep their values
+                         reset ends, so every context is lost
+links                    ``portN_rx_ready`` low until the clear ends,        unchanged
+                         ``bufN_rx_ready`` low until the reset has left
+                         the synchronizer
+AHB                      an access to a core register ends with ERROR and    the slave takes no transfer and drives
+                         has no effect while the core is in reset and        ``ahb_hreadyout`` high with OKAY, as AHB-Lite
+                         until the crossing is idle again, and ``ID``        requires of a slave in reset
+                         still answers
+access in the crossing   ends with ERROR, and whatever it wrote is cleared   abandoned on the fabric side, while the core side
+                         by the reset                                        completes it whole or not at all, then returns
+                                                                             to idle
+=======================  ==================================================  ==================================================
+
+The link rule that ``valid`` stays high until the transfer holds outside a
+core reset. Host registers read zero after a core reset, so software writes
+them again before traffic is compressed.
+
+Each reset must stay low for at least 20 ns, which is 8 fabric cycles and
+about 29 core cycles at 1.44 GHz (30 at 1.5 GHz). That covers the reset's own
+synchronizer and, with margin, the crossing's return to idle on both sides.
+The crossing must be idle when the reset ends, because the resetting side's
+synchronizers start from idle. The pipelines and the allocator need one cycle
+of synchronized reset, which the synchronizer gives well within the figure.
+The derivation, with ``Tc`` = 0.694 ns and ``Tf`` = 2.5 ns:
+
+=================================================================  ===================  ===================
+step                                                               ``fabric_rst_n``     ``core_rst_n``
+=================================================================  ===================  ===================
+the resetting side passes its synchronizer and clears its half     3 Tf = 7.5 ns        3 Tc = 2.1 ns
+the other side sees the handshake fall through its synchronizer    3 Tc = 2.1 ns        3 Tf = 7.5 ns
+the other side drops its own handshake (and ends an access)        1 Tc = 0.7 ns        1 Tf = 2.5 ns
+shortest reset                                                     10.3 ns              12.1 ns
+=================================================================  ===================  ===================
+
+Both resets together need the longer of the two own-side steps, 7.5 ns. The
+20 ns figure leaves 7.9 ns, about three fabric cycles, over the longest case.
+It rests on the crossing as described above. If the crossing needs more, this
+table and the figure above are the only places to change.
+
+Test
+~~~~
+
+The design is full scan. Scan flops are SDFH cells, swapped in after the
+floorplan and stitched by location after the first placement. Each slice has 8
+chains and the top 4, each slice chain on its own top-level port (Interface,
+section Block ports). With about 20,000 flops a slice, a slice chain holds
+about 2,500 flops and loads in 25 us at 100 MHz. No chain ends on the first
+stage of a synchronizer. Clock gates are ICG cells behind ``hpr_clock_gate``,
+with their test enable on ``scan_en``. ``scan_mode`` is low in functional
+operation, and high it routes each reset pin around its synchronizer.
+
+Floorplan
+---------
+
+::
+
+                    north edge: buffer links
+       +------------+---------------------+------------+
+       |  slice 2   | R2 R2 | ctl | R3 R3 |  slice 3   |
+       |  (R0)      |       |     |       |  (MY)      |
+       +------------+  channel, 10 um, AHB from west    +
+       |  slice 0   | R0 R0 | ctl | R1 R1 |  slice 1   |
+       |  (R0)      |       |     |       |  (MY)      |
+       +------------+---------------------+------------+
+                    south edge: port links, core_clk, scan
+
+The slices stand in two rows of two, with the top's spine between the columns.
+Slices 1 and 3 are mirrored about the Y axis, so every slice's ``lookup_*``,
+``learn_*``, ``table_*`` and ``mgmt_*`` pins face the spine. The slices stand
+5 um in from the north and south edges, and these strips hold the top's buffer
+for every port. The port links of slices 0 and 1 and the buffer links of
+slices 2 and 3 reach their slice across a strip. The others cross the other
+row's slice on M7, which the slices leave free. Each replica, four SRAMs in
+two columns of two, stands beside its slice, with its pin edges facing the
+slice and the compare logic. The allocator, the AHB slave and the crossing
+stand in the middle column at the channel, and the AHB pins sit on the west
+edge at the channel.
+
+In a slice the port side is south and the buffer side north, so ingress flows
+north and egress south. The ingress half lies on the spine side next to the
+lookup pins, with the four state register files beside its update stage. The
+eight template SRAMs stand in four columns of two along the far edge, bank 0
+south and bank 1 north, each column one quarter of the template, with their
+pin edges facing the egress half. Their exact arrangement is chosen by trial
+placement, by congestion and by the template read slack. The slice uses M1 to
+M6 and the top M1 to M7.
+
+Utilization is standard-cell area (taps and buffers included, fill and decap
+not) over the core area less the macros' area. The slice outline is fixed at
+RTL freeze to give 58% on the routed design. The sign-off's figure counts the
+macros as well and reads higher, and both are reported.
+
+Slice outline, from the planned 65,000 cells (about 20,000 flops):
+
+=======================================================  ==================
+item                                                     figure
+=======================================================  ==================
+cell area after repair, an estimate                      13,500 um2
+template SRAMs, 8 of 16.72 x 84.0 um                     11,236 um2
+state register files, 4 of 8.36 x 33.6 um                1,124 um2
+core area, macros plus cell area over 0.58               35,640 um2
+outline                                                  about 190 x 190 um
+sign-off's utilization (cells and macros over core)      about 72%
+=======================================================  ==================
+
+The template columns take 4 x 16.72 = 67 um of the width and 168 um of the
+height. At RTL freeze the same formula is applied to the synthesized cell area
+grown by the repair seen at the first placement.
+
+The top's height is a strip, a slice, the channel, a slice and a strip, 5 +
+190 + 10 + 190 + 5 = 400 um. Its width is a slice, the spine and a slice, 190 +
+130 + 190 = 510 um. The spine's width follows from the replicas and the top's
+own cells. In each row it holds two replicas of two SRAM columns (67 um) with
+their halos (8 um). The top's 30,000 planned cells are about 6,200 um2 at the
+slice's average cell size. The port buffers in the strips take about
+1,000 um2 of that, and the remaining 5,200 um2 at 58% over the spine's 400 um
+of height take 22 um. Area alone thus asks for about 100 um. The spine keeps
+130 um, and the other 30 um hold the hold buffers that the SRAM inputs need and
+the pin access along the slices' spine edges. Its width is confirmed at the
+top's first placement.
+
+Pins and channels:
+
+=======================  ==============================================  ===============  =========================================
+edge                     signals                                         count            room
+=======================  ==============================================  ===============  =========================================
+block south              port links, ``core_clk``, ``core_rst_n``, scan  4,360            510 um, M5 and M7 at every second track give 9,300 places
+block north              buffer links                                    4,284            as the south edge
+block west               AHB, ``fabric_clk``, ``fabric_rst_n``,          92               at the channel
+                         ``block_id``
+slice south              port link                                       1,071            190 um, M5 at every second track gives 1,979 places
+slice north              buffer link                                     1,071            as the south edge
+slice spine edge         lookup, learn, table, mgmt, clock, reset, scan  813              190 um on M4 and M6, 6,900 tracks
+=======================  ==============================================  ===============  =========================================
+
+An M7 crossing carries the 1,071 nets of one link over a slice 190 um wide,
+which has 2,968 M7 tracks, so it takes 36% of them. The rest carries the
+straps that join the top's mesh to the slices' M6. The channel between the
+rows is 10 um wide, the specification's limit for plain channels. It carries
+the AHB from the west edge to the middle column and the vias by which the
+crossings reach the slices' pins.
+
+Power grid
+----------
+
+The slice's grid is M1 rails with M5 and M6 straps, which reach the SRAMs and
+register files and are brought out as M6 pins. The top's grid is an M8 and M9
+mesh fed at the bumps. It is joined through M7 to the slices' M6 pins and to
+the M5 and M6 straps over the top's own rows.
+
+The static IR drop limit of 3% a rail is shared between the levels, whose
+drops add. The slice's grid is given 1.0%, from its M6 pins to every cell and
+macro, and the top's grid 2.0%, from the bumps to the slices' pins and the
+top's own cells. At the 0.7 V of the typical corner, where the drop is
+analysed, that is 7 mV and 14 mV. For the analysis each 256x128 SRAM draws
+3 mW and each 128x64 register file 1.5 mW, so a slice's macros draw 30 mW and
+the top's replicas 48 mW. The cells draw what the workload's activity gives.
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+================================================  ==================  ==================
+item                                              at freeze           after the ECO
+================================================  ==================  ==================
+period                                            694.4 ps            666.7 ps
+setup uncertainty, 3% of the period               20.8 ps             20.0 ps
+hold uncertainty                                  8 ps                8 ps
+derates on cells and nets, early and late         5%                  5%
+derates on SRAMs and register files               10%                 10%
+port links at the block, 40%                      277.8 ps            266.7 ps
+buffer links at the block, 50%                    347.2 ps            333.3 ps
+AHB, 45% of the fabric period                     1,125 ps            1,125 ps
+================================================  ==================  ==================
+
+The SRAMs and register files have typical views only, so their derate is 10%
+and every figure that rests on them is an estimate. The ECO raises the clock
+by 4.2% and may resize or swap at most 3% of the instances of a level and add
+at most 1%.
+
+Port budgets of the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Behind each top pin stand the top's port buffer and, for the port links of
+slices 2 and 3 and the buffer links of slices 0 and 1, an M7 wire across the
+other row's slice of about 205 um (slice height, channel and strip, about
+2.6 kohm and 30 fF). A BUFx12f driving that wire takes about 35 ps and the wire
+about 30 ps at the slow corner, 70 ps with the derate. The slice is one
+partition for four places, so each link takes the worst of them, and every
+link of the slice gives 75 ps to the top. Its outputs drive the 31 fF of the
+wire and the buffer.
+
+===================================  ================  ======================  ======================
+slice ports                          outside share     at freeze               after the ECO
+===================================  ================  ======================  ======================
+``port_rx_*``, ``port_tx_*``         40% + 75 ps       352.8 ps (50.8%)        341.7 ps (51.3%)
+``buf_rx_*``, ``buf_tx_*``           50% + 75 ps       422.2 ps (60.8%)        408.3 ps (61.3%)
+inputs from the top                  40%               277.8 ps                266.7 ps
+outputs to the top                   60%               416.6 ps                400.0 ps
+===================================  ================  ======================  ======================
+
+The links toward the top are register to register across the boundary. The
+launching side keeps 40% of the period for its clock to output and its wire to
+the pin, and the capturing side 60% for the channel, buffer trees and an SRAM
+setup (55 ps with the derate). The top's wire delays are estimates from the
+kit's Liberty tables and the platform's wire resistance and capacitance. The
+extracted delays of the routed top replace them.
+
+The state update path
+~~~~~~~~~~~~~~~~~~~~~
+
+The state update is the one loop that must close in a cycle, from the register
+file's read data through the bypass mux and the update to the write data:
+
+==============================================================  ============  =============
+item                                                            at freeze     after the ECO
+==============================================================  ============  =============
+period less setup uncertainty                                   673.6 ps      646.7 ps
+register file read data, 218 ps typical with 10% derate         240 ps        240 ps
+register file write setup, 50 ps with 10% derate                55 ps         55 ps
+left for the bypass mux, a 32-bit increment beside a 16-bit     378.6 ps      351.7 ps
+end-around-carry add, and the wires
+==============================================================  ============  =============
+
+The 240 ps and 55 ps rest on the register file's typical view and are
+estimates. The logic in the last row is derated by a further 5%.
+
+Area, Vt and size
+~~~~~~~~~~~~~~~~~
+
+======================  =====================================================================
+item                    figure
+======================  =====================================================================
+slice                   65,000 cells planned, about 190 x 190 um at 58% by the plan's basis
+top                     30,000 cells of its own planned, about 510 x 400 um
+block                   about 290,000 cells and 64 SRAMs as placed
+SLVT                    at most 25% of the cells of every level, and at most 22% at netlist
+                        freeze, so that the ECO's Vt swaps (at most 3% of instances) stay
+                        within the limit
+LVT                     unrestricted
+======================  =====================================================================
+
+The cell counts are the plan's estimates until the first synthesis, and every
+size derived from them moves with it.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ======  =====  ======
+path       design  limit  margin
+=========  ======  =====  ======
+ingress    13      15     2
+egress     8       10     2
+=========  ======  =====  ======
+
+The counts are in core cycles without contention. An 800G port at 64-byte
+frames (84 bytes on the wire with preamble and gap) delivers 1.190 G frames a
+second. One header a cycle is 1.44 G a second at freeze, so 17.3% of the
+cycles are spare for the contentions listed under Stalls and contention, and
+20.6% at 1.5 GHz.
+
+Integration rules
+-----------------
+
+These rules bind the switch and the software around the block.
+
+* A compressed frame leaves through a port of the block that compressed it.
+  Compression is limited to local destinations, so the rule holds when the
+  switch forwards by destination MAC. An egress flags and counts a compressed
+  header of another block.
+* The switch drains the packet buffer of this block's compressed headers
+  before it releases ``core_rst_n``, since a core reset loses every context.
+* To free a context, software writes an invalidate, waits for ``STATUS`` bit 1
+  to fall, waits until the packet buffer holds no header compressed with the
+  index, and then writes the release.
+* Invalidate and release end only when the slices have sent the headers they
+  held, so the switch keeps ``bufN_tx`` and ``portN_tx`` moving while a key
+  command runs.
+* Both clocks run while either reset is low, and each reset stays low for at
+  least its minimum length (Clocks, resets and test, section Resets).
+* ``block_id`` is static while ``core_rst_n`` is high, and software writes the
+  host registers after every core reset.
