@@ -1,0 +1,46 @@
+import re
+import subprocess
+import sys
+import unittest
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases" / "floorplan"
+
+# every case is a small slice without the full set of template SRAMs, so the macro count always fails
+EXPECTED = {
+    "utilization": {"keepout", "macros", "orientation"},
+    "halo": {"utilization", "keepout", "macros"},
+    "pins": {"utilization", "pins", "macros"},
+    "orientation": {"utilization", "macros", "orientation"},
+    "layers": {"utilization", "macros", "layers"},
+    "flops": {"utilization", "macros", "scanflops"},
+    "chains": {"utilization", "macros", "chains"},
+}
+
+
+def run(case):
+    done = subprocess.run([sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "hpr_slice",
+                           "--def", str(CASES / f"{case}.def"), "--settings", str(CASES / "settings.mk")],
+                          capture_output=True, text=True, check=False)
+    return done.returncode, done.stdout + done.stderr
+
+
+class CheckFloorplanTest(unittest.TestCase):
+    def test_each_case_fails_exactly_its_rules(self):
+        for case, failing in EXPECTED.items():
+            with self.subTest(case=case):
+                code, output = run(case)
+                self.assertEqual(code, 1, output)
+                self.assertEqual(set(re.findall(r"^FAIL (\w+)", output, re.M)), failing, output)
+                self.assertIn("FLOORPLAN FAIL", output)
+
+    def test_unknown_statement_fails_with_its_line(self):
+        code, output = run("syntax")
+        self.assertEqual(code, 1, output)
+        self.assertRegex(output, r"FAIL parse .*syntax\.def:10: unknown component group \+ PLACD")
+        self.assertNotRegex(output, r"(?m)^PASS")
+
+
+if __name__ == "__main__":
+    unittest.main()
