@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Each finding below shows a failing case. A
+second review of the fixed plan found six more cases, numbered R2-1 to R2-6,
+whose fixes Interface already holds. The Specification describes the design
+with every fix. No target was eased.
+
+A test marked "not yet present" is the one that will cover the case once the
+testbench has it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - The static check covered the length fields and the IPv4 header
+       checksum. A second frame to a learned destination that differed only
+       in identification or length failed the check and went raw, so only
+       exact repeats were compressed.
+     - serious
+     - Every field that egress writes by fixed logic is left out of the
+       static check, and a header with a wrong IPv4 checksum is sent raw. The
+       check itself was later replaced by exact fields (R2-5).
+     - A stream to one destination with changing identification and length
+       is compressed after its first frame, and a frame with a bad checksum
+       goes raw (not yet present).
+   * - DR-2
+     - Egress takes the lengths from the frame length. A padded 64-byte frame
+       (IPv4 total length 40) was restored with total length 46 and a
+       matching checksum, so the receiver took the pad for data.
+     - serious
+     - A header is compressed only when every length field equals the value
+       that the frame length and the format give. Otherwise it goes raw.
+     - Padded minimum frames go raw and are restored byte-exact (not yet
+       present).
+   * - DR-3
+     - Hosts on ports 0 to 3 send to one destination. Slice 0 learns it with
+       its own source addresses, and slices 1 to 3 then match with other
+       static fields and go raw for ever.
+     - serious
+     - The slice number is part of the key.
+     - Four ports send to one destination and all are compressed, each with
+       its own index and sequence (not yet present).
+   * - DR-4
+     - A context index has meaning only in the block that assigned it. A
+       frame compressed in one of the switch's 16 blocks and sent out of
+       another was rebuilt from another destination's template.
+     - serious
+     - The fabric header carries ``block_id``. Egress restores only its own
+       block's headers, and leaves the others unchanged with the error flag
+       and counts them. The integration rule is stated.
+     - A compressed header with a foreign block number leaves unchanged with
+       the error flag and is counted (not yet present).
+   * - DR-5
+     - A full set made every frame to a third key raise a learn request, and
+       each request read every replica and held all four slices' lookups.
+       Two such flows held 50% of the lookup cycles, against 17.3% spare at
+       800G with 64-byte frames.
+     - serious
+     - The lookup response says whether the set is full, and then no request
+       is raised. A slice holds at most one request, and a duplicate is
+       dropped after one read of one replica (R2-3).
+     - Full-set flows on two ports while a third port sustains one header a
+       cycle, with ``headers_per_kcycle`` at 1000 on the third (not yet
+       present).
+   * - DR-6
+     - An index freed over AHB was reused at once, while headers compressed
+       with it were still in the pipelines or the packet buffer. They were
+       rebuilt from the new destination's template, and the new context could
+       inherit the old sequence.
+     - serious
+     - Invalidate clears the valid bit, release later clears the reserved
+       bit, and only unreserved ways are given out. The switch drains the
+       block's compressed headers before releasing ``core_rst_n``. The drains
+       of R2-4 complete the fix.
+     - Invalidate with headers in flight, and a learn to the same set that
+       gets no way before the release and gets it after (not yet present).
+       The learning model.
+   * - DR-7
+     - The top's ports were wired straight to slice pins on the block edge, so
+       the top had no buffer at its ports and no sites for one. The
+       electrical check requires a buffer at every switching port, about
+       8,600 of them.
+     - serious
+     - The slices stand 5 um in from the north and south edges, the strips
+       hold the top's port buffers, and the slice's port budgets give up
+       their delay.
+     - The top's floorplan and placement, and the sign-off's electrical
+       check on ``hpr_top`` (not yet run).
+   * - DR-8
+     - The learn request (key, check and header, 733 bits) did not fit four
+       beats of 128 bits.
+     - minor
+     - Six beats (768 bits) carry the key, the static fields, the set and the
+       window.
+     - Learning of every format (not yet present).
+   * - DR-9
+     - A VLAN, IPv6 and UDP header is 66 bytes, which neither the window nor
+       a template holds, though the plan said that every format passes.
+     - minor
+     - That header is compressed as VLAN and IPv6, and its UDP header stays in
+       the payload.
+     - VLAN, IPv6 and UDP frames are restored byte-exact (not yet present).
+   * - DR-10
+     - The plan's utilization (cells over the core less the macros) and the
+       sign-off's figure (macros counted) differ by about 14 points at the
+       estimate.
+     - minor
+     - The plan names its basis, both figures are reported, and the outline
+       follows the plan's basis.
+     - The project's floorplan check on the placed slice.
+   * - R2-1
+     - Every destination was learned. A frame from a port to a host behind
+       another block of the switch was compressed here but had to leave
+       through that block, which could only flag it as foreign, so every such
+       frame was lost.
+     - serious
+     - Each slice has host address registers. The lookup response carries
+       ``local``, and only frames to a host of one of the block's own ports
+       are compressed or learned.
+     - Frames to a destination that is not local go raw and raise no learn
+       request (not yet present).
+   * - R2-2
+     - A header that failed the length or IPv4 checksum test could still
+       raise a learn request. Its template then held a wrong length or
+       checksum, and every restore of that index updated the checksum from a
+       wrong base.
+     - serious
+     - The learn condition is the full compressibility test and a miss.
+     - A first frame with a bad checksum is never learned, and the next good
+       frame is (not yet present).
+   * - R2-3
+     - The allocator's filter held only the key in flight and the last key
+       written. Slices 0 and 2 both miss on key K, and slice 1 misses on key
+       L. The allocator writes K from slice 0, then L, and then slice 2's K
+       passes the filter and is written into the other way, so two valid
+       entries hold one key.
+     - serious
+     - Step 1 reads both ways of the set from the requesting slice's replica,
+       holding that slice's lookup for the cycle, and drops a request whose
+       key a valid entry holds. Step 2 picks the way from the same read.
+     - Requests for one key from two slices write the key once and count one
+       ``LEARN_DUP`` (not yet present). The learning model.
+   * - R2-4
+     - Invalidate ended right after its replica write, while headers that
+       had hit before it were still in the slices. Software found no header
+       of the index in the packet buffer and released it, the index was
+       learned again, and the late headers were restored from the new
+       template. A release also took effect while the egress still held
+       headers that had yet to read the old template.
+     - serious
+     - Each slice has a drain handshake (``mgmt_drain_req``,
+       ``mgmt_drain_busy``). Invalidate ends only after every slice has sent
+       the headers it held at the replica write. Release takes effect only
+       after every slice has sent the headers it held when it was written.
+     - Invalidate and release with headers in flight in both directions (not
+       yet present). The learning model.
+   * - R2-5
+     - The CRC-32 static check lets a header with other static fields alias
+       the learned one with a chance of one in 2^32. A port whose frames
+       differ from the template in a static field meets such an alias about
+       every 3.6 s at 1.19 G frames a second, and that frame is restored with
+       the template's fields without any error.
+     - serious
+     - No CRC is used. The source MAC and source IP are compared exactly with
+       the slice's host registers, and the other 44 static bits are stored
+       exactly in the key entry and compared at lookup.
+     - Frames that differ from a learned header in one static field each, or
+       in the source address, go raw (not yet present).
+   * - R2-6
+     - The lookup response did not tell a key match with other static fields
+       from a miss, so such a header raised a learn request. With the plan's
+       filter the allocator wrote a second entry for the key, and two valid
+       entries held it.
+     - serious
+     - The response carries ``key_match``. A key match with other static
+       fields is counted as a static mismatch, sent raw, and never raises a
+       learn request.
+     - A key match with other static fields goes raw, is counted, and makes
+       no second context (not yet present).
