@@ -270,9 +270,9 @@ write is returned by the register file. Back-to-back headers to one index
 therefore take the bypass, and headers one cycle or more apart take the
 register file.
 
-A stall holds cycles 9 and 10 together with the rest of the pipeline, and the
-read that counts is the one taken at the edge that moves the header into cycle
-10, so the rule holds across stalls. A state initialization takes the write
+A stall that holds cycle 10 holds cycle 9 as well, and the read that counts is
+the one taken at the edge that moves the header into cycle 10, so the rule
+holds across stalls. A state initialization takes the write
 port at its edge, and the update waits a cycle. An index is initialized only
 while no header that uses it is in the slice, so the bypass never forwards an
 initialization.
@@ -318,7 +318,11 @@ AHB slave and the fabric half of the crossing.
 The AHB crossing is a four-phase request and acknowledge handshake. The fabric
 half holds the address, direction and data stable from request to
 acknowledge, and the core half holds the read data likewise. Each side takes
-the other's handshake signal through a two-stage synchronizer.
+the other's handshake signal through a two-stage synchronizer that resets to
+the busy value, so that a side leaving its own reset starts no transfer until
+it has seen the other side idle. The core half also sends a ready state, by
+which the fabric half ends an access with ERROR while the core is in reset or
+not yet ready.
 
 Resets
 ~~~~~~
@@ -326,8 +330,9 @@ Resets
 ``core_rst_n`` and ``fabric_rst_n`` are asynchronous inputs, active low. Each
 passes a two-stage reset synchronizer in its own domain, and the registers
 behind it use synchronous reset. Datapath registers have no reset and are
-qualified by a valid bit that has one. The synchronizer samples the raw reset
-on both edges, so its clock must run while the reset is low. In scan mode the
+qualified by a valid bit that has one. The synchronizer samples the raw
+reset's assertion as well as its release, so its clock must run while the
+reset is low. In scan mode the
 pin drives the reset directly.
 
 While a reset is low, no port accepts a transfer into the logic behind it.
@@ -362,25 +367,25 @@ them again before traffic is compressed.
 
 Each reset must stay low for at least 20 ns, which is 8 fabric cycles and
 about 29 core cycles at 1.44 GHz (30 at 1.5 GHz). That covers the reset's own
-synchronizer and, with margin, the crossing's return to idle on both sides.
-The crossing must be idle when the reset ends, because the resetting side's
-synchronizers start from idle. The pipelines and the allocator need one cycle
-of synchronized reset, which the synchronizer gives well within the figure.
-The derivation, with ``Tc`` = 0.694 ns and ``Tf`` = 2.5 ns:
+synchronizer and, with margin, the crossing's return to idle on both sides, so
+that the first access after the reset meets an idle crossing. The pipelines
+and the allocator need one cycle of synchronized reset, which the synchronizer
+gives well within the figure. The derivation, with ``Tc`` = 0.694 ns and
+``Tf`` = 2.5 ns:
 
 =================================================================  ===================  ===================
 step                                                               ``fabric_rst_n``     ``core_rst_n``
 =================================================================  ===================  ===================
 the resetting side passes its synchronizer and clears its half     3 Tf = 7.5 ns        3 Tc = 2.1 ns
 the other side sees the handshake fall through its synchronizer    3 Tc = 2.1 ns        3 Tf = 7.5 ns
-the other side drops its own handshake (and ends an access)        1 Tc = 0.7 ns        1 Tf = 2.5 ns
+the other side drops its own handshake and ends an access          1 Tc = 0.7 ns        1 Tf = 2.5 ns
 shortest reset                                                     10.3 ns              12.1 ns
 =================================================================  ===================  ===================
 
 Both resets together need the longer of the two own-side steps, 7.5 ns. The
 20 ns figure leaves 7.9 ns, about three fabric cycles, over the longest case.
-It rests on the crossing as described above. If the crossing needs more, this
-table and the figure above are the only places to change.
+It rests on the crossing as described under Clocks. If the crossing needs
+more, this table and the figure above are the only places to change.
 
 Test
 ~~~~
