@@ -24,6 +24,7 @@ LEVELS = {
         "facing": [("fakeram_256x128", "*", "E"), ("fakeregfile_128x64", "*", "W")],
         "orientation": [],
         "chains": 8,
+        "own_chains": 8,
         "through": None,
     },
     "hpr_top": {
@@ -36,6 +37,7 @@ LEVELS = {
         "facing": [("fakeram_256x128", "*", "EW")],
         "orientation": [("u_slice0", "N"), ("u_slice1", "FN"), ("u_slice2", "N"), ("u_slice3", "FN")],
         "chains": 36,
+        "own_chains": 4,
         "through": ("hpr_slice", 8),
     },
 }
@@ -584,16 +586,17 @@ def read_blockage(stream, design, words):
 
 # settings
 
-def read_settings(path):
-    found = {}
-    text = Path(path).read_text()
+def read_settings(paths):
+    found, text = {}, ""
+    for path in paths:
+        text += Path(path).read_text() + "\n"
     for line in text.splitlines():
-        line = line.split("#", 1)[0].strip()
-        make = re.fullmatch(r"(?:export\s+)?(\w+)\s*[:?+]?=\s*(.*)", line)
-        tcl = re.fullmatch(r"set\s+(?:::)?(?:env\()?(\w+)\)?\s+(.*)", line)
-        match = make or tcl
-        if match:
-            found[match[1]] = match[2].strip().strip("{}\"").strip()
+        match = re.fullmatch(r"\s*set\s+(\w+)\s+(.*?)\s*", line.split(";", 1)[0])
+        if match and not match[2].startswith("["):
+            found[match[1]] = match[2].strip("{}\"")
+    halo = [re.search(rf"-halo_width_{axis}\s+([\d.]+)", text) for axis in "xy"]
+    if all(halo):
+        found["halo"] = f"{halo[0][1]} {halo[1][1]}"
     return found
 
 
@@ -663,7 +666,7 @@ def check_utilization(report, design, library, target):
 def halo_of(component, settings):
     if component.halo is not None:
         return component.halo
-    text = settings.get("MACRO_PLACE_HALO")
+    text = settings.get("halo")
     if not text:
         return None
     values = [float(value) for value in text.split()]
@@ -758,9 +761,9 @@ def check_layers(report, design, library, level, settings):
         return report.rule("layers", False, f"the LEF defines no routing layer {rules['max_layer']}")
     limit = order.index(rules["max_layer"])
     problems = []
-    stated = settings.get("MAX_ROUTING_LAYER")
+    stated = settings.get("top_layer")
     if stated != rules["max_layer"]:
-        problems.append(f"the flow's MAX_ROUTING_LAYER is {stated or 'unset'}, not {rules['max_layer']}")
+        problems.append(f"the flow's top_layer is {stated or 'unset'}, not {rules['max_layer']}")
     for port in design.ports.values():
         supply = port.special or port.use in ("POWER", "GROUND")
         for layer, _ in port.shapes:
@@ -889,7 +892,7 @@ def follow(design, library, by_pin, net, wanted):
 
 def check_scan(report, design, library, level, settings):
     rules = LEVELS[level]
-    excluded = settings.get("SCAN_EXCLUDE", "").split()
+    excluded = settings.get("scan_exclude", "").split()
     plain, scan = [], {}
     for component in design.components.values():
         if PLAIN_FLOP.match(component.master) and not any(fnmatch.fnmatchcase(component.name, pattern) for pattern in excluded):
@@ -908,6 +911,8 @@ def check_scan(report, design, library, level, settings):
         return through is not None and component.master == through[0] and pin.startswith("scan_in")
 
     chained, problems, lengths = set(), [], []
+    if settings.get("scan_chains") != str(rules["own_chains"]):
+        problems.append(f"the flow stitches {settings.get('scan_chains', 'no')} chains of its own, not {rules['own_chains']}")
     for chain in range(rules["chains"]):
         net = by_pin.get(("PIN", f"scan_in[{chain}]"))
         length, steps = 0, 0
@@ -965,7 +970,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Holds a placed level to the floorplan and scan targets.")
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("--def", dest="def_file", required=True, help="the placed DEF")
-    parser.add_argument("--settings", required=True, help="the flow's settings for the level")
+    parser.add_argument("--settings", action="append", required=True, help="the flow's settings and floorplan for the level")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files, such as a hardened block's")
     parser.add_argument("--lef-dir", default=os.path.expandvars("$FLOW_HOME/platforms/asap7/lef"))
     args = parser.parse_args(argv)

@@ -14,6 +14,31 @@ sdc = ["constraints/hpr_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/hpr_slice.shift.sdc"]
 
+# the slice's own port budgets: each link loses the top's port buffer and an M7 crossing (75 ps),
+# and the links to the top split the period between launch and capture
+[[timing.port]]
+name = ["port_*"]
+modes = ["func"]
+input_pct = [0, 50.8]
+output_pct = [0, 50.8]
+
+[[timing.port]]
+name = ["buf_*"]
+modes = ["func"]
+input_pct = [0, 60.8]
+output_pct = [0, 60.8]
+
+[[timing.port]]
+name = ["lookup_*", "learn_*", "table_*", "mgmt_rd_*", "mgmt_drain_*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.v"]
@@ -42,3 +67,8 @@ scheme = "other"
 from = ["core_rst_n"]
 modes = ["shift"]
 reason = "scan_mode selects the reset pin past the synchronizer so the tester controls reset; it is held inactive while the chains shift"
+
+[[crossing]]
+scheme = "static"
+from = ["mgmt_block_id", "mgmt_slice_id", "mgmt_host_valid", "mgmt_host_mac", "mgmt_host_ipv4", "mgmt_host_ipv6"]
+reason = "block and slice numbers and host addresses come from the top's registers and change only while no traffic runs"

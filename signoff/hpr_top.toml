@@ -48,3 +48,8 @@ scheme = "other"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["shift"]
 reason = "scan_mode selects the reset pins past the synchronizers so the tester controls reset; they are held inactive while the chains shift"
+
+[[crossing]]
+scheme = "static"
+from = ["block_id"]
+reason = "strap that changes only while core_rst_n is low"

@@ -21,7 +21,7 @@ EXPECTED = {
 
 def run(case):
     done = subprocess.run([sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "hpr_slice",
-                           "--def", str(CASES / f"{case}.def"), "--settings", str(CASES / "settings.mk")],
+                           "--def", str(CASES / f"{case}.def"), "--settings", str(CASES / "settings.tcl")],
                           capture_output=True, text=True, check=False)
     return done.returncode, done.stdout + done.stderr
 

@@ -1,0 +1,78 @@
+-include tools/tools.mk
+-include flow/flow.mk
+-include tb/sim.mk
+-include murphi/model.mk
+
+BUILD_DIR ?= build
+THREADS ?= 8
+LEVELS := hpr_slice hpr_top
+SIGNOFF := signoff run -j $(THREADS)
+
+# Pattern targets stay off .PHONY, since make skips the pattern rules of a phony target.
+.PHONY: all ci signoff model sim check unit floorplan-check
+
+all: check
+
+# ci
+# Each step runs on its own and the run goes on past a failed step, so that
+# one landing reports every miss. The last line counts the steps.
+CI_STEPS := ci-design-hpr_slice ci-design-hpr_top unit \
+	ci-place-hpr_slice early-hpr_slice floorplan-check-hpr_slice ci-equivalence-hpr_slice \
+	ci-place-hpr_top early-hpr_top floorplan-check-hpr_top ci-equivalence-hpr_top
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); result=passed; \
+		else \
+			failed=$$((failed + 1)); result=failed; \
+		fi; \
+		echo "ci: $$step $$result in $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-design-%:
+	$(SIGNOFF) signoff/$*.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/ci-$*
+
+ci-place-%: $(BUILD_DIR)/%/6_placed.odb ;
+
+ci-equivalence-%: $(BUILD_DIR)/%/equivalence.log ;
+
+early-%: $(BUILD_DIR)/%/6_placed.odb
+	$(SIGNOFF) signoff/$*.toml --early $(BUILD_DIR)/$*/6_placed.def
+
+# own checks
+unit:
+	python3 -m unittest discover -s tests -t .
+
+floorplan-check-%: $(BUILD_DIR)/%/6_placed.odb
+	python3 scripts/check_floorplan.py $* --def $(BUILD_DIR)/$*/6_placed.def \
+		--settings flow/$*/setup.tcl --settings flow/$*/floorplan.tcl \
+		$(if $(filter hpr_top,$*),--lef $(BUILD_DIR)/hpr_slice/hpr_slice.lef)
+
+floorplan-check: $(foreach level,$(LEVELS),floorplan-check-$(level))
+
+check: unit floorplan-check
+
+# sign-off
+# The slice signs off first, since the top's run reads the slice's verdict.
+signoff-%: $(BUILD_DIR)/%/synth.v $(BUILD_DIR)/%/final.def $(BUILD_DIR)/%/final.gds
+	$(SIGNOFF) signoff/$*.toml
+
+signoff-hpr_top: signoff-hpr_slice
+
+signoff: signoff-hpr_top check
+
+# the models and the bench come from their own make files
+ifeq ($(wildcard murphi/model.mk),)
+model:
+	@echo "model: murphi/model.mk is missing"; exit 1
+endif
+
+ifeq ($(wildcard tb/sim.mk),)
+sim:
+	@echo "sim: tb/sim.mk is missing"; exit 1
+endif
