@@ -46,7 +46,7 @@ early-%: $(BUILD_DIR)/%/6_placed.odb
 
 # own checks
 unit:
-	python3 -m unittest discover -s tests -t .
+	python3 -m unittest discover -s tests -p "test_*.py"
 
 floorplan-check-%: $(BUILD_DIR)/%/6_placed.odb
 	python3 scripts/check_floorplan.py $* --def $(BUILD_DIR)/$*/6_placed.def \
