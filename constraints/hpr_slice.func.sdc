@@ -1,0 +1,78 @@
+# core_clk
+if {![info exists core_period]} {
+    set core_period 694.4
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set memories [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $memories
+set_timing_derate -late -cell_delay 1.10 $memories
+
+# functional mode
+# the scan enable and the scan mode are low in functional operation
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 31 [get_ports {port_rx_ready port_tx_* buf_rx_ready buf_tx_*} -filter "direction == output"]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# port and buffer links
+# One slice serves four places, so each link takes the worst of them. At the top
+# pin a port link has 40% of the period outside and a buffer link 50%. Behind
+# that pin stand the top's port buffer and, for the port links of slices 2 and 3
+# and the buffer links of slices 0 and 1, an M7 wire across the other row's slice
+# (slice height, channel and strip, about 205 um: 2.6 kohm and 30 fF). A BUFx12f
+# into that wire takes about 35 ps and the wire about 30 ps at SS, 70 ps with the
+# derate, so every link loses 75 ps here and its outputs drive 31 fF.
+set crossing 75
+set port_in [get_ports {port_rx_* port_tx_*} -filter "direction == input"]
+set port_out [get_ports {port_rx_* port_tx_*} -filter "direction == output"]
+set_input_delay {*}$core -max [expr {0.40 * $core_period + $crossing}] $port_in
+set_input_delay {*}$core -min 0 $port_in
+set_output_delay {*}$core -max [expr {0.40 * $core_period + $crossing}] $port_out
+set_output_delay {*}$core -min 0 $port_out
+
+set buffer_in [get_ports {buf_rx_* buf_tx_*} -filter "direction == input"]
+set buffer_out [get_ports {buf_rx_* buf_tx_*} -filter "direction == output"]
+set_input_delay {*}$core -max [expr {0.50 * $core_period + $crossing}] $buffer_in
+set_input_delay {*}$core -min 0 $buffer_in
+set_output_delay {*}$core -max [expr {0.50 * $core_period + $crossing}] $buffer_out
+set_output_delay {*}$core -min 0 $buffer_out
+
+# links to the top
+# Each of these is register to register across the boundary. The launching side
+# keeps 40% of the period for its clock to output and the wire to the pin, and
+# the capturing side 60% for the channel, buffer trees and an SRAM setup (55 ps
+# with the derate). Either share is about twice what the floorplan needs.
+set top_in [get_ports {lookup_* learn_* table_* mgmt_rd_* mgmt_drain_*} -filter "direction == input"]
+set top_out [get_ports {lookup_* learn_* table_* mgmt_rd_* mgmt_drain_*} -filter "direction == output"]
+set_input_delay {*}$core -max [expr {0.40 * $core_period}] $top_in
+set_input_delay {*}$core -min 0 $top_in
+set_output_delay {*}$core -max [expr {0.60 * $core_period}] $top_out
+set_output_delay {*}$core -min 0 $top_out
+
+# static inputs
+# block and slice numbers and host addresses change only while no traffic runs,
+# so they are bounded to one period with no hold requirement
+set static_in [get_ports {mgmt_block_id* mgmt_slice_id* mgmt_host_*}]
+set_max_delay -ignore_clock_latency $core_period -from $static_in
+set_false_path -hold -from $static_in
+
+# reset
+# core_rst_n is asynchronous and enters through the reset synchronizer
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+
+# scan
+set_input_delay {*}$core 0 [get_ports scan_in*]
+set_output_delay {*}$core 0 [get_ports scan_out*]
