@@ -7,7 +7,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases" / "floorplan"
 
-# every case is a small slice without the full set of template SRAMs, so the macro count always fails
+# every case is a small level without its full set of SRAMs, so the macro count always fails
 EXPECTED = {
     "utilization": {"keepout", "macros", "orientation"},
     "halo": {"utilization", "keepout", "macros"},
@@ -17,11 +17,19 @@ EXPECTED = {
     "flops": {"utilization", "macros", "scanflops"},
     "chains": {"utilization", "macros", "chains"},
 }
+EXPECTED_TOP = {
+    "top": {"macros"},
+    "channel": {"macros", "slices"},
+}
 
 
-def run(case):
-    done = subprocess.run([sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "hpr_slice",
-                           "--def", str(CASES / f"{case}.def"), "--settings", str(CASES / "settings.tcl")],
+def run(case, level="hpr_slice"):
+    arguments = ["--def", str(CASES / f"{case}.def")]
+    if level == "hpr_top":
+        arguments += ["--settings", str(CASES / "settings_top.tcl"), "--lef", str(CASES / "slice.lef")]
+    else:
+        arguments += ["--settings", str(CASES / "settings.tcl")]
+    done = subprocess.run([sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), level, *arguments],
                           capture_output=True, text=True, check=False)
     return done.returncode, done.stdout + done.stderr
 
@@ -34,6 +42,14 @@ class CheckFloorplanTest(unittest.TestCase):
                 self.assertEqual(code, 1, output)
                 self.assertEqual(set(re.findall(r"^FAIL (\w+)", output, re.M)), failing, output)
                 self.assertIn("FLOORPLAN FAIL", output)
+
+    def test_top_cases_fail_exactly_their_rules(self):
+        for case, failing in EXPECTED_TOP.items():
+            with self.subTest(case=case):
+                code, output = run(case, "hpr_top")
+                self.assertEqual(code, 1, output)
+                self.assertEqual(set(re.findall(r"^FAIL (\w+)", output, re.M)), failing, output)
+                self.assertRegex(output, r"(?m)^PASS chains +36 chains")
 
     def test_unknown_statement_fails_with_its_line(self):
         code, output = run("syntax")
