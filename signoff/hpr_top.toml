@@ -53,3 +53,13 @@ reason = "scan_mode selects the reset pins past the synchronizers so the tester 
 scheme = "static"
 from = ["block_id"]
 reason = "strap that changes only while core_rst_n is low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.u_crossing.request", "u_registers.u_crossing.acknowledge", "u_registers.u_crossing.ready"]
+reason = "request and acknowledge of the AHB handshake, and the core half's ready after its reset, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.crossing_write", "u_ahb.crossing_address", "u_ahb.crossing_write_data", "u_registers.u_crossing.response_error", "u_registers.u_crossing.response_read_data"]
+reason = "held from before the request or acknowledge rises until the far side has seen it, and taken only on the synchronized handshake"
