@@ -1,0 +1,14 @@
+THREADS ?= 8
+CPUS ?= 0-7
+PINNED = taskset -c $(CPUS)
+
+# synthesis: gatesyn SCRIPT TOP BUILD
+SYNTHESIZE = $(PINNED) gatesyn tools/synth.tcl
+
+# place and route: laypnr takes OpenROAD's scripts
+LAYOUT = $(PINNED) laypnr -threads $(THREADS) -no_splash -exit
+
+# equivalence: eqcheck refuses paths through links, so it runs in the real folder
+EQUIVALENCE = eqcheck
+
+export FLOW_HOOKS := $(CURDIR)/tools/hooks
