@@ -1,0 +1,84 @@
+set level $::env(LEVEL)
+set out $::env(BUILD_DIR)/$level
+set platform $::env(PLATFORM_DIR)
+file mkdir $out/reports
+set_thread_count $::env(THREADS)
+
+source flow/$level/setup.tcl
+
+# corners
+# the cells come first, since the first library sets the units (ps, fF)
+set corners {slow fast}
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
+    set tag [dict get {slow SS typical TT fast FF} $corner]
+    foreach vt {LVT RVT SLVT} {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    }
+    foreach macro $macros {
+        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
+    foreach block $blocks {
+        read_liberty -corner $corner $::env(BUILD_DIR)/$block/${block}_$corner.lib
+    }
+}
+
+# the netlist on the kit's technology, for the first stage
+proc read_netlist {} {
+    global platform macros blocks top
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro $macros {
+        read_lef $platform/lef/$macro.lef
+    }
+    foreach block $blocks {
+        read_lef $::env(BUILD_DIR)/$block/$block.lef
+    }
+    read_verilog $::env(BUILD_DIR)/$top/synth.v
+    link_design $top
+    settings
+}
+
+# a stage's database, from which the next stage starts
+proc load_stage {name} {
+    global out
+    read_db $out/$name.odb
+    settings
+}
+
+proc save_stage {name} {
+    global out
+    write_db $out/$name.odb
+    write_def $out/$name.def
+}
+
+proc settings {} {
+    global sdc platform
+    read_sdc $sdc
+    source $platform/setRC.tcl
+    # the platform's bars and every flop without a scan twin; the scan flops are free for sizing
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
+    hook settings
+}
+
+# a macro's corner on the grid where sites and M1 to M5 tracks repeat
+proc on_grid {x y} {
+    list [expr {round($x / 0.432) * 0.432}] [expr {round($y / 2.16) * 2.16}]
+}
+
+# tool settings that no OpenROAD command gives
+proc hook {stage} {
+    set file $::env(FLOW_HOOKS)/$stage.tcl
+    if {[file exists $file]} {
+        uplevel #0 [list source $file]
+    }
+}

@@ -1,0 +1,11 @@
+set top hpr_slice
+set sdc constraints/hpr_slice.func.sdc
+set macros {fakeram_256x128 fakeregfile_128x64}
+set blocks {}
+set top_layer M6
+set scan_chains 8
+set first_scan_chain 0
+set scan_clocks {core_clk 8}
+set place_density 0.62
+set template_pattern {u_bank(\d)_quarter(\d)}
+set state_pattern {g_file\[(\d)\]}

@@ -1,0 +1,107 @@
+# outline
+# The slices stand in two rows of two with the spine between the columns, a
+# strip of 16 rows along the north and south edges for the top's port
+# buffers, and a channel of 32 rows between the rows. The spine holds a
+# replica beside each slice, two SRAM columns back to back with an 8.64 um
+# channel on either side for the compare logic and the SRAM pins' buffers,
+# and a 30 um column in the middle for the allocator, the AHB slave and the
+# crossing. With the 190 um slice this gives about 515 x 400 um.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set slice [[ord::get_db] findMaster hpr_slice]
+set slice_width [expr {double([$slice getWidth]) / $dbu}]
+set slice_height [expr {double([$slice getHeight]) / $dbu}]
+set sram [[ord::get_db] findMaster fakeram_256x128]
+set sram_width [expr {double([$sram getWidth]) / $dbu}]
+set sram_height [expr {double([$sram getHeight]) / $dbu}]
+set strip [expr {16 * 0.27}]
+set channel [expr {32 * 0.27}]
+set replica_channel 8.64
+set back 2.16
+set control 30.24
+set replica_width [expr {2 * $replica_channel + 2 * $sram_width + $back}]
+set die_width [expr {2 * $slice_width + 2 * $replica_width + $control}]
+set die_width [expr {ceil($die_width / 1.728) * 1.728}]
+set die_height [expr {2 * $strip + 2 * $slice_height + $channel}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height]
+source $platform/openRoad/make_tracks.tcl
+
+# slices
+# Slices 1 and 3 are mirrored, so that every slice's links face the spine and
+# its clock pin, at the middle of that edge, lies at the same distance from
+# the trunk.
+set row_bottom [list $strip [expr {$strip + $slice_height + $channel}]]
+foreach inst [get_cells -filter "ref_name == hpr_slice"] {
+    set name [get_full_name $inst]
+    regexp $slice_pattern $name -> index
+    set east [expr {$index % 2}]
+    set x [expr {$east ? $die_width - $slice_width : 0}]
+    set y [lindex $row_bottom [expr {$index / 2}]]
+    place_macro -macro_name $name -location [on_grid $x $y] -orientation [expr {$east ? "MY" : "R0"}]
+}
+
+# key table replicas
+# Each replica stands beside its slice, way 0 in the column next to the slice
+# with its pins toward it, way 1 behind it with its pins toward the middle;
+# half 0 is south, half 1 north.
+foreach inst [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] {
+    set name [get_full_name $inst]
+    regexp $replica_pattern $name -> index way half
+    set east [expr {$index % 2}]
+    set from_slice [expr {$slice_width + $replica_channel + $way * ($sram_width + $back)}]
+    set x [expr {$east ? $die_width - $from_slice - $sram_width : $from_slice}]
+    set y [expr {[lindex $row_bottom [expr {$index / 2}]] + ($slice_height - 2 * $sram_height - $back) / 2 + $half * ($sram_height + $back)}]
+    place_macro -macro_name $name -location [on_grid $x $y] -orientation [expr {$east == $way ? "R0" : "MY"}]
+}
+
+# pins
+# Port links leave on the south edge and buffer links on the north, each
+# under its own column, so that a north slice's port links and a south
+# slice's buffer links run straight across the other row on M7. The clock,
+# reset, strap and scan pins enter on the south edge at the spine, and the
+# AHB slave's on the west edge at the channel between the rows.
+set west [list 0 $slice_width]
+set east [list [expr {$die_width - $slice_width}] $die_width]
+set spine [list $slice_width [expr {$die_width - $slice_width}]]
+set channel_span [list [expr {$strip + $slice_height}] [expr {$strip + $slice_height + $channel}]]
+place_pin -pin_name core_clk -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+set_io_pin_constraint -pin_names [get_ports {port0_* port2_*}] -region bottom:[join $west -]
+set_io_pin_constraint -pin_names [get_ports {port1_* port3_*}] -region bottom:[join $east -]
+set_io_pin_constraint -pin_names [get_ports {buf0_* buf2_*}] -region top:[join $west -]
+set_io_pin_constraint -pin_names [get_ports {buf1_* buf3_*}] -region top:[join $east -]
+set_io_pin_constraint -pin_names [get_ports {core_rst_n block_id* scan_*}] -region bottom:[join $spine -]
+set_io_pin_constraint -pin_names [get_ports {ahb_* fabric_*}] -region left:[join $channel_span -]
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2
+
+# taps
+# rows stop a micron short of every macro and slice, and none stand between
+# the two columns of a replica
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 1.0 -halo_width_y 1.0
+
+# power grid
+# The top's own cells get M1 rails with M5 and M6 straps. M7 straps run over
+# everything and take the slices' M6 supply pins, and an M8 and M9 mesh feeds
+# them. The cut pitches keep the V6 and V8 arrays within the deck's spacing.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells hpr_slice
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram_256x128 -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid srams -layers {M4 M5}
+pdngen

@@ -1,0 +1,11 @@
+set top hpr_top
+set sdc constraints/hpr_top.func.sdc
+set macros {fakeram_256x128}
+set blocks {hpr_slice}
+set top_layer M7
+set scan_chains 4
+set first_scan_chain 32
+set scan_clocks {core_clk 3 fabric_clk 1}
+set place_density 0.55
+set replica_pattern {u_replica(\d)\.u_way(\d)_half(\d)}
+set slice_pattern {u_slice(\d)}

@@ -1,0 +1,25 @@
+source flow/common.tcl
+set corner [lindex $corners 0]
+read_db $out/6_placed.odb
+
+# The timing model counts the clock port's driving cell into every arc, so the
+# views are written from the constraints without their driving cells.
+set file [open $sdc]
+set text [read $file]
+close $file
+regsub -all -line {^set_driving_cell .*$} $text {} text
+file mkdir $out/views
+set file [open $out/views/$top.sdc w]
+puts $file $text
+close $file
+read_sdc $out/views/$top.sdc
+source $platform/setRC.tcl
+hook settings
+
+estimate_parasitics -placement
+write_timing_model -corner $corner -library_name ${top}_$corner $out/${top}_$corner.lib
+
+# the abstract closes every layer that the block uses, so the top routes over it on M7 alone
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out/$top.lef
+}
