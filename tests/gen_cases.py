@@ -67,6 +67,9 @@ DOMAIN_CORE = 1
 DOMAIN_FABRIC = 2
 
 RESET_PS = 20000
+RESET_PULSE = 0
+RESET_ASSERT = 1
+RESET_RELEASE = 2
 TRANS_IDLE = 0
 TRANS_BUSY = 1
 TRANS_NONSEQ = 2
@@ -237,7 +240,7 @@ class Case:
         self.requests = 0
         self.full_drops = 0
         self.dup_unknown = False
-        self.cycles = 0
+        self.duplicate_bursts = 0
 
     # commands
 
@@ -290,7 +293,8 @@ class Case:
         self.read(hpr.REG_LEARNED)
         self.read(hpr.REG_LEARN_FULL)
         if self.dup_unknown:
-            self.read(hpr.REG_LEARN_DUP, at_least=True)
+            self.ahb(hpr.REG_LEARN_DUP, expected=self.block.learn_dup + self.duplicate_bursts,
+                     mask=0xFFFFFFFF, at_least=True)
         else:
             self.read(hpr.REG_LEARN_DUP)
 
@@ -485,12 +489,13 @@ class Case:
 # scenario helpers
 
 def rounds(flows):
+    # one request a slice, and no two in one set, whose ways would then go by the arbiter's turn
     pending = list(flows)
     while pending:
         batch = []
         rest = []
         for flow in pending:
-            if any(other.slice == flow.slice for other in batch):
+            if any(other.slice == flow.slice or other.set() == flow.set() for other in batch):
                 rest.append(flow)
             else:
                 batch.append(flow)
@@ -668,7 +673,7 @@ def key_id_of(case, flow):
 
 
 def start(case):
-    case.command(OP_RESET, DOMAIN_CORE | DOMAIN_FABRIC, RESET_PS, RESET_PS, 0, 0)
+    case.command(OP_RESET, DOMAIN_CORE | DOMAIN_FABRIC, RESET_PULSE, RESET_PS, RESET_PS, 0)
     case.poll(hpr.REG_STATUS, 1, 3)
 
 
@@ -775,6 +780,7 @@ def fresh_flow(case, slice_number, wire_format, **fields):
         flow = Flow(case.rng, slice_number, wire_format, **fields)
         target = flow.set()
         if target not in case.claimed_sets and len(case.block.unreserved_ways(target)) == 2:
+            case.claimed_sets.add(target)
             return flow
 
 
@@ -948,6 +954,7 @@ def learning(case):
     case.note("d3 duplicate requests")
     twice = fresh_flow(case, 3, 1)
     case.phase([[], [], [], [(*twice.frame(rng), {"racy": True}) for _ in range(40)]])
+    case.duplicate_bursts += 1
     case.wait_learn(invariant=True)
     case.phase(hit_streams(case, [twice], 6))
 
@@ -1102,16 +1109,12 @@ def ahb(case):
     case.end()
 
 
-RESET_PULSE = 0
-RESET_ASSERT = 1
-RESET_RELEASE = 2
-
-
 def core_reset(case):
     case.block.reset()
     case.key_of_index = {}
     case.uncertain_counters = set()
     case.dup_unknown = False
+    case.duplicate_bursts = 0
     case.claimed_sets = set()
 
 
@@ -1157,13 +1160,21 @@ def resets(case):
     start(case)
     flows = restart(case, 2)
 
-    # the fabric reset alone leaves traffic untouched, and the first access after it works
+    # the fabric reset alone leaves traffic untouched, takes no transfer while it is low, and
+    # the first access after it works
     case.note("fabric reset mid traffic")
     case.phase(traffic(case, flows, 150), wait=False)
     case.wait(60)
     case.command(OP_RESET, DOMAIN_FABRIC, RESET_PULSE, 0, RESET_PS, 0)
     case.read(hpr.REG_ID, zero_wait=True)
     case.read(hpr.REG_HOST + hpr.HOST_IPV4)
+    case.command(OP_PHASE_WAIT)
+    case.phase(traffic(case, flows, 100), wait=False)
+    case.command(OP_RESET, DOMAIN_FABRIC, RESET_ASSERT, 0, 0, 0)
+    case.wait(30)
+    case.ahb(hpr.REG_HOST + 0x20 + hpr.HOST_IPV4, data=0x0BADF00D, write=True, zero_wait=True)
+    case.command(OP_RESET, DOMAIN_FABRIC, RESET_RELEASE, 0, 0, 0)
+    case.read(hpr.REG_HOST + 0x20 + hpr.HOST_IPV4)
     case.command(OP_PHASE_WAIT)
 
     # the core reset alone, with accesses during it and traffic from its first cycle after
