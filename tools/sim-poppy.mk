@@ -1,0 +1,26 @@
+POPPY_BUILD = $(SIM_BUILD)/poppy
+POPPY_SEED ?= 7
+
+.PHONY: sim-poppy sim-poppy-random
+
+# four-state runs: make build/sim/poppy/ahb-1.log
+$(POPPY_BUILD)/%.log: $(SIM_SOURCES) FORCE
+	@mkdir -p $(@D)
+	@test=$(word 1,$(subst -, ,$*)); seed=$(word 2,$(subst -, ,$*)); \
+	poppy sim $(SIM_SOURCES) --top hpr_tb --seed $$seed --threads 1 --build-threads 1 \
+		--cache $(POPPY_BUILD)/cache +test=$$test +seed=$$seed +period_ns=$(SIM_PERIOD_NS) > $@ 2>&1; \
+	echo "$*: $$(tail -1 $@)"
+
+sim-poppy:
+	@$(MAKE) --no-print-directory -j $(SIM_THREADS) $(foreach run,$(SIM_RUNS),$(POPPY_BUILD)/$(run).log)
+	@passed=$$(for run in $(SIM_RUNS); do tail -1 $(POPPY_BUILD)/$$run.log; done | grep -c "^BENCH PASS$$"); \
+	echo "$$passed passed, $$(( $(words $(SIM_RUNS)) - passed )) failed"; \
+	test $$passed -eq $(words $(SIM_RUNS))
+
+# the reset run with the design's registers and memories drawn at random instead of unknown
+sim-poppy-random: $(SIM_SOURCES)
+	@mkdir -p $(POPPY_BUILD)
+	poppy sim $(SIM_SOURCES) --top hpr_tb --seed $(POPPY_SEED) --threads 1 --build-threads 1 \
+		--cache $(POPPY_BUILD)/cache --two-state=random:$(POPPY_SEED) --two-state-module hpr_top \
+		+test=resets +seed=1 +period_ns=$(SIM_PERIOD_NS) > $(POPPY_BUILD)/resets-random.log 2>&1; \
+	tail -1 $(POPPY_BUILD)/resets-random.log; tail -1 $(POPPY_BUILD)/resets-random.log | grep -q "^BENCH PASS$$"
