@@ -4,16 +4,21 @@ POPPY_SEED ?= 7
 .PHONY: sim-poppy sim-poppy-random
 
 # four-state runs: make build/sim/poppy/ahb-1.log
+# A run passes when poppy exits 0, which a failed assertion prevents, and the bench ends with BENCH PASS.
 $(POPPY_BUILD)/%.log: $(SIM_SOURCES) FORCE
 	@mkdir -p $(@D)
 	@test=$(word 1,$(subst -, ,$*)); seed=$(word 2,$(subst -, ,$*)); \
 	poppy sim $(SIM_SOURCES) --top hpr_tb --seed $$seed --threads 1 --build-threads 1 \
 		--cache $(POPPY_BUILD)/cache +test=$$test +seed=$$seed +period_ns=$(SIM_PERIOD_NS) > $@ 2>&1; \
-	echo "$*: $$(tail -1 $@)"
+	echo "exit $$?" >> $@; \
+	echo "$*: $$(grep -E '^BENCH' $@ | tail -1), $$(tail -1 $@)"
 
 sim-poppy:
 	@$(MAKE) --no-print-directory -j $(SIM_THREADS) $(foreach run,$(SIM_RUNS),$(POPPY_BUILD)/$(run).log)
-	@passed=$$(for run in $(SIM_RUNS); do tail -1 $(POPPY_BUILD)/$$run.log; done | grep -c "^BENCH PASS$$"); \
+	@passed=0; for run in $(SIM_RUNS); do \
+		log=$(POPPY_BUILD)/$$run.log; \
+		if grep -q "^BENCH PASS$$" $$log && test "$$(tail -1 $$log)" = "exit 0"; then passed=$$((passed + 1)); fi; \
+	done; \
 	echo "$$passed passed, $$(( $(words $(SIM_RUNS)) - passed )) failed"; \
 	test $$passed -eq $(words $(SIM_RUNS))
 
@@ -23,4 +28,5 @@ sim-poppy-random: $(SIM_SOURCES)
 	poppy sim $(SIM_SOURCES) --top hpr_tb --seed $(POPPY_SEED) --threads 1 --build-threads 1 \
 		--cache $(POPPY_BUILD)/cache --two-state=random:$(POPPY_SEED) --two-state-module hpr_top \
 		+test=resets +seed=1 +period_ns=$(SIM_PERIOD_NS) > $(POPPY_BUILD)/resets-random.log 2>&1; \
-	tail -1 $(POPPY_BUILD)/resets-random.log; tail -1 $(POPPY_BUILD)/resets-random.log | grep -q "^BENCH PASS$$"
+	status=$$?; grep -E "^BENCH" $(POPPY_BUILD)/resets-random.log | tail -1; \
+	test $$status -eq 0 && grep -q "^BENCH PASS$$" $(POPPY_BUILD)/resets-random.log
