@@ -263,34 +263,81 @@ State update and bypass
 The register file takes a header's index at the end of cycle 9 and returns the
 word in cycle 10, where the update is computed and written back at the end of
 the cycle. The header directly ahead is written at that same edge, and its
-write is not seen by the read. The bypass forwards exactly that update. When
-the header that left cycle 10 at the edge at which a header's read was taken
-has the same index, its new state word replaces the read data. Every earlier
-write is returned by the register file. Back-to-back headers to one index
-therefore take the bypass, and headers one cycle or more apart take the
-register file.
+write is not seen by the read. The bypass forwards exactly that write. When
+the write taken at the edge of the read that an update uses has the same
+index, its word replaces the read data, whether that write was an update or a
+state initialization. Every earlier write is returned by the register file.
+Back-to-back headers to one index therefore take the bypass, and headers one
+cycle or more apart take the register file.
 
-A stall that holds cycle 10 holds cycle 9 as well, and the read that counts is
-the one taken at the edge that moves the header into cycle 10, so the rule
-holds across stalls. A state initialization takes the write
-port at its edge, and the update waits a cycle. An index is initialized only
-while no header that uses it is in the slice, so the bypass never forwards an
-initialization.
+During a stall the register file reads the index of the header that waits in
+cycle 10 again at every edge, so the read that an update uses is the one at
+the last edge before it, and the bypass rule above holds across stalls. A
+state initialization takes the write port for one edge. The pipeline holds for
+that edge only when a header waits in cycle 10, and otherwise advances beside
+it. An index is initialized only while no header that uses it is in the
+slice.
 
 Model checking
 ~~~~~~~~~~~~~~
 
 The learning protocol and the state update pipeline are model-checked in
 Murphi at the smallest size at which requests collide (``make model``, outside
-CI). The learning model holds two slices, one set of two ways and a few keys,
-with the lookups, the learn requests, the allocator, the replicas, the template
-and state writes, headers in flight and the key commands. It checks that a key
-is held by at most one valid entry, that a reserved way is never given out,
-that every header is restored from the template of the key it was compressed
-with, order and freedom from deadlock. The pipeline model steps the state
-update cycle by cycle with the register file's read-during-write behaviour,
-the bypass, the state initialization and the stall, and checks that each
-header sees the state that the previous header of its index wrote.
+CI, each run limited to five minutes).
+
+The learning model follows messages, not cycles. It holds two slices, one set
+of two ways, three keys with two values of the static fields, and a packet
+buffer of two headers, with the lookups, the learn requests, the allocator,
+the replicas, the template and state writes, headers in flight to the egress,
+and the invalidate and release commands. It checks that a key is held by at
+most one valid entry, that a valid entry is reserved and the replicas agree,
+that a reserved way is never given out, that a hit finds its template and
+state written, that no template or state is written for an index that a
+header in flight holds, that every header is restored from the template of the
+key and static fields it was compressed with, that a waiting request is passed
+over at most once, and that every request, command and header can still
+finish. It leaves out other sets, raw headers after their lookup,
+``lookup_ready``, the key table clear, the read command, the counters and the
+host registers and ``local`` test. One set holds every collision of the
+design, because sets share only the allocator.
+
+The pipeline model steps cycles 9 and 10 with the register file's
+read-during-write behaviour, the bypass, the state initialization and the
+stall, for two indices, and carries only the sequence. It checks that every
+update uses the word last written for its index and that the sequence counts
+the headers of its index in order, and that the pipeline can always empty.
+
+Both models pass, the learning model in 1.5 million states and 40 s and the
+pipeline model in about 500 states. Each was also run with a fault put in, and
+each fault was found:
+
+============================================================  ====================================================
+fault                                                         counterexample
+============================================================  ====================================================
+step 1 drops a request only if its key was the last written   a second request for a key passes after another
+                                                              key's write, and the key is held by two valid
+                                                              entries
+release without its drain                                     a header taken from the packet buffer before the
+                                                              release is restored from the next key's template
+invalidate without its drain                                  a header still in the ingress reaches the packet
+                                                              buffer after software found it empty, and its way
+                                                              is given to a new key
+no bypass                                                     the second of two back-to-back headers to one index
+                                                              reads the state from before the first
+a held edge reads the index of the header in cycle 9          a header held in cycle 10 by a state initialization
+                                                              updates from unknown read data
+============================================================  ====================================================
+
+Building the models settled these points, which the sections above follow.
+Step 1 compares the key alone, so a request whose key a valid entry holds with
+other static fields is dropped and counted in ``LEARN_DUP``. Both drains are
+needed. The invalidate's drain flushes the ingress, so that software's look at
+the packet buffer sees every header of the index, and the release's drain
+flushes the egress, where a header taken from the packet buffer may wait for
+its template.
+Releasing an index that is still valid is a software error. Round robin passes
+over a waiting request at most once for each other slice with a request, and a
+key command is not counted as one.
 
 Clocks, resets and test
 -----------------------
@@ -624,7 +671,8 @@ These rules bind the switch and the software around the block.
   before it releases ``core_rst_n``, since a core reset loses every context.
 * To free a context, software writes an invalidate, waits for ``STATUS`` bit 1
   to fall, waits until the packet buffer holds no header compressed with the
-  index, and then writes the release.
+  index, and then writes the release. It never releases an index that is
+  still valid.
 * Invalidate and release end only when the slices have sent the headers they
   held, so the switch keeps ``bufN_tx`` and ``portN_tx`` moving while a key
   command runs.
