@@ -1190,6 +1190,11 @@ def resets(case):
     streams, injections = raw_only(case, 6)
     case.phase(streams, injections=injections, wait=False)
     case.ahb(hpr.REG_LEARNED, expect=EXPECT_EITHER, expected=0, mask=0xFFFFFFFF)
+
+    # a key command written during the table clear waits for it, and host registers read zero
+    case.check_entry(flows[0].set() | 0x100)
+    for offset in range(0, 0x1C, 4):
+        case.read(hpr.REG_HOST + 0x40 + offset)
     case.command(OP_PHASE_WAIT)
     flows = restart(case, 2)
 
