@@ -7,8 +7,9 @@ second review of the fixed plan found six more cases, numbered R2-1 to R2-6,
 whose fixes Interface already holds. The Specification describes the design
 with every fix. No target was eased.
 
-A test marked "not yet present" is the one that will cover the case once the
-testbench has it.
+Tests are named by the testbench run (``+test=NAME``, with seeds 1 and 2) and
+the scenario label that the run prints. Their results come with the runs. A
+check marked "not yet run" names the run that will cover the case.
 
 .. list-table::
    :header-rows: 1
@@ -28,9 +29,9 @@ testbench has it.
      - Every field that egress writes by fixed logic is left out of the
        static check, and a header with a wrong IPv4 checksum is sent raw. The
        check itself was later replaced by exact fields (R2-5).
-     - A stream to one destination with changing identification and length
-       is compressed after its first frame, and a frame with a bad checksum
-       goes raw (not yet present).
+     - ``+test=formats``, scenario "dr1 dr2 every format": every format with
+       changing carried fields and lengths from the header size to 9000
+       bytes, and frames with a bad IPv4 checksum that go raw.
    * - DR-2
      - Egress takes the lengths from the frame length. A padded 64-byte frame
        (IPv4 total length 40) was restored with total length 46 and a
@@ -38,16 +39,18 @@ testbench has it.
      - serious
      - A header is compressed only when every length field equals the value
        that the frame length and the format give. Otherwise it goes raw.
-     - Padded minimum frames go raw and are restored byte-exact (not yet
-       present).
+     - ``+test=formats``, scenario "dr1 dr2 every format": padded minimum
+       frames (an IPv4 TCP acknowledgement, UDP with 8 payload bytes) go raw
+       and are restored byte-exact.
    * - DR-3
      - Hosts on ports 0 to 3 send to one destination. Slice 0 learns it with
        its own source addresses, and slices 1 to 3 then match with other
        static fields and go raw for ever.
      - serious
      - The slice number is part of the key.
-     - Four ports send to one destination and all are compressed, each with
-       its own index and sequence (not yet present).
+     - ``+test=learning``, scenario "every format every slice, dr3": four
+       ports send to one destination, and each is compressed with its own
+       index and sequence.
    * - DR-4
      - A context index has meaning only in the block that assigned it. A
        frame compressed in one of the switch's 16 blocks and sent out of
@@ -56,8 +59,9 @@ testbench has it.
      - The fabric header carries ``block_id``. Egress restores only its own
        block's headers, and leaves the others unchanged with the error flag
        and counts them. The integration rule is stated.
-     - A compressed header with a foreign block number leaves unchanged with
-       the error flag and is counted (not yet present).
+     - ``+test=formats``, scenario "dr4 egress errors": a compressed header
+       with a foreign block number leaves unchanged with the error flag and
+       is counted.
    * - DR-5
      - A full set made every frame to a third key raise a learn request, and
        each request read every replica and held all four slices' lookups.
@@ -67,9 +71,9 @@ testbench has it.
      - The lookup response says whether the set is full, and then no request
        is raised. A slice holds at most one request, and a duplicate is
        dropped after one read of one replica (R2-3).
-     - Full-set flows on two ports while a third port sustains one header a
-       cycle, with ``headers_per_kcycle`` at 1000 on the third (not yet
-       present).
+     - ``+test=learning``, scenario "dr5 full sets": misses on full sets from
+       two ports raise no request, while a third port sustains 1000 headers
+       in 1000 cycles.
    * - DR-6
      - An index freed over AHB was reused at once, while headers compressed
        with it were still in the pipelines or the packet buffer. They were
@@ -80,9 +84,8 @@ testbench has it.
        bit, and only unreserved ways are given out. The switch drains the
        block's compressed headers before releasing ``core_rst_n``. The drains
        of R2-4 complete the fix.
-     - Invalidate with headers in flight, and a learn to the same set that
-       gets no way before the release and gets it after (not yet present).
-       The learning model.
+     - ``+test=learning``, scenarios "dr6 invalidate in flight", "learn
+       before release" and "learn after release". The learning model.
    * - DR-7
      - The top's ports were wired straight to slice pins on the block edge, so
        the top had no buffer at its ports and no sites for one. The
@@ -100,14 +103,16 @@ testbench has it.
      - minor
      - Six beats (768 bits) carry the key, the static fields, the set and the
        window.
-     - Learning of every format (not yet present).
+     - ``+test=learning``, scenario "every format every slice, dr3": every
+       format is learned on every slice.
    * - DR-9
      - A VLAN, IPv6 and UDP header is 66 bytes, which neither the window nor
        a template holds, though the plan said that every format passes.
      - minor
      - That header is compressed as VLAN and IPv6, and its UDP header stays in
        the payload.
-     - VLAN, IPv6 and UDP frames are restored byte-exact (not yet present).
+     - ``+test=formats``, scenario "dr1 dr2 every format": VLAN, IPv6 and UDP
+       frames are compressed as VLAN and IPv6 and restored byte-exact.
    * - DR-10
      - The plan's utilization (cells over the core less the macros) and the
        sign-off's figure (macros counted) differ by about 14 points at the
@@ -115,7 +120,8 @@ testbench has it.
      - minor
      - The plan names its basis, both figures are reported, and the outline
        follows the plan's basis.
-     - The project's floorplan check on the placed slice.
+     - The project's floorplan check on the placed slice, which reports the
+       plan's figure (not yet run on a placed slice).
    * - R2-1
      - Every destination was learned. A frame from a port to a host behind
        another block of the switch was compressed here but had to leave
@@ -125,8 +131,9 @@ testbench has it.
      - Each slice has host address registers. The lookup response carries
        ``local``, and only frames to a host of one of the block's own ports
        are compressed or learned.
-     - Frames to a destination that is not local go raw and raise no learn
-       request (not yet present).
+     - ``+test=learning``, scenario "d1 foreign destination": frames to a
+       destination off the block, or to a host whose valid bit is clear, go
+       raw and are never learned.
    * - R2-2
      - A header that failed the length or IPv4 checksum test could still
        raise a learn request. Its template then held a wrong length or
@@ -134,8 +141,9 @@ testbench has it.
        wrong base.
      - serious
      - The learn condition is the full compressibility test and a miss.
-     - A first frame with a bad checksum is never learned, and the next good
-       frame is (not yet present).
+     - ``+test=learning``, scenario "d2 bad first frame": a first frame with
+       a bad checksum, and a padded one, raise no request, and a good frame
+       then learns.
    * - R2-3
      - The allocator's filter held only the key in flight and the last key
        written. Slices 0 and 2 both miss on key K, and slice 1 misses on key
@@ -146,8 +154,9 @@ testbench has it.
      - Step 1 reads both ways of the set from the requesting slice's replica,
        holding that slice's lookup for the cycle, and drops a request whose
        key a valid entry holds. Step 2 picks the way from the same read.
-     - Requests for one key from two slices write the key once and count one
-       ``LEARN_DUP`` (not yet present). The learning model.
+     - ``+test=learning``, scenario "d3 duplicate requests", and
+       ``+test=contention``, scenario "learning under traffic". The learning
+       model, whose seeded fault of the old filter gives this case.
    * - R2-4
      - Invalidate ended right after its replica write, while headers that
        had hit before it were still in the slices. Software found no header
@@ -160,8 +169,9 @@ testbench has it.
        ``mgmt_drain_busy``). Invalidate ends only after every slice has sent
        the headers it held at the replica write. Release takes effect only
        after every slice has sent the headers it held when it was written.
-     - Invalidate and release with headers in flight in both directions (not
-       yet present). The learning model.
+     - ``+test=learning``, scenarios "dr6 invalidate in flight" and "release
+       waits for held headers". The learning model, whose seeded faults
+       without either drain give these cases.
    * - R2-5
      - The CRC-32 static check lets a header with other static fields alias
        the learned one with a chance of one in 2^32. A port whose frames
@@ -172,8 +182,10 @@ testbench has it.
      - No CRC is used. The source MAC and source IP are compared exactly with
        the slice's host registers, and the other 44 static bits are stored
        exactly in the key entry and compared at lookup.
-     - Frames that differ from a learned header in one static field each, or
-       in the source address, go raw (not yet present).
+     - ``+test=learning``, scenario "d6 key match other static" (UDP
+       destination port, format and protocol, IPv4 flags), and
+       ``+test=formats``, scenario "dr1 dr2 every format" (another source MAC
+       or IP). No test yet varies the DEI bit alone.
    * - R2-6
      - The lookup response did not tell a key match with other static fields
        from a miss, so such a header raised a learn request. With the plan's
@@ -183,5 +195,6 @@ testbench has it.
      - The response carries ``key_match``. A key match with other static
        fields is counted as a static mismatch, sent raw, and never raises a
        learn request.
-     - A key match with other static fields goes raw, is counted, and makes
-       no second context (not yet present).
+     - ``+test=learning``, scenario "d6 key match other static": the headers
+       go raw, are counted as static mismatches, and make no second
+       context.
