@@ -200,15 +200,15 @@ Ingress, 13 cycles from ``port_rx`` to ``buf_tx``:
 =====  ===========================================================================
 cycle  work
 =====  ===========================================================================
-1      parse of Ethernet and the VLAN tag
-2      parse of IPv4 or IPv6 and UDP, field offsets and format
-3      key, set and static fields, length tests, source address compare and the first half of the IPv4 checksum sum
-4      IPv4 checksum test, and the lookup request into the slice's output register
+1      parse of Ethernet, the VLAN tag, IPv4 or IPv6 and UDP, giving the format
+2      key, static fields, source address compare and size tests
+3      set, lane select, length tests and the IPv4 checksum sum
+4      lane insert, IPv4 checksum test, and the lookup request into the slice's output register
 5      the request crosses to the top, and the replica SRAMs take the set at the end of the cycle
 6      replica read, both ways registered in the top
 7      compare of both ways, the full and local flags, into the response register
 8      the response crosses into the slice's input register
-9      state read: the register file takes the index at the end of the cycle
+9      compress or raw decision, payload shift and output lengths, and the state read, for which the register file takes the index at the end of the cycle
 10     state update with bypass, written back at the end of the cycle
 11     fabric header assembly
 12     merge of the fabric header and the shifted payload into the output register
@@ -216,8 +216,9 @@ cycle  work
 =====  ===========================================================================
 
 The request is taken at the end of cycle 5 and its response is valid in cycle
-8, three cycles later. The lane selection and the payload shift need only the
-parse, so they run in cycles 3 to 10 beside the lookup.
+8, three cycles later. The rewrite lanes need only the parse, so they work in
+cycles 3 and 4, and the sum of the carried words is formed in cycles 5 and 6
+while the lookup is in the top.
 
 Egress, 8 cycles from ``buf_rx`` to ``port_tx``:
 
