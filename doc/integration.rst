@@ -41,11 +41,13 @@ Clocks and resets
 
 The resets are asynchronous, active low, and synchronized inside the block.
 Their synchronizers need a running clock, and each reset must stay low for at
-least 20 ns (Specification, section Resets). At power-up:
+least the minimum length that Specification, section Resets, gives. At
+power-up:
 
 1. Start both clocks, with both resets low, ``scan_mode`` and ``scan_en`` low
    and ``block_id`` set.
-2. Hold both resets low for at least 20 ns after both clocks are stable.
+2. Hold both resets low for at least that length after both clocks are
+   stable.
 3. Release the resets in either order.
 4. After ``core_rst_n`` rises, the block clears its key table in 256 core
    cycles (178 ns at 1.44 GHz). Until then ``STATUS`` bit 0 is clear, the
