@@ -154,7 +154,7 @@ module hpr_allocator
     full_increment = 1'b0;
     duplicate_increment = 1'b0;
 
-    unique case (1'b1)
+    case (1'b1)
       state[CLEAR]: begin
         replica_write_next = 4'b1111;
         replica_writing_next = 1'b1;
