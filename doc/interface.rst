@@ -23,7 +23,8 @@ ignored on inputs. On outputs, window bytes at and beyond ``bytes`` are zero.
 Every link is a valid/ready link. A transfer happens on a rising clock edge
 where both ``valid`` and ``ready`` are high. Once raised, ``valid`` stays high
 and the payload stays unchanged until the transfer. ``ready`` may fall at any
-time and never depends combinationally on ``valid``.
+time and never depends combinationally on ``valid``. These rules hold outside
+a core reset, which withdraws every window that the block offers.
 
 Block ports
 -----------
@@ -154,7 +155,9 @@ field, length field or checksum covers:
 ``dei`` is the tag's DEI bit (0 without a tag), ``ip_flags_offset`` is IPv4
 bytes 6 and 7 (0 for IPv6), ``protocol`` is the IPv4 protocol or the IPv6
 next header, and ``udp_dst_port`` is 0 where the format has no UDP header.
-Format 7 gives format 6 here.
+Format 7 gives format 6 here. The DEI bit is also restored with the carried
+tag control byte, so the static field only keeps frames with another DEI
+apart.
 
 The source MAC address and source IP address are not in the entry. They are
 compared with the slice's host address registers, and a header from any other
@@ -240,6 +243,8 @@ BUSY transfers get a zero-wait OKAY. ``ID`` answers without wait states.
 Every other register lies in the core domain and answers after the crossing.
 While ``core_rst_n`` is low, or before the crossing has returned to idle
 after a core reset, an access to them ends with ERROR and has no effect.
+While ``fabric_rst_n`` is low the slave takes no transfer, and
+``ahb_hreadyout`` is high with an OKAY response.
 
 ============================  ======  =======================================================
 offset                        access  content
@@ -259,13 +264,18 @@ offset                        access  content
 ============================  ======  =======================================================
 
 Writing ``KEY_CMD`` starts the command and sets ``STATUS`` bit 1 until it ends.
+A command written while the key table is being cleared after a core reset
+waits until the clear ends.
 A read copies the entry into ``KEY_DATA0`` to ``KEY_DATA7``. An invalidate
 clears the entry's valid bit in all four replicas and ends when every slice
 has sent every header that it held when the replicas were written. A release
 first waits until every slice has sent every header that it held when the
-command was written, then clears the reserved bit in all four replicas.
+command was written, then clears the reserved bit in all four replicas. A
+release of an entry whose valid bit is set leaves the entry unchanged, since
+software must invalidate an index before it releases it.
 
-Counters are 32 bits, wrap, and are cleared by the core reset.
+Counters are 32 bits, wrap, and are cleared by the core reset, as are the
+host registers. Counters 0, 2 and 3 count compressible headers only.
 
 ===  ==================================================================
 k    slice counter
@@ -320,7 +330,9 @@ bits ``256+8i+7:256+8i`` are byte ``i`` of the header window (the frame's first
 has transferred.
 
 Table. ``table_ready`` is high once the key table is cleared after the core
-reset, and the slice's ``port_rx_ready`` stays low until then. A template
+reset, and the slice's ``port_rx_ready`` stays low until then.
+``buf_rx_ready`` rises once the slice's reset synchronizer has released, without
+waiting for the clear. A template
 write is ``table_wr_valid`` for one cycle with ``table_wr_index[8:0]``,
 ``table_wr_quarter[1:0]`` and ``table_wr_data[127:0]``, which holds template
 bytes ``16q`` to ``16q+15`` (byte ``16q+j`` in bits ``8j+7:8j``). A state
