@@ -276,9 +276,10 @@ module hpr_allocator
               state_next = '0;
               state_next[DRAIN] = 1'b1;
             end
+            // a valid entry keeps its reservation, so a release before the invalidate changes nothing
             default: begin
               replica_entry_next[ENTRY_RESERVED:BEAT_BITS] = command_way_entry[ENTRY_RESERVED:BEAT_BITS];
-              replica_entry_next[ENTRY_RESERVED] = 1'b0;
+              replica_entry_next[ENTRY_RESERVED] = command_way_entry[ENTRY_VALID];
               replica_write_next = command_write_half;
               replica_writing_next = 1'b1;
               command_busy_next = 1'b0;
