@@ -383,6 +383,11 @@ reset's assertion as well as its release, so its clock must run while the
 reset is low. In scan mode the
 pin drives the reset directly.
 
+A reset ends at the second rising edge of its clock after the pin rises,
+when the synchronizer releases. The first transfer that the logic behind it
+takes is in the cycle after that edge. An AHB master on the same fabric reset,
+synchronized the same way, meets this rule by itself.
+
 While a reset is low, no port accepts a transfer into the logic behind it.
 Each reset alone has this effect:
 
@@ -404,9 +409,9 @@ AHB                      an access to a core register ends with ERROR and    the
                          has no effect while the core is in reset and        ``ahb_hreadyout`` high with OKAY, as AHB-Lite
                          until the crossing is idle again, and ``ID``        requires of a slave in reset
                          still answers
-access in the crossing   ends with ERROR, and whatever it wrote is cleared   abandoned on the fabric side, while the core side
-                         by the reset                                        completes it whole or not at all, then returns
-                                                                             to idle
+access in the crossing   ends with ERROR, unless the core side had           abandoned on the fabric side, while the core side
+                         acknowledged it before the reset. Then it ends      completes it whole or not at all, then returns
+                         OKAY, and the reset clears what it wrote            to idle
 =======================  ==================================================  ==================================================
 
 The link rule that ``valid`` stays high until the transfer holds outside a
