@@ -13,6 +13,9 @@ SIGNOFF := signoff run -j $(THREADS)
 
 all: check
 
+# keep every built file, since the stages chain through pattern rules
+.SECONDARY:
+
 # ci
 # Each step runs on its own and the run goes on past a failed step, so that
 # one landing reports every miss. The last line counts the steps.

@@ -57,7 +57,7 @@ ORIENTATIONS = {
 SIDES = {"W": (-1, 0), "E": (1, 0), "S": (0, -1), "N": (0, 1)}
 PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF)")
 SCAN_FLOP = re.compile(r"^SDF")
-REPEATER = re.compile(r"^(BUF|INV|HB\d)")
+REPEATER = re.compile(r"^(BUF|INV|CKINV|HB\d)")
 
 
 # tokens
