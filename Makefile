@@ -52,7 +52,7 @@ unit:
 	python3 -m unittest discover -s tests -p "test_*.py"
 
 floorplan-check-%: $(BUILD_DIR)/%/6_placed.odb
-	python3 scripts/check_floorplan.py $* --def $(BUILD_DIR)/$*/6_placed.def \
+	python3 scripts/check_floorplan.py $* --def $(BUILD_DIR)/$*/6_placed.def --pending signoff/pending \
 		--settings flow/$*/setup.tcl --settings flow/$*/floorplan.tcl \
 		$(if $(filter hpr_top,$*),--lef $(BUILD_DIR)/hpr_slice/hpr_slice.lef)
 

@@ -603,13 +603,35 @@ def read_settings(paths):
 # checks
 
 class Report:
-    def __init__(self):
-        self.failed = []
+    def __init__(self, level, pending):
+        self.level = level
+        self.pending = pending
+        self.failed, self.open, self.stale = [], [], []
 
     def rule(self, name, passed, text):
-        print(f"{'PASS' if passed else 'FAIL'} {name:<12} {text}")
-        if not passed:
+        reason = self.pending.get(f"floorplan/{self.level}/{name}")
+        if passed and reason is not None:
+            self.stale.append(name)
+            print(f"FAIL {name:<12} {text} [passes, but signoff/pending still lists it]")
+        elif passed:
+            print(f"PASS {name:<12} {text}")
+        elif reason is not None:
+            self.open.append(name)
+            print(f"OPEN {name:<12} {text} [open: {reason}]")
+        else:
             self.failed.append(name)
+            print(f"FAIL {name:<12} {text}")
+
+
+def read_pending(path):
+    rows = {}
+    if path is None:
+        return rows
+    for line in Path(path).read_text().splitlines():
+        if line.strip() and not line.lstrip().startswith("#"):
+            key, _, reason = line.strip().partition(" ")
+            rows[key] = reason.strip()
+    return rows
 
 
 def macro_area(box, core):
@@ -972,11 +994,12 @@ def main(argv=None):
     parser.add_argument("--def", dest="def_file", required=True, help="the placed DEF")
     parser.add_argument("--settings", action="append", required=True, help="the flow's settings and floorplan for the level")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files, such as a hardened block's")
+    parser.add_argument("--pending", help="the pending list, whose rows floorplan/LEVEL/RULE keep a miss open")
     parser.add_argument("--lef-dir", default=os.path.expandvars("$FLOW_HOME/platforms/asap7/lef"))
     args = parser.parse_args(argv)
 
-    report = Report()
     try:
+        report = Report(args.level, read_pending(args.pending))
         settings = read_settings(args.settings)
         folder = Path(args.lef_dir)
         library = Library([folder] + [Path(path).parent for path in args.lef])
@@ -1003,9 +1026,12 @@ def main(argv=None):
     check_orientation(report, design, library, args.level)
     check_layers(report, design, library, args.level, settings)
     check_scan(report, design, library, args.level, settings)
-    if report.failed:
-        print(f"FLOORPLAN FAIL: {', '.join(report.failed)}")
+    if report.failed or report.stale:
+        print(f"FLOORPLAN FAIL: {', '.join(report.failed + report.stale)}")
         return 1
+    if report.open:
+        print(f"FLOORPLAN OPEN: {', '.join(report.open)}")
+        return 0
     print("FLOORPLAN PASS")
     return 0
 

@@ -23,8 +23,10 @@ EXPECTED_TOP = {
 }
 
 
-def run(case, level="hpr_slice"):
+def run(case, level="hpr_slice", pending=None):
     arguments = ["--def", str(CASES / f"{case}.def")]
+    if pending:
+        arguments += ["--pending", str(CASES / pending)]
     if level == "hpr_top":
         arguments += ["--settings", str(CASES / "settings_top.tcl"), "--lef", str(CASES / "slice.lef")]
     else:
@@ -50,6 +52,17 @@ class CheckFloorplanTest(unittest.TestCase):
                 self.assertEqual(code, 1, output)
                 self.assertEqual(set(re.findall(r"^FAIL (\w+)", output, re.M)), failing, output)
                 self.assertRegex(output, r"(?m)^PASS chains +36 chains")
+
+    def test_pending_rows_keep_misses_open(self):
+        code, output = run("halo", pending="pending_open")
+        self.assertEqual(code, 0, output)
+        self.assertEqual(set(re.findall(r"^OPEN (\w+)", output, re.M)), EXPECTED["halo"], output)
+        self.assertIn("FLOORPLAN OPEN", output)
+
+    def test_pending_row_of_a_passing_rule_fails(self):
+        code, output = run("halo", pending="pending_stale")
+        self.assertEqual(code, 1, output)
+        self.assertRegex(output, r"(?m)^FAIL pins .*still lists it")
 
     def test_unknown_statement_fails_with_its_line(self):
         code, output = run("syntax")
