@@ -559,7 +559,7 @@ class Block:
             self.key_data = entry.bits()
         elif operation == OP_INVALIDATE:
             entry.valid = False
-        elif operation == OP_RELEASE:
+        elif operation == OP_RELEASE and not entry.valid:
             entry.reserved = False
 
     def register_kind(self, address):

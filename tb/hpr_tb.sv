@@ -971,6 +971,17 @@ module hpr_tb;
     join
   endtask
 
+  // a reset ends at the second rising edge after its pin rises, and the command after this one
+  // takes the cycle that follows that edge
+  task automatic settle(int domains);
+    if (domains[0]) begin
+      @(posedge core_clk);
+    end
+    if (domains[1]) begin
+      @(posedge fabric_clk);
+    end
+  endtask
+
   task automatic command_reset(logic [255:0] command);
     int domains;
     int action;
@@ -978,12 +989,16 @@ module hpr_tb;
     action = argument(command, 1);
     if (action == RESET_PULSE) begin
       pulse(domains, argument(command, 2) / 1000.0, argument(command, 3) / 1000.0, argument(command, 4) / 1000.0);
+      settle(domains);
     end else begin
       if (domains[0]) begin
         core_rst_n = action == RESET_RELEASE;
       end
       if (domains[1]) begin
         fabric_rst_n = action == RESET_RELEASE;
+      end
+      if (action == RESET_RELEASE) begin
+        settle(domains);
       end
     end
   endtask
@@ -1020,6 +1035,7 @@ module hpr_tb;
         end
         #0.1;
         pulse(domains, RESET_NS, RESET_NS, 0.0);
+        settle(domains);
       end
     join
     if (!aborted && !write && response === 1'b0 && data !== old_value) begin

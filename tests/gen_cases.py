@@ -1092,6 +1092,11 @@ def ahb(case):
     for k in range(8):
         case.read(hpr.REG_KEY_DATA + 4 * k)
 
+    # a release of a valid entry leaves it as it is
+    case.key_command(hpr.OP_RELEASE, index_of(case, flows[2]))
+    case.check_entry(index_of(case, flows[2]))
+    case.phase(hit_streams(case, [flows[2]], 4))
+
     case.note("key command while busy")
     target_index = index_of(case, flows[1])
     case.stall(0, LINK_BUF_TX, True)

@@ -182,6 +182,8 @@ class Allocation(unittest.TestCase):
         self.assertEqual(block.learn_full, 1)
         self.assertTrue(block.ingress(2, *flows[2].frame(rng)).lookup.full)
 
+        block.write(hpr.REG_KEY_CMD, (hpr.OP_RELEASE << 16) | 0x033)
+        self.assertTrue(block.entries[0x033].reserved)
         block.write(hpr.REG_KEY_CMD, (hpr.OP_INVALIDATE << 16) | 0x033)
         self.assertEqual(block.ingress(0, *flows[0].frame(rng)).reason, "full")
         block.write(hpr.REG_KEY_CMD, (hpr.OP_RELEASE << 16) | 0x033)
