@@ -81,4 +81,110 @@ module hpr_slice #(
   output logic         mgmt_drain_busy
 );
 
+  logic       rst_n;
+  logic [7:0] count_event;
+  logic       ingress_drain_busy;
+  logic       egress_drain_busy;
+
+  hpr_reset_sync u_reset_sync (
+    .clk         (core_clk),
+    .async_rst_n (core_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n       (rst_n)
+  );
+
+  hpr_ingress #(
+    .REWRITE_LANES (REWRITE_LANES)
+  ) u_ingress (
+    .core_clk              (core_clk),
+    .rst_n                 (rst_n),
+    .scan_en               (scan_en),
+    .port_rx_valid         (port_rx_valid),
+    .port_rx_ready         (port_rx_ready),
+    .port_rx_data          (port_rx_data),
+    .port_rx_len           (port_rx_len),
+    .buf_tx_valid          (buf_tx_valid),
+    .buf_tx_ready          (buf_tx_ready),
+    .buf_tx_data           (buf_tx_data),
+    .buf_tx_len            (buf_tx_len),
+    .buf_tx_bytes          (buf_tx_bytes),
+    .buf_tx_consumed       (buf_tx_consumed),
+    .buf_tx_error          (buf_tx_error),
+    .lookup_valid          (lookup_valid),
+    .lookup_ready          (lookup_ready),
+    .lookup_key            (lookup_key),
+    .lookup_static         (lookup_static),
+    .lookup_set            (lookup_set),
+    .lookup_resp_valid     (lookup_resp_valid),
+    .lookup_resp_hit       (lookup_resp_hit),
+    .lookup_resp_key_match (lookup_resp_key_match),
+    .lookup_resp_full      (lookup_resp_full),
+    .lookup_resp_local     (lookup_resp_local),
+    .lookup_resp_index     (lookup_resp_index),
+    .learn_valid           (learn_valid),
+    .learn_ready           (learn_ready),
+    .learn_data            (learn_data),
+    .table_ready           (table_ready),
+    .table_init_valid      (table_init_valid),
+    .table_init_index      (table_init_index),
+    .mgmt_block_id         (mgmt_block_id),
+    .mgmt_slice_id         (mgmt_slice_id),
+    .mgmt_host_valid       (mgmt_host_valid),
+    .mgmt_host_mac         (mgmt_host_mac),
+    .mgmt_host_ipv4        (mgmt_host_ipv4),
+    .mgmt_host_ipv6        (mgmt_host_ipv6),
+    .drain_req             (mgmt_drain_req),
+    .drain_busy            (ingress_drain_busy),
+    .count_received        (count_event[7]),
+    .count_compressed      (count_event[0]),
+    .count_raw             (count_event[1]),
+    .count_mismatch        (count_event[2]),
+    .count_learn           (count_event[3])
+  );
+
+  hpr_egress #(
+    .REWRITE_LANES (REWRITE_LANES)
+  ) u_egress (
+    .core_clk         (core_clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .buf_rx_valid     (buf_rx_valid),
+    .buf_rx_ready     (buf_rx_ready),
+    .buf_rx_data      (buf_rx_data),
+    .buf_rx_len       (buf_rx_len),
+    .port_tx_valid    (port_tx_valid),
+    .port_tx_ready    (port_tx_ready),
+    .port_tx_data     (port_tx_data),
+    .port_tx_len      (port_tx_len),
+    .port_tx_bytes    (port_tx_bytes),
+    .port_tx_consumed (port_tx_consumed),
+    .port_tx_error    (port_tx_error),
+    .table_wr_valid   (table_wr_valid),
+    .table_wr_index   (table_wr_index),
+    .table_wr_quarter (table_wr_quarter),
+    .table_wr_data    (table_wr_data),
+    .block_id         (mgmt_block_id),
+    .drain_req        (mgmt_drain_req),
+    .drain_busy       (egress_drain_busy),
+    .count_restored   (count_event[4]),
+    .count_stripped   (count_event[5]),
+    .count_error      (count_event[6])
+  );
+
+  hpr_slice_mgmt u_mgmt (
+    .core_clk           (core_clk),
+    .rst_n              (rst_n),
+    .count_event        (count_event),
+    .mgmt_rd_valid      (mgmt_rd_valid),
+    .mgmt_rd_addr       (mgmt_rd_addr),
+    .mgmt_rd_data       (mgmt_rd_data),
+    .mgmt_drain_req     (mgmt_drain_req),
+    .ingress_drain_busy (ingress_drain_busy),
+    .egress_drain_busy  (egress_drain_busy),
+    .mgmt_drain_busy    (mgmt_drain_busy)
+  );
+
+  // scan chains are stitched after synthesis
+  assign scan_out = '0;
+
 endmodule

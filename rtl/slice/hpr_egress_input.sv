@@ -1,0 +1,38 @@
+module hpr_egress_input (
+  input  logic         core_clk,
+  input  logic         scan_en,
+  input  logic         take,
+  input  logic [511:0] buf_rx_data,
+  input  logic [13:0]  buf_rx_len,
+  input  logic         skid_valid,
+  input  logic         load,
+  output logic [511:0] data,
+  output logic [13:0]  len
+);
+
+  logic [511:0] skid_data;
+  logic [13:0]  skid_len;
+
+  // The skid register takes every transfer, which keeps the stall out of its
+  // clock enable. It counts as full only when the input register could not take it.
+  hpr_egress_register #(
+    .WIDTH (526)
+  ) u_skid (
+    .core_clk (core_clk),
+    .scan_en  (scan_en),
+    .load     (take),
+    .data_in  ({buf_rx_data, buf_rx_len}),
+    .data_out ({skid_data, skid_len})
+  );
+
+  hpr_egress_register #(
+    .WIDTH (526)
+  ) u_input (
+    .core_clk (core_clk),
+    .scan_en  (scan_en),
+    .load     (load),
+    .data_in  (skid_valid ? {skid_data, skid_len} : {buf_rx_data, buf_rx_len}),
+    .data_out ({data, len})
+  );
+
+endmodule
