@@ -62,10 +62,11 @@ set_output_delay {*}$core -max [expr {0.60 * $core_period}] $top_out
 set_output_delay {*}$core -min 0 $top_out
 
 # static inputs
-# block and slice numbers and host addresses change only while no traffic runs,
-# so they are bounded to one period with no hold requirement
+# Block and slice numbers and host addresses change only while no traffic runs,
+# so they have no hold requirement. The top drives them from registers, so
+# they are bounded to the capturing side's 60% of the period.
 set static_in [get_ports {mgmt_block_id* mgmt_slice_id* mgmt_host_*}]
-set_max_delay -ignore_clock_latency $core_period -from $static_in
+set_max_delay -ignore_clock_latency [expr {0.60 * $core_period}] -from $static_in
 set_false_path -hold -from $static_in
 
 # reset
