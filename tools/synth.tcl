@@ -23,8 +23,9 @@ foreach library $libraries {
     read_liberty $library
 }
 
-# the platform's bars, and every flop without a scan twin
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
+# the platform's bars, every flop without a scan twin, and the full adder,
+# whose chains are slow at SS
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* FAx1*}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -65,7 +66,6 @@ report_cell_usage > $out/synth/cells.txt
 report_estimate -path_count 4 > $out/synth/estimate.txt
 report_checks -path_count 20 -digits 1 > $out/synth/timing.txt
 write_netlist $out/synth.v
-write_cell_counts -netlist $out/synth.v -top $top $out/synth/counts.txt
 
 # equivalence reference and job
 # the checker runs in the real build folder, one level above these files

@@ -2,3 +2,8 @@
 
 # every port keeps a buffer of its own, which sign-off asks for
 set_opt_config -keep_port_buffers 1
+
+# the links that cross the other row's slice keep to M7, the one layer over it
+if {[llength $crossing_pins]} {
+    set_net_routing -layers M7 [get_nets -of_objects [get_pins $crossing_pins]]
+}
