@@ -65,8 +65,9 @@ proc settings {} {
     global sdc platform
     read_sdc $sdc
     source $platform/setRC.tcl
-    # the platform's bars and every flop without a scan twin; the scan flops are free for sizing
-    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
+    # the platform's bars, every flop without a scan twin and the full adder; the
+    # scan flops are free for sizing
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* FAx1*}
     hook settings
 }
 

@@ -15,7 +15,7 @@ RESETS_hpr_top := core_rst_n fabric_rst_n
 VIEW_CORNERS := slow typical fast
 
 .SECONDEXPANSION:
-.PRECIOUS: $(foreach stage,synth.v 1_floorplan.odb 2_scan.odb 3_global_place.odb 4_repair_design.odb 5_repair_timing.odb 6_placed.odb,$(BUILD_DIR)/%/$(stage))
+.PRECIOUS: $(foreach stage,synth.v 6_placed.png 1_floorplan.odb 2_scan.odb 3_global_place.odb 4_repair_design.odb 5_repair_timing.odb 6_placed.odb,$(BUILD_DIR)/%/$(stage))
 
 # synthesis
 $(BUILD_DIR)/%/synth.v: designs/%.json constraints/%.func.sdc tools/synth.tcl $$(call design_files,$$*)

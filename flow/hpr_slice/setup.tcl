@@ -6,6 +6,7 @@ set top_layer M6
 set scan_chains 8
 set first_scan_chain 0
 set scan_clocks {core_clk 8}
-set place_density 0.62
+set place_options {-timing_driven -density 0.62}
 set template_pattern {u_bank(\d)_quarter(\d)}
 set state_pattern {g_file\[(\d)\]}
+set crossing_pins {}

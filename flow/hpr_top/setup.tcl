@@ -6,6 +6,10 @@ set top_layer M7
 set scan_chains 4
 set first_scan_chain 32
 set scan_clocks {core_clk 3 fabric_clk 1}
-set place_density 0.55
+# The strips hold a buffer for every port. Timing-driven placement sizes these
+# up before it spreads them, which overflows the strips, so the top is placed
+# by wire length and its repairs size the buffers where they stand.
+set place_options {-density 0.55}
 set replica_pattern {u_replica(\d)\.u_way(\d)_half(\d)}
 set slice_pattern {u_slice(\d)}
+set crossing_pins {u_slice0/buf_* u_slice1/buf_* u_slice2/port_* u_slice3/port_*}
