@@ -10,7 +10,7 @@ SIM_BENCH := tb/hpr_tb.sv
 SIM_SOURCES := $(SIM_MODELS) $(SIM_DESIGN) $(SIM_BENCH)
 SIM_CASES := $(foreach run,$(SIM_RUNS),tests/cases/$(subst -,_s,$(run)).script.hex)
 
-.PHONY: sim sim-build sim-cases sim-clean
+.PHONY: sim sim-build sim-cases sim-clean sim-force
 
 sim-cases:
 	python3 tests/gen_cases.py
@@ -25,27 +25,30 @@ $(SIM_BUILD)/verilator/hpr_tb: $(SIM_SOURCES)
 
 # one run: make build/sim/verilator/learning-2.log
 # The reset run also starts from random register and memory contents.
-$(SIM_BUILD)/verilator/%.log: $(SIM_BUILD)/verilator/hpr_tb FORCE
+$(SIM_BUILD)/verilator/%.log: $(SIM_BUILD)/verilator/hpr_tb sim-force
 	@test=$(word 1,$(subst -, ,$*)); seed=$(word 2,$(subst -, ,$*)); \
 	extra=$$(test $$test = resets && echo "+verilator+rand+reset+2 +verilator+seed+$$seed"); \
 	start=$$(date +%s%N); \
 	$(SIM_BUILD)/verilator/hpr_tb +test=$$test +seed=$$seed +verilator+error+limit+30 $$extra \
 		+period_ns=$(SIM_PERIOD_NS) > $@ 2>&1; \
-	echo "$*: $$(tail -1 $@), $$(( ($$(date +%s%N) - start) / 1000000 )) ms"
+	echo "$*: $$(grep -E '^BENCH' $@ | tail -1), $$(grep -c -E '%Error|Assertion failed' $@) errors, $$(( ($$(date +%s%N) - start) / 1000000 )) ms"
 
 sim: $(SIM_BUILD)/verilator/hpr_tb
 	@rm -f $(SIM_BUILD)/failures.txt
 	@$(MAKE) --no-print-directory -j $(SIM_THREADS) $(foreach run,$(SIM_RUNS),$(SIM_BUILD)/verilator/$(run).log)
-	@for run in $(SIM_RUNS); do \
-		grep -H -E "Error|BENCH FAIL" $(SIM_BUILD)/verilator/$$run.log | head -5 >> $(SIM_BUILD)/failures.txt; \
+	@passed=0; for run in $(SIM_RUNS); do \
+		log=$(SIM_BUILD)/verilator/$$run.log; \
+		grep -H -E "%Error|BENCH FAIL" $$log | head -5 >> $(SIM_BUILD)/failures.txt; \
+		if test "$$(grep -E '^BENCH' $$log | tail -1)" = "BENCH PASS" && ! grep -q -E "%Error|Assertion failed" $$log; then \
+			passed=$$((passed + 1)); \
+		fi; \
 	done; \
-	passed=$$(for run in $(SIM_RUNS); do tail -1 $(SIM_BUILD)/verilator/$$run.log; done | grep -c "^BENCH PASS$$"); \
 	echo "$$passed passed, $$(( $(words $(SIM_RUNS)) - passed )) failed"; \
 	test $$passed -eq $(words $(SIM_RUNS))
 
 sim-clean:
 	rm -rf $(SIM_BUILD)
 
-FORCE:
+sim-force:
 
 -include tools/sim-poppy.mk
