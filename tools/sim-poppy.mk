@@ -5,7 +5,7 @@ POPPY_SEED ?= 7
 
 # four-state runs: make build/sim/poppy/ahb-1.log
 # A run passes when poppy exits 0, which a failed assertion prevents, and the bench ends with BENCH PASS.
-$(POPPY_BUILD)/%.log: $(SIM_SOURCES) FORCE
+$(POPPY_BUILD)/%.log: $(SIM_SOURCES) sim-force
 	@mkdir -p $(@D)
 	@test=$(word 1,$(subst -, ,$*)); seed=$(word 2,$(subst -, ,$*)); \
 	poppy sim $(SIM_SOURCES) --top hpr_tb --seed $$seed --threads 1 --build-threads 1 \
