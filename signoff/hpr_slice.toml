@@ -34,6 +34,18 @@ modes = ["func"]
 input_pct = [0, 40]
 output_pct = [0, 60]
 
+# scan ports keep the tester's 40% in every mode, and in shift mode so does every other port
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"

@@ -14,6 +14,18 @@ sdc = ["constraints/hpr_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/hpr_top.shift.sdc"]
 
+# scan ports keep the tester's 40% in every mode, and in shift mode so does every other port
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.v"]
