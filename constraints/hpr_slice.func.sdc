@@ -75,5 +75,8 @@ set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # scan
-set_input_delay {*}$core 0 [get_ports scan_in*]
-set_output_delay {*}$core 0 [get_ports scan_out*]
+# the chains come from the top's south edge like the port links, with their budget
+set_input_delay {*}$core -max [expr {0.40 * $core_period + $crossing}] [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max [expr {0.40 * $core_period + $crossing}] [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
