@@ -15,7 +15,7 @@ RESETS_hpr_top := core_rst_n fabric_rst_n
 VIEW_CORNERS := slow typical fast
 
 .SECONDEXPANSION:
-.PRECIOUS: $(foreach stage,synth.v 6_placed.png 1_floorplan.odb 2_scan.odb 3_global_place.odb 4_repair_design.odb 5_repair_timing.odb 6_placed.odb,$(BUILD_DIR)/%/$(stage))
+.PRECIOUS: $(foreach stage,synth.v 6_placed.png 1_floorplan.odb 2_scan.odb 3_global_place.odb 4_repair_design.odb 5_repair_timing.odb 6_placed.odb 7_clock.odb,$(BUILD_DIR)/%/$(stage))
 
 # synthesis
 $(BUILD_DIR)/%/synth.v: designs/%.json constraints/%.func.sdc tools/synth.tcl $$(call design_files,$$*)
@@ -49,6 +49,9 @@ $(BUILD_DIR)/%/5_repair_timing.odb: $(BUILD_DIR)/%/4_repair_design.odb flow/5_re
 $(BUILD_DIR)/%/6_placed.odb: $(BUILD_DIR)/%/5_repair_timing.odb flow/6_placed.tcl flow/report.tcl $(LAYOUT_FILES)
 	LEVEL=$* $(LAYOUT) -log $(@D)/logs/6_placed.log flow/6_placed.tcl
 
+$(BUILD_DIR)/%/7_clock.odb: $(BUILD_DIR)/%/6_placed.odb flow/7_clock.tcl flow/%/clock.tcl $(LAYOUT_FILES)
+	LEVEL=$* $(LAYOUT) -log $(@D)/logs/7_clock.log flow/7_clock.tcl
+
 $(BUILD_DIR)/%/6_placed.png: $(BUILD_DIR)/%/6_placed.odb flow/picture.tcl
 	LEVEL=$* QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -log $(@D)/logs/picture.log flow/picture.tcl
 
@@ -67,3 +70,4 @@ equivalence-%: $(BUILD_DIR)/%/equivalence.log ;
 floorplan-%: $(BUILD_DIR)/%/1_floorplan.odb ;
 place-%: $(BUILD_DIR)/%/6_placed.odb $(BUILD_DIR)/%/6_placed.png ;
 views-hpr_slice: $(SLICE_VIEWS) ;
+clock-%: $(BUILD_DIR)/%/7_clock.odb ;

@@ -1,0 +1,15 @@
+# tree
+# The platform takes clock wires at 51 ohm a um; the tree's M5 has 19, and with
+# it and LVT buffers a tree of this size is about 300 ps deep.
+set_wire_rc -clock -layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root BUFx16f_ASAP7_75t_L
+
+# the registers at the ports stand within 30 ps of the mean arrival
+set clock_skew 30
+
+# macros on the register tree
+set macro_clock_pins {clk rclk wclk}
+
+# hold inside the slice reads some 6 ps worse at the top, so the slice keeps that much
+set hold_margin 6
