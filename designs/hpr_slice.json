@@ -73,7 +73,7 @@
   "macros": ["fakeram_256x128", "fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/hpr_slice/setup.tcl",
     "sdc": ["constraints/hpr_slice.func.sdc"]
   },
   "goal": {

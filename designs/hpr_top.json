@@ -74,7 +74,7 @@
   "macros": ["fakeram_256x128", "fakeregfile_128x64", "hpr_slice"],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/hpr_top/setup.tcl",
     "sdc": ["constraints/hpr_top.func.sdc"]
   },
   "goal": {
