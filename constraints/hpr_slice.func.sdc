@@ -21,7 +21,7 @@ set_case_analysis 0 [get_ports scan_mode]
 # environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
-set_load 31 [get_ports {port_rx_ready port_tx_* buf_rx_ready buf_tx_*} -filter "direction == output"]
+set_load 31 [get_ports {port_rx_ready port_tx_* buf_rx_ready buf_tx_* scan_out*} -filter "direction == output"]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
