@@ -62,9 +62,12 @@ proc save_stage {name} {
 }
 
 proc settings {} {
-    global sdc platform
+    global sdc platform signal_layers
     read_sdc $sdc
     source $platform/setRC.tcl
+    if {[llength $signal_layers]} {
+        set_wire_rc -signal -layers $signal_layers
+    }
     # the platform's bars, every flop without a scan twin and the full adder; the
     # scan flops are free for sizing
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* FAx1*}

@@ -1,20 +1,37 @@
 # scan chains
-# Each clock's scan flops are ordered along a serpentine of 10 um strips and cut
-# into as many runs as the clock has chains, so that a chain holds one clock
-# and its links stay short. A synchronizer's first stage goes straight before
-# its second, so that it feeds nothing else and no chain ends on it.
+# Each clock's scan flops are cut into as many bands as the clock has chains,
+# side by side along the edge that holds the scan pins. A chain runs out from
+# that edge through one half of its band and back through the other, so that
+# both its ends lie at the pins and its links stay short. A synchronizer's
+# first stage goes straight before its second, so that it feeds nothing else
+# and no chain ends on it.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc serpentine {units} {
-    set strip [ord::microns_to_dbu 10]
+proc chains {units count} {
+    global scan_side
+    set die [[ord::get_db_block] getDieArea]
     set keyed {}
     foreach unit $units {
         lassign [[lindex $unit 0] getLocation] x y
-        set row [expr {$y / $strip}]
-        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $unit]
+        switch $scan_side {
+            east {lappend keyed [list $y [expr {[$die xMax] - $x}] $unit]}
+            west {lappend keyed [list $y $x $unit]}
+            south {lappend keyed [list $x $y $unit]}
+            north {lappend keyed [list $x [expr {[$die yMax] - $y}] $unit]}
+        }
     }
-    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+    set keyed [lsort -integer -index 0 $keyed]
+    set runs {}
+    for {set c 0} {$c < $count} {incr c} {
+        set first [expr {$c * [llength $keyed] / $count}]
+        set last [expr {($c + 1) * [llength $keyed] / $count - 1}]
+        set middle [expr {($first + $last) / 2}]
+        set out [lsort -integer -index 1 [lrange $keyed $first $middle]]
+        set back [lsort -integer -decreasing -index 1 [lrange $keyed [expr {$middle + 1}] $last]]
+        lappend runs [concat {*}[lmap entry [concat $out $back] { lindex $entry 2 }]]
+    }
+    return $runs
 }
 
 proc output_net {inst pin} {
@@ -25,6 +42,27 @@ proc output_net {inst pin} {
         $iterm connect $net
     }
     return $net
+}
+
+# a net that nothing reads goes, with the cells that drove only it
+proc sweep {net} {
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $loads] || [llength [$net getBTerms]]} {
+        return
+    }
+    set drivers [lmap iterm [$net getITerms] { $iterm getInst }]
+    odb::dbNet_destroy $net
+    foreach inst $drivers {
+        set inputs [lmap iterm [$inst getITerms] { if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue; $iterm getNet }]
+        set outputs [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue; set iterm }]
+        if {![llength $outputs]} {
+            puts "removed [$inst getName], which drove only a scan output"
+            odb::dbInst_destroy $inst
+            foreach input $inputs {
+                sweep $input
+            }
+        }
+    }
 }
 
 set scan_buffer [$db findMaster BUFx2_ASAP7_75t_L]
@@ -58,10 +96,7 @@ dict for {clock count} $scan_clocks {
         lappend units $unit
     }
 
-    set ordered [serpentine $units]
-    for {set c 0} {$c < $count} {incr c} {
-        set run [concat {*}[lrange $ordered [expr {$c * [llength $ordered] / $count}] [expr {($c + 1) * [llength $ordered] / $count - 1}]]]
-
+    foreach run [chains $units $count] {
         # scan_in to the first flop, each QN to the next SI
         set net [[$block findBTerm "scan_in\[$port\]"] getNet]
         foreach inst $run {
@@ -75,16 +110,8 @@ dict for {clock count} $scan_clocks {
         set old [$bterm getNet]
         set name [$old getName]
         $bterm disconnect
-        set drivers [lmap iterm [$old getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getInst }]
-        if {[llength [$old getITerms]] == [llength $drivers]} {
-            foreach inst $drivers {
-                puts "removed [$inst getName], which drove only a scan output"
-                odb::dbInst_destroy $inst
-            }
-            odb::dbNet_destroy $old
-        } else {
-            $old rename ${name}_inner
-        }
+        $old rename ${name}_netlist
+        sweep $old
         set port_net [odb::dbNet_create $block $name]
         $bterm connect $port_net
         set last [lindex $run end]

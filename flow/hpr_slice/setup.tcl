@@ -10,3 +10,5 @@ set place_options {-timing_driven -density 0.62}
 set template_pattern {u_bank(\d)_quarter(\d)}
 set state_pattern {g_file\[(\d)\]}
 set crossing_pins {}
+set scan_side east
+set signal_layers {}

@@ -13,3 +13,6 @@ set place_options {-density 0.55}
 set replica_pattern {u_replica(\d)\.u_way(\d)_half(\d)}
 set slice_pattern {u_slice(\d)}
 set crossing_pins {u_slice0/buf_* u_slice1/buf_* u_slice2/port_* u_slice3/port_*}
+set scan_side south
+# the top's nets are long and run on M4 to M7, where the platform's mean of all layers overstates them
+set signal_layers {M4 M5}
