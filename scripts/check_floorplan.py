@@ -20,6 +20,8 @@ LEVELS = {
         "supply_layer": "M6",
         "pins": [("port_*", "S"), ("buf_*", "N"), ("*", "E")],
         "middle": ["core_clk"],
+        "at_channel": [],
+        "at_spine": [],
         "macros": {"fakeram_256x128": 8, "fakeregfile_128x64": 4},
         "facing": [("fakeram_256x128", "*", "E"), ("fakeregfile_128x64", "*", "W")],
         "orientation": [],
@@ -31,10 +33,14 @@ LEVELS = {
         "utilization": None,
         "max_layer": "M7",
         "supply_layer": None,
-        "pins": [("port*", "S"), ("buf*", "N"), ("ahb_*", "W"), ("core_clk", "S"), ("scan_*", "S")],
+        "pins": [("port*", "S"), ("buf*", "N"), ("ahb_*", "W"), ("fabric_*", "W"), ("core_clk", "S"), ("core_rst_n", "S"),
+                 ("block_id*", "S"), ("scan_*", "S")],
+        "at_channel": ["ahb_*", "fabric_*"],
+        "at_spine": ["core_clk", "core_rst_n", "block_id*", "scan_*"],
         "middle": [],
         "macros": {"fakeram_256x128": 16, "hpr_slice": 4},
-        "facing": [("fakeram_256x128", "*", "EW")],
+        "facing": [("fakeram_256x128", "*u_replica[02]*u_way0*", "W"), ("fakeram_256x128", "*u_replica[13]*u_way0*", "E"),
+                   ("fakeram_256x128", "*u_replica[02]*u_way1*", "E"), ("fakeram_256x128", "*u_replica[13]*u_way1*", "W")],
         "orientation": [("u_slice0", "N"), ("u_slice1", "FN"), ("u_slice2", "N"), ("u_slice3", "FN")],
         "chains": 36,
         "own_chains": 4,
@@ -760,14 +766,14 @@ def check_pins(report, design, level, top_rows):
                 die[2] - die[0], (box[0] + box[2]) / 2 - (die[0] + die[2]) / 2)
             if abs(middle) > MIDDLE_SHARE * length:
                 wrong.append(f"{port.name} {abs(middle):.1f} um from the middle of its edge")
-        if top_rows and fnmatch.fnmatchcase(port.name, "ahb_*"):
+        if top_rows and any(fnmatch.fnmatchcase(port.name, pattern) for pattern in rules["at_channel"]):
             low, high = top_rows["channel"]
             if not low - EDGE_TOLERANCE_UM <= (box[1] + box[3]) / 2 <= high + EDGE_TOLERANCE_UM:
                 wrong.append(f"{port.name} outside the channel")
-        if top_rows and port.name == "core_clk":
+        if top_rows and any(fnmatch.fnmatchcase(port.name, pattern) for pattern in rules["at_spine"]):
             low, high = top_rows["spine"]
             if not low <= (box[0] + box[2]) / 2 <= high:
-                wrong.append("core_clk outside the spine")
+                wrong.append(f"{port.name} outside the spine")
     for name in rules["middle"] + (["core_clk"] if level == "hpr_top" else []):
         if name not in design.ports:
             wrong.append(f"{name} missing")

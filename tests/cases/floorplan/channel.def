@@ -40,291 +40,291 @@ PINS 77 ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 2000 0 ) N ;
+        + PLACED ( 22200 0 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 2200 0 ) N ;
+        + PLACED ( 22400 0 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 2400 0 ) N ;
+        + PLACED ( 22600 0 ) N ;
     - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 2600 0 ) N ;
+        + PLACED ( 22800 0 ) N ;
     - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 2800 0 ) N ;
+        + PLACED ( 23000 0 ) N ;
     - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 3000 0 ) N ;
+        + PLACED ( 23200 0 ) N ;
     - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 3200 0 ) N ;
+        + PLACED ( 23400 0 ) N ;
     - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 3400 0 ) N ;
+        + PLACED ( 23600 0 ) N ;
     - scan_in[4] + NET scan_in[4] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 3600 0 ) N ;
+        + PLACED ( 23800 0 ) N ;
     - scan_out[4] + NET scan_out[4] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 3800 0 ) N ;
+        + PLACED ( 24000 0 ) N ;
     - scan_in[5] + NET scan_in[5] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 4000 0 ) N ;
+        + PLACED ( 24200 0 ) N ;
     - scan_out[5] + NET scan_out[5] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 4200 0 ) N ;
+        + PLACED ( 24400 0 ) N ;
     - scan_in[6] + NET scan_in[6] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 4400 0 ) N ;
+        + PLACED ( 24600 0 ) N ;
     - scan_out[6] + NET scan_out[6] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 4600 0 ) N ;
+        + PLACED ( 24800 0 ) N ;
     - scan_in[7] + NET scan_in[7] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 4800 0 ) N ;
+        + PLACED ( 25000 0 ) N ;
     - scan_out[7] + NET scan_out[7] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 5000 0 ) N ;
+        + PLACED ( 25200 0 ) N ;
     - scan_in[8] + NET scan_in[8] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 5200 0 ) N ;
+        + PLACED ( 25400 0 ) N ;
     - scan_out[8] + NET scan_out[8] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 5400 0 ) N ;
+        + PLACED ( 25600 0 ) N ;
     - scan_in[9] + NET scan_in[9] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 5600 0 ) N ;
+        + PLACED ( 25800 0 ) N ;
     - scan_out[9] + NET scan_out[9] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 5800 0 ) N ;
+        + PLACED ( 26000 0 ) N ;
     - scan_in[10] + NET scan_in[10] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 6000 0 ) N ;
+        + PLACED ( 26200 0 ) N ;
     - scan_out[10] + NET scan_out[10] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 6200 0 ) N ;
+        + PLACED ( 26400 0 ) N ;
     - scan_in[11] + NET scan_in[11] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 6400 0 ) N ;
+        + PLACED ( 26600 0 ) N ;
     - scan_out[11] + NET scan_out[11] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 6600 0 ) N ;
+        + PLACED ( 26800 0 ) N ;
     - scan_in[12] + NET scan_in[12] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 6800 0 ) N ;
+        + PLACED ( 27000 0 ) N ;
     - scan_out[12] + NET scan_out[12] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 7000 0 ) N ;
+        + PLACED ( 27200 0 ) N ;
     - scan_in[13] + NET scan_in[13] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 7200 0 ) N ;
+        + PLACED ( 27400 0 ) N ;
     - scan_out[13] + NET scan_out[13] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 7400 0 ) N ;
+        + PLACED ( 27600 0 ) N ;
     - scan_in[14] + NET scan_in[14] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 7600 0 ) N ;
+        + PLACED ( 27800 0 ) N ;
     - scan_out[14] + NET scan_out[14] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 7800 0 ) N ;
+        + PLACED ( 28000 0 ) N ;
     - scan_in[15] + NET scan_in[15] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 8000 0 ) N ;
+        + PLACED ( 28200 0 ) N ;
     - scan_out[15] + NET scan_out[15] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 8200 0 ) N ;
+        + PLACED ( 28400 0 ) N ;
     - scan_in[16] + NET scan_in[16] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 8400 0 ) N ;
+        + PLACED ( 28600 0 ) N ;
     - scan_out[16] + NET scan_out[16] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 8600 0 ) N ;
+        + PLACED ( 28800 0 ) N ;
     - scan_in[17] + NET scan_in[17] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 8800 0 ) N ;
+        + PLACED ( 29000 0 ) N ;
     - scan_out[17] + NET scan_out[17] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 9000 0 ) N ;
+        + PLACED ( 29200 0 ) N ;
     - scan_in[18] + NET scan_in[18] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 9200 0 ) N ;
+        + PLACED ( 29400 0 ) N ;
     - scan_out[18] + NET scan_out[18] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 9400 0 ) N ;
+        + PLACED ( 29600 0 ) N ;
     - scan_in[19] + NET scan_in[19] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 9600 0 ) N ;
+        + PLACED ( 29800 0 ) N ;
     - scan_out[19] + NET scan_out[19] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 9800 0 ) N ;
+        + PLACED ( 30000 0 ) N ;
     - scan_in[20] + NET scan_in[20] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 10000 0 ) N ;
+        + PLACED ( 30200 0 ) N ;
     - scan_out[20] + NET scan_out[20] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 10200 0 ) N ;
+        + PLACED ( 30400 0 ) N ;
     - scan_in[21] + NET scan_in[21] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 10400 0 ) N ;
+        + PLACED ( 30600 0 ) N ;
     - scan_out[21] + NET scan_out[21] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 10600 0 ) N ;
+        + PLACED ( 30800 0 ) N ;
     - scan_in[22] + NET scan_in[22] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 10800 0 ) N ;
+        + PLACED ( 31000 0 ) N ;
     - scan_out[22] + NET scan_out[22] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 11000 0 ) N ;
+        + PLACED ( 31200 0 ) N ;
     - scan_in[23] + NET scan_in[23] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 11200 0 ) N ;
+        + PLACED ( 31400 0 ) N ;
     - scan_out[23] + NET scan_out[23] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 11400 0 ) N ;
+        + PLACED ( 31600 0 ) N ;
     - scan_in[24] + NET scan_in[24] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 11600 0 ) N ;
+        + PLACED ( 31800 0 ) N ;
     - scan_out[24] + NET scan_out[24] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 11800 0 ) N ;
+        + PLACED ( 32000 0 ) N ;
     - scan_in[25] + NET scan_in[25] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 12000 0 ) N ;
+        + PLACED ( 32200 0 ) N ;
     - scan_out[25] + NET scan_out[25] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 12200 0 ) N ;
+        + PLACED ( 32400 0 ) N ;
     - scan_in[26] + NET scan_in[26] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 12400 0 ) N ;
+        + PLACED ( 32600 0 ) N ;
     - scan_out[26] + NET scan_out[26] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 12600 0 ) N ;
+        + PLACED ( 32800 0 ) N ;
     - scan_in[27] + NET scan_in[27] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 12800 0 ) N ;
+        + PLACED ( 33000 0 ) N ;
     - scan_out[27] + NET scan_out[27] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 13000 0 ) N ;
+        + PLACED ( 33200 0 ) N ;
     - scan_in[28] + NET scan_in[28] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 13200 0 ) N ;
+        + PLACED ( 33400 0 ) N ;
     - scan_out[28] + NET scan_out[28] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 13400 0 ) N ;
+        + PLACED ( 33600 0 ) N ;
     - scan_in[29] + NET scan_in[29] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 13600 0 ) N ;
+        + PLACED ( 33800 0 ) N ;
     - scan_out[29] + NET scan_out[29] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 13800 0 ) N ;
+        + PLACED ( 34000 0 ) N ;
     - scan_in[30] + NET scan_in[30] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 14000 0 ) N ;
+        + PLACED ( 34200 0 ) N ;
     - scan_out[30] + NET scan_out[30] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 14200 0 ) N ;
+        + PLACED ( 34400 0 ) N ;
     - scan_in[31] + NET scan_in[31] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 14400 0 ) N ;
+        + PLACED ( 34600 0 ) N ;
     - scan_out[31] + NET scan_out[31] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 14600 0 ) N ;
+        + PLACED ( 34800 0 ) N ;
     - scan_in[32] + NET scan_in[32] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 14800 0 ) N ;
+        + PLACED ( 35000 0 ) N ;
     - scan_out[32] + NET scan_out[32] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 15000 0 ) N ;
+        + PLACED ( 35200 0 ) N ;
     - scan_in[33] + NET scan_in[33] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 15200 0 ) N ;
+        + PLACED ( 35400 0 ) N ;
     - scan_out[33] + NET scan_out[33] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 15400 0 ) N ;
+        + PLACED ( 35600 0 ) N ;
     - scan_in[34] + NET scan_in[34] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 15600 0 ) N ;
+        + PLACED ( 35800 0 ) N ;
     - scan_out[34] + NET scan_out[34] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 15800 0 ) N ;
+        + PLACED ( 36000 0 ) N ;
     - scan_in[35] + NET scan_in[35] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 16000 0 ) N ;
+        + PLACED ( 36200 0 ) N ;
     - scan_out[35] + NET scan_out[35] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
-        + PLACED ( 16200 0 ) N ;
+        + PLACED ( 36400 0 ) N ;
 END PINS
 NETS 75 ;
     - core_clk ( PIN core_clk ) ( u_slice0 core_clk ) ( u_slice1 core_clk ) ( u_slice2 core_clk ) ( u_slice3 core_clk ) ( u_allocator/state_0_reg CLK ) ( u_allocator/state_1_reg CLK ) ( u_allocator/state_2_reg CLK ) ( u_allocator/state_3_reg CLK ) + USE CLOCK ;
