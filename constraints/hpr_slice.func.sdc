@@ -27,11 +27,11 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # port and buffer links
-# One slice serves four places, so each link takes the worst of them. At the top
-# pin a port link has 40% of the period outside and a buffer link 50%. Behind
+# one slice serves four places, so each link takes the worst of them. at the top
+# pin a port link has 40% of the period outside and a buffer link 50%. behind
 # that pin stand the top's port buffer and, for the port links of slices 2 and 3
 # and the buffer links of slices 0 and 1, an M7 wire across the other row's slice
-# (slice height, channel and strip, about 205 um: 2.6 kohm and 30 fF). A BUFx12f
+# (slice height, channel and strip, about 205 um: 2.6 kohm and 30 fF). a BUFx12f
 # into that wire takes about 35 ps and the wire about 30 ps at SS, 70 ps with the
 # derate, so every link loses 75 ps here and its outputs drive 31 fF.
 set crossing 75
@@ -50,10 +50,10 @@ set_output_delay {*}$core -max [expr {0.50 * $core_period + $crossing}] $buffer_
 set_output_delay {*}$core -min 0 $buffer_out
 
 # links to the top
-# Each of these is register to register across the boundary. The launching side
+# each of these is register to register across the boundary. the launching side
 # keeps 40% of the period for its clock to output and the wire to the pin, and
 # the capturing side 60% for the channel, buffer trees and an SRAM setup (55 ps
-# with the derate). Either share is about twice what the floorplan needs.
+# with the derate). either share is about twice what the floorplan needs.
 set top_in [get_ports {lookup_* learn_* table_* mgmt_rd_* mgmt_drain_*} -filter "direction == input"]
 set top_out [get_ports {lookup_* learn_* table_* mgmt_rd_* mgmt_drain_*} -filter "direction == output"]
 set_input_delay {*}$core -max [expr {0.40 * $core_period}] $top_in
@@ -62,8 +62,8 @@ set_output_delay {*}$core -max [expr {0.60 * $core_period}] $top_out
 set_output_delay {*}$core -min 0 $top_out
 
 # static inputs
-# Block and slice numbers and host addresses change only while no traffic runs,
-# so they have no hold requirement. The top drives them from registers, so
+# block and slice numbers and host addresses change only while no traffic runs,
+# so they have no hold requirement. the top drives them from registers, so
 # they are bounded to the capturing side's 60% of the period.
 set static_in [get_ports {mgmt_block_id* mgmt_slice_id* mgmt_host_*}]
 set_max_delay -ignore_clock_latency [expr {0.60 * $core_period}] -from $static_in

@@ -13,7 +13,7 @@ set_clock_uncertainty -setup [expr {0.03 * $fabric_period}] [get_clocks fabric_c
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
 # AHB crossing
-# The crossing is a request and acknowledge handshake whose data is held until
+# the crossing is a request and acknowledge handshake whose data is held until
 # the far side has taken it, so a path between the two unrelated clocks need only
 # arrive within one core period, and hold between them has no meaning.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks fabric_clk]

@@ -10,7 +10,7 @@ set_clock_uncertainty -setup 300 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
 # AHB crossing
-# The two clocks stay unrelated in the tester too. Each chain holds registers of
+# the two clocks stay unrelated in the tester too. each chain holds registers of
 # one clock, so only the handshake crosses, with its data held until it is
 # taken: a path between the clocks need only arrive within one shift period.
 set_max_delay -ignore_clock_latency $shift_period -from [get_clocks core_clk] -to [get_clocks fabric_clk]

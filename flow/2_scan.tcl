@@ -2,7 +2,7 @@ source flow/common.tcl
 load_stage 1_floorplan
 
 # scan flops
-# The kit's scan_replace fails on ASAP7, so each flop is rebuilt here as its
+# the kit's scan_replace fails on ASAP7, so each flop is rebuilt here as its
 # scan twin under its own name: D, CLK and QN keep their nets, SE takes scan_en,
 # and SI stays open until the chains are stitched after global placement.
 set block [ord::get_db_block]

@@ -7,7 +7,7 @@ load_stage 2_scan
 unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports
 
-# A link across the other row's slice can have no repeater over it. Its port
+# a link across the other row's slice can have no repeater over it. its port
 # buffer stands in the strip at the port and drives or takes the whole M7
 # wire, so it is sized for that, held there through global placement, and the
 # wire is left as it is by every repair.

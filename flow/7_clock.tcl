@@ -3,8 +3,8 @@ load_stage 6_placed
 source flow/$level/clock.tcl
 
 # macros off the tree
-# The tree builder gives macros a tree of their own, clocked well before the
-# registers, which costs hold buffers at every SRAM output. Their clock pins
+# the tree builder gives macros a tree of their own, clocked well before the
+# registers, which costs hold buffers at every SRAM output. their clock pins
 # leave the net while the tree is built and join the nearest leaf after it.
 set block [ord::get_db_block]
 set parked {}

@@ -1,5 +1,5 @@
 # placement figures
-# Utilization is given on the plan's basis, standard cells (taps and buffers
+# utilization is given on the plan's basis, standard cells (taps and buffers
 # included) over the core less the macros, and on the sign-off's, which counts
 # the macros as well.
 set block [ord::get_db_block]

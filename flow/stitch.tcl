@@ -1,8 +1,8 @@
 # scan chains
-# Each clock's scan flops are cut into as many bands as the clock has chains,
-# side by side along the edge that holds the scan pins. A chain runs out from
+# each clock's scan flops are cut into as many bands as the clock has chains,
+# side by side along the edge that holds the scan pins. a chain runs out from
 # that edge through one half of its band and back through the other, so that
-# both its ends lie at the pins and its links stay short. A synchronizer's
+# both its ends lie at the pins and its links stay short. a synchronizer's
 # first stage goes straight before its second, so that it feeds nothing else
 # and no chain ends on it.
 set block [ord::get_db_block]

@@ -1,8 +1,12 @@
 source flow/common.tcl
 set corner [lindex $corners 0]
-read_db $out/6_placed.odb
+set stage 6_placed
+if {[info exists ::env(STAGE)]} {
+    set stage $::env(STAGE)
+}
+read_db $out/$stage.odb
 
-# The timing model counts the clock port's driving cell into every arc, so the
+# the timing model counts the clock port's driving cell into every arc, so the
 # views are written from the constraints without their driving cells.
 set file [open $sdc]
 set text [read $file]

@@ -1,5 +1,5 @@
 # tree
-# The platform takes clock wires at 51 ohm a um; the tree's M5 has 19, and with
+# the platform takes clock wires at 51 ohm a um; the tree's M5 has 19, and with
 # it and LVT buffers a tree of this size is about 300 ps deep.
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

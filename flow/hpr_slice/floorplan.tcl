@@ -1,11 +1,11 @@
 # outline
-# The synthesized slice (43,500 cells, 7,020 um2) grows to about 8,890 um2 with
-# its scan flops, port buffers, taps and repair. At 58% of the core less the
-# macros (12,360 um2) that asks for a core of 27,800 um2. The two SRAMs of a
+# the synthesized slice (43,500 cells, 7,020 um2) grows to about 8,890 um2 with
+# its scan flops, port buffers, taps and repair. at 58% of the core less the
+# macros (12,360 um2) that asks for a core of 27,800 um2. the two SRAMs of a
 # column and their gap set the height at 170 um, so the die is 157.2 um wide
-# and 181.4 um high. It is a whole number of 1.728 um in x and 8.64 um in y,
+# and 181.4 um high. it is a whole number of 1.728 um in x and 8.64 um in y,
 # where the sites, the rows and the tracks of M1 to M7 all repeat, so that the
-# four copies at the top stay on track. A ring of four rows and twenty sites
+# four copies at the top stay on track. a ring of four rows and twenty sites
 # is left free of cells along the die edge for the pins and their buffers.
 set die_width [expr {91 * 1.728}]
 set die_height [expr {21 * 8.64}]
@@ -17,8 +17,8 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # template SRAMs
-# Four columns of two stand along the far edge, one column for each quarter of
-# the template, bank 0 south and bank 1 north. Mirrored, their pins face east,
+# four columns of two stand along the far edge, one column for each quarter of
+# the template, bank 0 south and bank 1 north. mirrored, their pins face east,
 # toward the egress half, across an 8 um channel that holds the read data
 # registers and the hold buffers of the next column's inputs.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -37,8 +37,8 @@ foreach inst [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] {
 }
 
 # state register files
-# Two columns of two stand beside the ingress state update, 24 um in from the
-# spine edge so that the lookup pins keep their M4 tracks. Their pins face west,
+# two columns of two stand beside the ingress state update, 24 um in from the
+# spine edge so that the lookup pins keep their M4 tracks. their pins face west,
 # into the update stage.
 set rf [[ord::get_db] findMaster fakeregfile_128x64]
 set rf_width [expr {double([$rf getWidth]) / $dbu}]
@@ -55,9 +55,9 @@ foreach file [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] 
 }
 
 # pins
-# Ports face south, the packet buffer north and the top's spine east. The
+# ports face south, the packet buffer north and the top's spine east. the
 # clock enters at the middle of the spine edge, where the top's four branches
-# end. Pins stay on M4 and M5 alone: mirrored at the top, M3 pins could not lie
+# end. pins stay on M4 and M5 alone: mirrored at the top, M3 pins could not lie
 # on its tracks together with M5 ones, as their offsets differ by 6 nm.
 place_pin -pin_name core_clk -layer M4 -location [list $die_width [expr {$die_height / 2}]] -force_to_die_boundary
 set_io_pin_constraint -pin_names [get_ports port_*] -region bottom:*

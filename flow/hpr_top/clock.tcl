@@ -1,5 +1,5 @@
 # tree
-# The platform takes clock wires at 51 ohm a um; the trunk's M5 has 19. The
+# the platform takes clock wires at 51 ohm a um; the trunk's M5 has 19. the
 # slices' clock pins are sinks whose models give their own tree's delay, so
 # the top's registers are balanced to the slices' registers.
 set_wire_rc -clock -layer M5

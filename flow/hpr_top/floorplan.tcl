@@ -1,11 +1,11 @@
 # outline
-# The slices stand in two rows of two with the spine between the columns, a
+# the slices stand in two rows of two with the spine between the columns, a
 # strip of 16 rows along the north and south edges for the top's port
-# buffers, and a channel of 32 rows between the rows. The spine holds a
+# buffers, and a channel of 32 rows between the rows. the spine holds a
 # replica beside each slice, two SRAM columns back to back with an 8.64 um
 # channel on either side for the compare logic and the SRAM pins' buffers,
 # and a 30 um column in the middle for the allocator, the AHB slave and the
-# crossing. With the 190 um slice this gives about 515 x 400 um.
+# crossing. with the 157.2 x 181.4 um slice the die is 451 x 380 um.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set slice [[ord::get_db] findMaster hpr_slice]
 set slice_width [expr {double([$slice getWidth]) / $dbu}]
@@ -28,7 +28,7 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # slices
-# Slices 1 and 3 are mirrored, so that every slice's links face the spine and
+# slices 1 and 3 are mirrored, so that every slice's links face the spine and
 # its clock pin, at the middle of that edge, lies at the same distance from
 # the trunk.
 set row_bottom [list $strip [expr {$strip + $slice_height + $channel}]]
@@ -42,7 +42,7 @@ foreach inst [get_cells -filter "ref_name == hpr_slice"] {
 }
 
 # key table replicas
-# Each replica stands beside its slice, way 0 in the column next to the slice
+# each replica stands beside its slice, way 0 in the column next to the slice
 # with its pins toward it, way 1 behind it with its pins toward the middle;
 # half 0 is south, half 1 north.
 foreach inst [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] {
@@ -56,9 +56,9 @@ foreach inst [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] {
 }
 
 # pins
-# Port links leave on the south edge and buffer links on the north, each
+# port links leave on the south edge and buffer links on the north, each
 # under its own column, so that a north slice's port links and a south
-# slice's buffer links run straight across the other row on M7. The clock,
+# slice's buffer links run straight across the other row on M7. the clock,
 # reset, strap and scan pins enter on the south edge at the spine, and the
 # AHB slave's on the west edge at the channel between the rows.
 set west [list 0 $slice_width]
@@ -81,9 +81,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
     -halo_width_x 1.0 -halo_width_y 1.0
 
 # power grid
-# The top's own cells get M1 rails with M5 and M6 straps. M7 straps run over
+# the top's own cells get M1 rails with M5 and M6 straps. M7 straps run over
 # everything and take the slices' M6 supply pins, and an M8 and M9 mesh feeds
-# them. The cut pitches keep the V6 and V8 arrays within the deck's spacing.
+# them. the cut pitches keep the V6 and V8 arrays within the deck's spacing.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect

@@ -6,7 +6,7 @@ set top_layer M7
 set scan_chains 4
 set first_scan_chain 32
 set scan_clocks {core_clk 3 fabric_clk 1}
-# The strips hold a buffer for every port. Timing-driven placement sizes these
+# the strips hold a buffer for every port. timing-driven placement sizes these
 # up before it spreads them, which overflows the strips, so the top is placed
 # by wire length and its repairs size the buffers where they stand.
 set place_options {-density 0.55}
