@@ -293,6 +293,8 @@ module hpr_tb;
   item_t  egress_expect [4][$];
   longint egress_time [4][$];
   int     egress_wait [4];
+  int     buf_tx_hold [4];
+  int     port_tx_hold [4];
   logic   stall_buf_tx [4];
   logic   stall_port_tx [4];
   int     backpressure = 0;
@@ -701,9 +703,24 @@ module hpr_tb;
         end
         buf_rx_valid[s] <= presenting[s];
 
-        // readies of the packet buffer and the port
-        buf_tx_ready[s] <= !stall_buf_tx[s] && (backpressure == 0 || next_random() % 4 != 0);
-        port_tx_ready[s] <= !stall_port_tx[s] && (backpressure == 0 || next_random() % 4 != 0);
+        // readies of the packet buffer and the port, in bursts from level 8 on
+        if (backpressure >= 8) begin
+          if (buf_tx_hold[s] > 0) begin
+            buf_tx_hold[s]--;
+          end else if (next_random() % 4 == 0) begin
+            buf_tx_hold[s] = 1 + next_random() % backpressure;
+          end
+          if (port_tx_hold[s] > 0) begin
+            port_tx_hold[s]--;
+          end else if (next_random() % 4 == 0) begin
+            port_tx_hold[s] = 1 + next_random() % backpressure;
+          end
+          buf_tx_ready[s] <= !stall_buf_tx[s] && buf_tx_hold[s] == 0;
+          port_tx_ready[s] <= !stall_port_tx[s] && port_tx_hold[s] == 0;
+        end else begin
+          buf_tx_ready[s] <= !stall_buf_tx[s] && (backpressure == 0 || next_random() % 4 != 0);
+          port_tx_ready[s] <= !stall_port_tx[s] && (backpressure == 0 || next_random() % 4 != 0);
+        end
       end
     end
 
@@ -1134,6 +1151,8 @@ module hpr_tb;
       ingress_end[s] = 0;
       ingress_wait[s] = 0;
       egress_wait[s] = 0;
+      buf_tx_hold[s] = 0;
+      port_tx_hold[s] = 0;
       stall_buf_tx[s] = 1'b0;
       stall_port_tx[s] = 1'b0;
       held_buf_tx[s] = 1'b0;

@@ -534,6 +534,26 @@ def random_egress(rng, slice_number):
     return rng.randrange(4)
 
 
+# carried fields that drive every ones' complement sum through its second carry
+CARRY_PATTERNS = (
+    dict(tos=0xFF, ident=0xFFFF, ttl=0xFF, udp_source=0xFFFF, udp_checksum=0xFFFF, pcp=7,
+         traffic_class=0xFF, flow_label=0xFFFFF, hop_limit=0xFF),
+    dict(tos=0xFF, ident=0xFFFF, ttl=0xFF, udp_source=0xFFFF, udp_checksum=0x0001, pcp=7,
+         traffic_class=0xFF, flow_label=0xFFFFE, hop_limit=0x01),
+    dict(tos=0x00, ident=0x0000, ttl=0x01, udp_source=0x0000, udp_checksum=0x0000, pcp=0,
+         traffic_class=0x00, flow_label=0x00000, hop_limit=0x01),
+    dict(tos=0x80, ident=0x7FFF, ttl=0xFF, udp_source=0x8000, udp_checksum=0xFFFE, pcp=4,
+         traffic_class=0x80, flow_label=0x7FFFF, hop_limit=0x80),
+)
+
+
+def carry_frames(case, flow, count=4):
+    frames = []
+    for i in range(count):
+        frames.append(flow.frame(case.rng, **CARRY_PATTERNS[i % len(CARRY_PATTERNS)]))
+    return frames
+
+
 def raw_variants(case, flow):
     rng = case.rng
     ipv4 = not flow.ipv6
@@ -604,10 +624,10 @@ def compressed_window(case, format_code, index, block_id, length, kind=hpr.KIND_
     return bytes(header) + bytes(rng.randrange(256) for _ in range(48))
 
 
-def egress_cases(case, flows_by_key):
+def egress_cases(case, flows_by_key, repeat=1):
     rng = case.rng
     injections = []
-    for s in range(4):
+    for s in [s for s in range(4) for _ in range(repeat)]:
         # foreign block number
         for _ in range(2):
             window = compressed_window(case, rng.randrange(7), rng.randrange(512),
@@ -726,7 +746,7 @@ def formats(case):
     flows += [Flow(rng, (code + 1) % 4, code) for code in range(8)]
     learn(case, flows)
     bind_phase(case, flows, 3)
-    backpressure = 0 if case.seed == 1 else 3
+    backpressure = 0 if case.seed == 1 else 8
 
     # dr1 varying fields and lengths, every format raw and compressed
     case.note("dr1 dr2 every format")
@@ -736,6 +756,7 @@ def formats(case):
         for length in (flow.header_bytes, flow.header_bytes + 1, 63, 64, 65, 127, 128,
                        1500, 9000, rng.randrange(flow.header_bytes, 2000)):
             items.append(flow.frame(rng, length=max(length, flow.header_bytes)))
+        items += carry_frames(case, flow)
         items += raw_variants(case, flow)
         items += unsupported_frames(case, flow)
         rng.shuffle(items)
@@ -759,7 +780,7 @@ def formats(case):
 
     # dr4 foreign block number, invalid kinds and short windows at the egress
     case.note("dr4 egress errors")
-    case.phase([[]] * 4, injections=egress_cases(case, key_ids_of(case, flows)),
+    case.phase([[]] * 4, injections=egress_cases(case, key_ids_of(case, flows), repeat=3),
                backpressure=backpressure)
     case.end()
 
@@ -817,9 +838,9 @@ def learning(case):
     case.note("sequence to one index")
     streams = [[] for _ in range(4)]
     for s in range(4):
-        flow = rng.choice([f for f in flows if f.slice == s])
-        for gap in [0] * 16 + [1, 2, 0, 3, 0, 1, 5, 0]:
-            window, length = flow.frame(rng)
+        flow = rng.choice([f for f in flows if f.slice == s and f.wire_format in (1, 3, 5)])
+        items = [flow.frame(rng) for _ in range(12)] + carry_frames(case, flow, 12)
+        for gap, (window, length) in zip([0] * 16 + [1, 2, 0, 3, 0, 1, 5, 0], items):
             streams[s].append((window, length, {"gap": gap, "egress": rng.randrange(4)}))
     case.phase(streams, backpressure=backpressure)
 
@@ -978,7 +999,7 @@ def contention(case):
     case.note("contention")
     start(case)
     case.setup_hosts()
-    backpressure = 0 if case.seed == 1 else 3
+    backpressure = 0 if case.seed == 1 else 8
     flows = workload_flows(case, 3)
     learn(case, flows)
     bind_phase(case, flows)
@@ -999,9 +1020,37 @@ def contention(case):
     # the allocator reads the table for a command while lookups run
     case.note("table read against lookups")
     case.phase(hit_streams(case, flows, 200), backpressure=backpressure, wait=False)
-    for flow in rng.sample(flows, 2):
+    sampled = rng.sample(flows, 2)
+    for flow in sampled:
         case.check_entry(index_of(case, flow))
     case.command(OP_PHASE_WAIT)
+    case.phase(hit_streams(case, sampled, 4))
+
+    # each slice's ingress and egress drain alone: a command waits for the headers that the
+    # slice holds, and ends once they have left with nothing behind them
+    case.note("drain per slice")
+    spare = 0x100 | free_set(case)
+    for s in range(4):
+        flow = rng.choice([f for f in flows if f.slice == s])
+        case.stall(s, LINK_BUF_TX, True)
+        case.stall(s, LINK_PORT_TX, True)
+        injections = []
+        for _ in range(12):
+            window = bytearray(hpr.fabric_header(hpr.KIND_RAW, block_id=BLOCK_ID))
+            window += bytes(rng.randrange(256) for _ in range(48))
+            injections.append(case.inject(s, bytes(window), rng.randrange(17, 200)))
+        streams = [[] for _ in range(4)]
+        streams[s] = [(*flow.frame(rng), {"egress": (s + 1) % 4}) for _ in range(24)]
+        case.phase(streams, injections=injections, wait=False)
+        case.wait(60)
+        case.key_command(hpr.OP_INVALIDATE, spare, wait=False)
+        case.ahb(hpr.REG_STATUS, expected=3, mask=3)
+        case.stall(s, LINK_BUF_TX, False)
+        case.wait(80)
+        case.ahb(hpr.REG_STATUS, expected=3, mask=3)
+        case.stall(s, LINK_PORT_TX, False)
+        case.poll(hpr.REG_STATUS, 1, 3, limit=40)
+        case.command(OP_PHASE_WAIT)
 
     # a command holds a learn request back, and neither interrupts the other
     case.note("command against learn request")
