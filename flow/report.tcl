@@ -5,6 +5,7 @@
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set cells 0
+set taps 0
 set cell_area 0.0
 set macro_area 0.0
 set threshold {L 0 R 0 SL 0}
@@ -16,6 +17,9 @@ foreach inst [$block getInsts] {
         continue
     }
     incr cells
+    if {[string match TAPCELL* [$master getName]]} {
+        incr taps
+    }
     set cell_area [expr {$cell_area + $area}]
     if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
         dict incr threshold $vt
@@ -25,7 +29,7 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
 
 set report [open $out/reports/6_placed.txt w]
-puts $report "cells $cells"
+puts $report "cells $cells, of them $taps taps"
 puts $report "cell area [format %.0f $cell_area] um2"
 puts $report "macro area [format %.0f $macro_area] um2"
 puts $report "core [format %.2f [expr {[$core dx] / $dbu}]] x [format %.2f [expr {[$core dy] / $dbu}]] um"
