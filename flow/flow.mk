@@ -53,7 +53,7 @@ $(BUILD_DIR)/%/7_clock.odb: $(BUILD_DIR)/%/6_placed.odb flow/7_clock.tcl flow/%/
 	LEVEL=$* $(LAYOUT) -log $(@D)/logs/7_clock.log flow/7_clock.tcl
 
 $(BUILD_DIR)/%/6_placed.png: $(BUILD_DIR)/%/6_placed.odb flow/picture.tcl
-	LEVEL=$* QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -log $(@D)/logs/picture.log flow/picture.tcl
+	LEVEL=$* QT_QPA_PLATFORM=offscreen $(PINNED) openroad -threads $(THREADS) -no_splash -exit -log $(@D)/logs/picture.log flow/picture.tcl
 
 # the placed slice as a block of the top, one session a corner
 SLICE_VIEWS := $(BUILD_DIR)/hpr_slice/hpr_slice.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/hpr_slice/hpr_slice_$(corner).lib)
