@@ -17,7 +17,11 @@ sim-poppy:
 	@$(MAKE) --no-print-directory -j $(SIM_THREADS) $(foreach run,$(SIM_RUNS),$(POPPY_BUILD)/$(run).log)
 	@passed=0; for run in $(SIM_RUNS); do \
 		log=$(POPPY_BUILD)/$$run.log; \
-		if grep -q "^BENCH PASS$$" $$log && test "$$(tail -1 $$log)" = "exit 0"; then passed=$$((passed + 1)); fi; \
+		if grep -q "^BENCH PASS$$" $$log && test "$$(tail -1 $$log)" = "exit 0"; then \
+			passed=$$((passed + 1)); \
+		else \
+			grep -H -A1 -E "^ERROR|^BENCH FAIL" $$log | head -6 >> $(SIM_BUILD)/failures.txt; \
+		fi; \
 	done; \
 	echo "$$passed passed, $$(( $(words $(SIM_RUNS)) - passed )) failed"; \
 	test $$passed -eq $(words $(SIM_RUNS))
