@@ -36,10 +36,16 @@ The block holds 64 SRAMs: 12 in each slice and 16 in the top. Every SRAM and
 register file stands behind a wrapper (``hpr_sram_256x128``, ``hpr_rf_128x64``),
 as do the clock gates and synchronizers.
 
-Rewrite lanes are the sizing parameter. ``REWRITE_LANES`` (lanes per direction,
-accepted from 4 to 10) is 8, the planned value, until the first synthesis. The
-figures below that depend on the slice's size come from the planned cell count
-and are estimates until then.
+Rewrite lanes were planned as the sizing parameter. ``REWRITE_LANES`` (lanes
+per direction, accepted from 4 to 10) is 8. Each lane's selector and inserter
+take their offsets from the fixed format table, so synthesis reduces every lane
+to the offsets that some format gives it. Lanes 7 and up then carry no logic,
+and 6 to 10 lanes give the same netlist. Four lanes add about 2,600 cells of
+second-pass logic and halve the rate of formats 1 and 5, which the workload's
+one header a cycle forbids. The lane count therefore does not set the size, and
+the slice's planned 65,000 cells are corrected to the first synthesis's 47,229
+(19,447 um2 with the macros). The top's 30,000 planned cells are corrected to
+16,609 likewise.
 
 Function
 --------
@@ -493,34 +499,36 @@ not) over the core area less the macros' area. The slice outline is fixed at
 RTL freeze to give 58% on the routed design. The sign-off's figure counts the
 macros as well and reads higher, and both are reported.
 
-Slice outline, from the planned 65,000 cells (about 20,000 flops):
+Slice outline, from the first synthesis (47,229 cells, 16,643 flops) and its
+first placement:
 
 =======================================================  ==================
 item                                                     figure
 =======================================================  ==================
-cell area after repair, an estimate                      13,500 um2
+cell area after placement and repair, taps included      9,191 um2
 template SRAMs, 8 of 16.72 x 84.0 um                     11,236 um2
 state register files, 4 of 8.36 x 33.6 um                1,124 um2
-core area, macros plus cell area over 0.58               35,640 um2
-outline                                                  about 190 x 190 um
-sign-off's utilization (cells and macros over core)      about 72%
+core area, macros plus cell area over 0.58               28,200 um2
+outline                                                  157.25 x 181.44 um
+sign-off's utilization (cells and macros over core)      about 77%
 =======================================================  ==================
 
 The template columns take 4 x 16.72 = 67 um of the width and 168 um of the
-height. At RTL freeze the same formula is applied to the synthesized cell area
-grown by the repair seen at the first placement.
+height, which sets the outline's height. At RTL freeze the same formula is
+applied to the cell area of the routed design, since the clock tree and hold
+repair add cells.
 
-The top's height is a strip, a slice, the channel, a slice and a strip, 5 +
-190 + 10 + 190 + 5 = 400 um. Its width is a slice, the spine and a slice, 190 +
-130 + 190 = 510 um. The spine's width follows from the replicas and the top's
-own cells. In each row it holds two replicas of two SRAM columns (67 um) with
-their halos (8 um). The top's 30,000 planned cells are about 6,200 um2 at the
-slice's average cell size. The port buffers in the strips take about
-1,000 um2 of that, and the remaining 5,200 um2 at 58% over the spine's 400 um
-of height take 22 um. Area alone thus asks for about 100 um. The spine keeps
-130 um, and the other 30 um hold the hold buffers that the SRAM inputs need and
-the pin access along the slices' spine edges. Its width is confirmed at the
-top's first placement.
+The top's height is a strip, a slice, the channel, a slice and a strip, 4.32 +
+181.44 + 8.64 + 181.44 + 4.32 = 380.16 um. Its width is a slice, the spine and a
+slice, 157.25 + 136.51 + 157.25 = 451.01 um. The spine's width follows from the
+replicas and the top's own cells. In each row it holds two replicas of two SRAM
+columns (67 um) with their halos. The top's own cells take 2,818 um2 at
+synthesis, and the port buffers in the strips a part of that, so area alone asks
+for far less than the rest of the spine. The spine keeps about 70 um beside the
+replicas for the allocator, the AHB slave, the hold buffers that the SRAM inputs
+need and the pin access along the slices' spine edges. The strips and the
+channel are rows of cells, 4.32 um and 8.64 um tall, within the specification's
+10 um.
 
 Pins and channels:
 
@@ -636,8 +644,9 @@ Area, Vt and size
 ======================  =====================================================================
 item                    figure
 ======================  =====================================================================
-slice                   65,000 cells planned, about 190 x 190 um at 58% by the plan's basis
-top                     30,000 cells of its own planned, about 510 x 400 um
+slice                   47,229 cells at synthesis (65,000 planned), 157.25 x 181.44 um at 59.5%
+                        by the plan's basis at placement
+top                     16,609 cells of its own at synthesis (30,000 planned), 451.01 x 380.16 um
 block                   about 290,000 cells and 64 SRAMs as placed
 SLVT                    at most 25% of the cells of every level, and at most 22% at netlist
                         freeze, so that the ECO's Vt swaps (at most 3% of instances) stay
