@@ -19,9 +19,11 @@ all: check
 # ci
 # Each step runs on its own and the run goes on past a failed step, so that
 # one landing reports every miss. The last line counts the steps.
+# The layout step runs the flow as far as it goes; the checks read the placed DEF.
+CI_STAGE := 7_clock
 CI_STEPS := ci-design-hpr_slice ci-design-hpr_top unit \
-	ci-place-hpr_slice early-hpr_slice floorplan-check-hpr_slice ci-equivalence-hpr_slice \
-	ci-place-hpr_top early-hpr_top floorplan-check-hpr_top ci-equivalence-hpr_top
+	ci-layout-hpr_slice early-hpr_slice floorplan-check-hpr_slice ci-equivalence-hpr_slice \
+	ci-layout-hpr_top early-hpr_top floorplan-check-hpr_top ci-equivalence-hpr_top
 
 ci:
 	@passed=0; failed=0; \
@@ -40,7 +42,7 @@ ci:
 ci-design-%:
 	$(SIGNOFF) signoff/$*.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/ci-$*
 
-ci-place-%: $(BUILD_DIR)/%/6_placed.odb ;
+ci-layout-%: $(BUILD_DIR)/%/$(CI_STAGE).odb ;
 
 ci-equivalence-%: $(BUILD_DIR)/%/equivalence.log ;
 
