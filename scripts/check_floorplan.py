@@ -28,6 +28,7 @@ LEVELS = {
         "chains": 8,
         "own_chains": 8,
         "through": None,
+        "links": [],
     },
     "hpr_top": {
         "utilization": None,
@@ -45,6 +46,7 @@ LEVELS = {
         "chains": 36,
         "own_chains": 4,
         "through": ("hpr_slice", 8),
+        "links": ["lookup_*", "learn_*", "table_*", "mgmt_*"],
     },
 }
 
@@ -857,6 +859,36 @@ def check_orientation(report, design, library, level):
                 + (f": {'; '.join(problems[:4])}" if problems else ""))
 
 
+def side_of_rect(macro, rect, orient):
+    x0, y0, x1, y1 = rect
+    gaps = {"W": x0, "E": macro.width - x1, "S": y0, "N": macro.height - y1}
+    a, b, c, d = ORIENTATIONS[orient]
+    vx, vy = SIDES[min(gaps, key=gaps.get)]
+    turned = (a * vx + b * vy, c * vx + d * vy)
+    return next(side for side, vector in SIDES.items() if vector == turned)
+
+
+def check_links(report, design, library, level):
+    # each slice's pins toward the top face the spine: east in the west column, west in the east one
+    patterns = LEVELS[level]["links"]
+    judged, problems = 0, []
+    for component in design.components.values():
+        match = re.search(r"(?:^|/)u_slice([0-3])$", component.name)
+        if not match or component.master != "hpr_slice":
+            continue
+        spine = "E" if int(match[1]) in (0, 2) else "W"
+        macro = library.macros[component.master]
+        for name, pin in sorted(macro.pins.items()):
+            if pin.use in ("POWER", "GROUND") or not any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+                continue
+            judged += 1
+            sides = {side_of_rect(macro, rect, component.orient) for _, rect in pin.rects}
+            if sides != {spine}:
+                problems.append(f"{component.name}/{name} faces {'/'.join(sorted(sides)) or 'nothing'}, not {spine}")
+    report.rule("links", judged > 0 and not problems, f"{judged} slice pins toward the top judged"
+                + (f": {len(problems)} away from the spine, such as {'; '.join(problems[:3])}" if problems else ""))
+
+
 def top_rows(report, design, library):
     slices = {}
     for component in design.components.values():
@@ -1028,6 +1060,8 @@ def main(argv=None):
     check_keepouts(report, design, library, settings)
     rows = top_rows(report, design, library) if args.level == "hpr_top" else None
     check_pins(report, design, args.level, rows)
+    if LEVELS[args.level]["links"]:
+        check_links(report, design, library, args.level)
     check_macros(report, design, library, args.level)
     check_orientation(report, design, library, args.level)
     check_layers(report, design, library, args.level, settings)

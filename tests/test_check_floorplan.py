@@ -23,12 +23,12 @@ EXPECTED_TOP = {
 }
 
 
-def run(case, level="hpr_slice", pending=None):
+def run(case, level="hpr_slice", pending=None, slice_lef="slice.lef"):
     arguments = ["--def", str(CASES / f"{case}.def")]
     if pending:
         arguments += ["--pending", str(CASES / pending)]
     if level == "hpr_top":
-        arguments += ["--settings", str(CASES / "settings_top.tcl"), "--lef", str(CASES / "slice.lef")]
+        arguments += ["--settings", str(CASES / "settings_top.tcl"), "--lef", str(CASES / slice_lef)]
     else:
         arguments += ["--settings", str(CASES / "settings.tcl")]
     done = subprocess.run([sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), level, *arguments],
@@ -52,6 +52,12 @@ class CheckFloorplanTest(unittest.TestCase):
                 self.assertEqual(code, 1, output)
                 self.assertEqual(set(re.findall(r"^FAIL (\w+)", output, re.M)), failing, output)
                 self.assertRegex(output, r"(?m)^PASS chains +36 chains")
+
+    def test_slice_pin_away_from_the_spine_fails(self):
+        code, output = run("top", "hpr_top", slice_lef="slice_links.lef")
+        self.assertEqual(code, 1, output)
+        self.assertEqual(set(re.findall(r"^FAIL (\w+)", output, re.M)), {"macros", "links"}, output)
+        self.assertRegex(output, r"(?m)^FAIL links .*u_slice0/lookup_valid faces N, not E")
 
     def test_pending_rows_keep_misses_open(self):
         code, output = run("halo", pending="pending_open")

@@ -14,6 +14,22 @@ MACRO hpr_slice
         RECT 19.952 8.988 20.0 9.012 ;
     END
   END core_clk
+  PIN lookup_valid
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 19.952 4.988 20.0 5.012 ;
+    END
+  END lookup_valid
+  PIN mgmt_drain_busy
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 19.952 5.988 20.0 6.012 ;
+    END
+  END mgmt_drain_busy
   PIN scan_en
     DIRECTION INPUT ;
     USE SIGNAL ;
