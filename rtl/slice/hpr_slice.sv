@@ -81,10 +81,16 @@ module hpr_slice #(
   output logic         mgmt_drain_busy
 );
 
-  logic       rst_n;
-  logic [7:0] count_event;
-  logic       ingress_drain_busy;
-  logic       egress_drain_busy;
+  logic         rst_n;
+  logic [7:0]   count_event;
+  logic         ingress_drain_busy;
+  logic         egress_drain_busy;
+  logic [3:0]   block_id;
+  logic [1:0]   slice_id;
+  logic         host_valid;
+  logic [47:0]  host_mac;
+  logic [31:0]  host_ipv4;
+  logic [127:0] host_ipv6;
 
   hpr_reset_sync u_reset_sync (
     .clk         (core_clk),
@@ -92,6 +98,18 @@ module hpr_slice #(
     .scan_mode   (scan_mode),
     .rst_n       (rst_n)
   );
+
+  // static inputs
+  // they change only while no traffic runs, so a register here costs the headers
+  // nothing and keeps the top's wires out of the slice's paths
+  always_ff @(posedge core_clk) begin
+    block_id <= mgmt_block_id;
+    slice_id <= mgmt_slice_id;
+    host_valid <= mgmt_host_valid;
+    host_mac <= mgmt_host_mac;
+    host_ipv4 <= mgmt_host_ipv4;
+    host_ipv6 <= mgmt_host_ipv6;
+  end
 
   hpr_ingress #(
     .REWRITE_LANES (REWRITE_LANES)
@@ -127,12 +145,12 @@ module hpr_slice #(
     .table_ready           (table_ready),
     .table_init_valid      (table_init_valid),
     .table_init_index      (table_init_index),
-    .mgmt_block_id         (mgmt_block_id),
-    .mgmt_slice_id         (mgmt_slice_id),
-    .mgmt_host_valid       (mgmt_host_valid),
-    .mgmt_host_mac         (mgmt_host_mac),
-    .mgmt_host_ipv4        (mgmt_host_ipv4),
-    .mgmt_host_ipv6        (mgmt_host_ipv6),
+    .mgmt_block_id         (block_id),
+    .mgmt_slice_id         (slice_id),
+    .mgmt_host_valid       (host_valid),
+    .mgmt_host_mac         (host_mac),
+    .mgmt_host_ipv4        (host_ipv4),
+    .mgmt_host_ipv6        (host_ipv6),
     .drain_req             (mgmt_drain_req),
     .drain_busy            (ingress_drain_busy),
     .count_received        (count_event[7]),
@@ -163,7 +181,7 @@ module hpr_slice #(
     .table_wr_index   (table_wr_index),
     .table_wr_quarter (table_wr_quarter),
     .table_wr_data    (table_wr_data),
-    .block_id         (mgmt_block_id),
+    .block_id         (block_id),
     .drain_req        (mgmt_drain_req),
     .drain_busy       (egress_drain_busy),
     .count_restored   (count_event[4]),
