@@ -1,0 +1,180 @@
+include tools/checks.mk
+
+BUILD_DIR ?= build
+CHECK_DIR ?= $(BUILD_DIR)/checks
+CHECK_OUT ?= $(CHECK_DIR)
+CHECK_MAKE = $(MAKE) --no-print-directory -f scripts/checks.mk
+CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+CHECK_TIMEOUT ?= 1800
+CHECK_LEVELS := hpr_slice hpr_top
+CHECK_MODES := func shift
+CHECK_CORNERS := SS FF
+CHECK_SLICE_LEF = $(BUILD_DIR)/hpr_slice/hpr_slice.lef
+CHECK_MODELS = $(wildcard rtl/models/*.v)
+
+# inputs
+# The final DEF is the flow's, and the final netlist and parasitics are those
+# that the sign-off run writes. CHECK_FROM names an earlier stage instead
+# (6_placed, 7_clock), whose netlist and placement estimates are exported from
+# its DEF, so that the checks can run before the levels are routed.
+CHECK_FROM ?= final
+ifeq ($(CHECK_FROM),final)
+check_def = $(BUILD_DIR)/$(1)/final.def
+check_netlist = $(BUILD_DIR)/signoff/$(1)/layout/final.v
+check_spef = $(BUILD_DIR)/signoff/$(1)/parasitics/$(2).spef
+CHECK_EXPORTS :=
+else
+check_def = $(BUILD_DIR)/$(1)/$(CHECK_FROM).def
+check_netlist = $(CHECK_DIR)/$(1)/$(CHECK_FROM)/final.v
+check_spef = $(CHECK_DIR)/$(1)/$(CHECK_FROM)/estimated.spef
+CHECK_EXPORTS = $(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/$(level)/$(CHECK_FROM)/final.v)
+
+$(CHECK_DIR)/%/$(CHECK_FROM)/final.v $(CHECK_DIR)/%/$(CHECK_FROM)/estimated.spef &: $(BUILD_DIR)/%/$(CHECK_FROM).def scripts/export_layout.tcl
+	mkdir -p $(@D)
+	LEVEL=$* EXPORT_DEF=$< EXPORT_DIR=$(@D) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(CHECK_PLATFORM) \
+		timeout $(CHECK_TIMEOUT) $(CHECK_LAYOUT) -log $(@D)/export.log scripts/export_layout.tcl > /dev/null
+endif
+
+CHECK_DEF_hpr_slice ?= $(call check_def,hpr_slice)
+CHECK_DEF_hpr_top ?= $(call check_def,hpr_top)
+CHECK_NETLIST_hpr_slice ?= $(call check_netlist,hpr_slice)
+CHECK_NETLIST_hpr_top ?= $(call check_netlist,hpr_top)
+$(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_CORNERS),$(eval CHECK_SPEF_$(level)_$(corner) ?= $(call check_spef,$(level),$(corner)))))
+CHECK_STITCH_LOG_hpr_slice ?= $(BUILD_DIR)/hpr_slice/logs/3_global_place.log
+CHECK_STITCH_LOG_hpr_top ?= $(BUILD_DIR)/hpr_top/logs/3_global_place.log
+CHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/hpr_top.json"))["files"]))')
+
+# every own check, each run on its own, and a count at the end
+CHECKS := own-flat-timing $(foreach level,$(CHECK_LEVELS),own-scan-$(level) own-vt-$(level) own-floorplan-$(level)) \
+	own-reset own-clock-slew
+
+.PHONY: own-checks own-flat-timing own-reset own-clock-slew own-faults
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(CHECKS); do \
+		if $(CHECK_MAKE) $$check; then \
+			passed=$$((passed + 1)); echo "own-checks: $$check passed"; \
+		else \
+			failed=$$((failed + 1)); echo "own-checks: $$check failed"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# flat timing
+# the top's netlist with each slice's netlist and parasitics, one session for each mode and corner
+FLAT_RUNS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)_$(corner)))
+
+own-flat-timing:
+	@failed=0; \
+	for run in $(FLAT_RUNS); do \
+		$(CHECK_MAKE) own-flat-timing-$$run || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+own-flat-timing-%: $(CHECK_EXPORTS)
+	@mkdir -p $(CHECK_OUT)/flat
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_DIR=$(CHECK_OUT)/flat/$* PLATFORM_DIR=$(CHECK_PLATFORM) \
+	FLAT_TOP_NETLIST=$(CHECK_NETLIST_hpr_top) FLAT_SLICE_NETLIST=$(CHECK_NETLIST_hpr_slice) \
+	FLAT_TOP_SPEF=$(CHECK_SPEF_hpr_top_$(word 2,$(subst _, ,$*))) FLAT_SLICE_SPEF=$(CHECK_SPEF_hpr_slice_$(word 2,$(subst _, ,$*))) \
+		timeout $(CHECK_TIMEOUT) $(CHECK_LAYOUT) -log $(CHECK_OUT)/flat/$*.log scripts/flat_timing.tcl > /dev/null; \
+	status=$$?; \
+	grep -E "^(flat|FLAT)" $(CHECK_OUT)/flat/$*.log; \
+	if test $$status -eq 124; then echo "FLAT FAIL: $* timed out after $(CHECK_TIMEOUT) s"; fi; \
+	test $$status -eq 0
+
+# scan shift
+# each level's final netlist with the kit's cell models, in shift mode from an
+# unknown state, against the chain lengths that the flow printed when it stitched them
+CHECK_CELLS = $(CHECK_DIR)/cells/asap7_cells.v
+check_scan_netlists_hpr_slice = $(CHECK_NETLIST_hpr_slice)
+check_scan_netlists_hpr_top = $(CHECK_NETLIST_hpr_slice) $(CHECK_NETLIST_hpr_top)
+check_scan_block_hpr_top = --block-netlist $(CHECK_NETLIST_hpr_slice) --block-flow-log $(CHECK_STITCH_LOG_hpr_slice)
+
+$(CHECK_CELLS): scripts/kit_cells.py
+	python3 scripts/kit_cells.py $@
+
+own-scan-%: $(CHECK_CELLS) $(CHECK_EXPORTS)
+	@mkdir -p $(CHECK_OUT)/scan/$*
+	python3 scripts/check_scan.py expect $* --netlist $(CHECK_NETLIST_$*) --flow-log $(CHECK_STITCH_LOG_$*) \
+		$(check_scan_block_$*) --out $(CHECK_OUT)/scan/$*
+	timeout $(CHECK_TIMEOUT) $(call check_simulate_gates,$(CHECK_OUT)/scan/cache,$*_scan_tb) \
+		$(CHECK_CELLS) $(CHECK_MODELS) $(check_scan_netlists_$*) tests/scan/scan_shift.sv tests/scan/$*_scan_tb.sv \
+		-f $(CHECK_OUT)/scan/$*/plusargs.f > $(CHECK_OUT)/scan/$*/shift.log 2>&1; \
+	echo "exit $$?" >> $(CHECK_OUT)/scan/$*/shift.log
+	python3 scripts/check_scan.py judge --expected $(CHECK_OUT)/scan/$*/expected.txt --log $(CHECK_OUT)/scan/$*/shift.log
+
+# Vt share
+own-vt-%: $(CHECK_EXPORTS)
+	python3 scripts/check_vt.py $(CHECK_DEF_$*) $(if $(filter hpr_top,$*),--lef $(CHECK_SLICE_LEF))
+
+# floorplan: pin edges, the channel, and the slices' links to the spine
+own-floorplan-%:
+	python3 scripts/check_floorplan.py $* --def $(CHECK_DEF_$*) --pending signoff/pending \
+		--settings flow/$*/setup.tcl --settings flow/$*/floorplan.tcl \
+		$(if $(filter hpr_top,$*),--lef $(CHECK_SLICE_LEF))
+
+# four-state reset run of the RTL top
+CHECK_RESET_LOG = $(CHECK_OUT)/reset/reset.log
+
+own-reset:
+	@mkdir -p $(CHECK_OUT)/reset
+	@timeout $(CHECK_TIMEOUT) $(call check_simulate_rtl,$(CHECK_OUT)/reset/cache,hpr_top_reset_tb) \
+		$(CHECK_MODELS) $(wildcard tb/cells/*.sv) $(CHECK_RTL) tests/reset/hpr_top_reset_tb.sv > $(CHECK_RESET_LOG) 2>&1; \
+	echo "exit $$?" >> $(CHECK_RESET_LOG)
+	@echo "reset: read $(words $(CHECK_RTL)) RTL files, log in $(CHECK_RESET_LOG)"
+	@grep -E "^(resets|ID|STATUS|RESET|BENCH)" $(CHECK_RESET_LOG) || true
+	@if test "$$(grep -E '^BENCH' $(CHECK_RESET_LOG) | tail -1)" = "BENCH PASS" && test "$$(tail -1 $(CHECK_RESET_LOG))" = "exit 0"; then \
+		echo "RESET PASS"; \
+	else \
+		grep -m 8 -E "^ERROR|rror" $(CHECK_RESET_LOG); \
+		echo "RESET FAIL: $$(tail -1 $(CHECK_RESET_LOG))"; \
+		exit 1; \
+	fi
+
+# clock-path slew
+# Measured only where the constraints limit it, and they set no such limit.
+own-clock-slew:
+	@if grep -n -e "-clock_path" constraints/*.sdc; then \
+		echo "CLOCK SLEW FAIL: the constraints limit the clock-path slew, and no own check measures it"; \
+		exit 1; \
+	fi
+	@echo "CLOCK SLEW: constraints/ sets no set_max_transition -clock_path, so there is nothing to measure"
+
+# seen failures
+# Each plants one fault in a copy of a real input and passes only where the
+# check fails on it with the expected words. The floorplan, Vt and scan
+# judging scripts fail on small bad inputs in tests/.
+FAULTS := own-fault-flat own-fault-scan own-fault-reset
+FAULT_DIR = $(CHECK_OUT)/faults
+
+own-faults:
+	@passed=0; failed=0; \
+	for fault in $(FAULTS); do \
+		if $(CHECK_MAKE) $$fault; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# a check that must fail: $(call check_fails,TARGET,VARIABLES,WORDS,LOG,FOLDER)
+check_fails = if $(CHECK_MAKE) $(1) CHECK_OUT=$(FAULT_DIR)/$(5) CHECK_EXPORTS= $(2) > $(4) 2>&1; then \
+		echo "FAULT MISSED: $(1) passed, see $(4)"; exit 1; \
+	elif grep -q -e "$(3)" $(4); then \
+		echo "FAULT CAUGHT: $(1) failed with '$(3)'"; \
+	else \
+		tail -5 $(4); echo "FAULT MISSED: $(1) failed, but without '$(3)'"; exit 1; \
+	fi
+
+own-fault-flat: $(CHECK_EXPORTS)
+	python3 scripts/plant_fault.py drop-net $(CHECK_SPEF_hpr_slice_SS) $(FAULT_DIR)/flat/hpr_slice.spef
+	@$(call check_fails,own-flat-timing-func_SS,CHECK_SPEF_hpr_slice_SS=$(FAULT_DIR)/flat/hpr_slice.spef,FLAT FAIL: drivers without parasitics,$(FAULT_DIR)/flat.log,flat)
+
+own-fault-scan: $(CHECK_EXPORTS)
+	python3 scripts/plant_fault.py cut-chain $(CHECK_NETLIST_hpr_slice) $(FAULT_DIR)/scan/hpr_slice.v
+	@$(call check_fails,own-scan-hpr_slice,CHECK_NETLIST_hpr_slice=$(FAULT_DIR)/scan/hpr_slice.v,FAIL chain ,$(FAULT_DIR)/scan.log,scan)
+
+own-fault-reset:
+	python3 scripts/plant_fault.py drop-line rtl/top/hpr_allocator.sv $(FAULT_DIR)/reset/hpr_allocator.sv --line "table_ready <= 1'b0;"
+	@$(call check_fails,own-reset,CHECK_RTL="$(subst rtl/top/hpr_allocator.sv,$(FAULT_DIR)/reset/hpr_allocator.sv,$(CHECK_RTL))",a valid or ready is unknown,$(FAULT_DIR)/reset.log,reset)
