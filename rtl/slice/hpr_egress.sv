@@ -41,14 +41,15 @@ module hpr_egress
   logic         ready;
   logic         skid_valid;
   logic         skid_valid_next;
-  logic [8:1]   valid;
-  logic [8:2]   load;
+  logic [7:1]   valid;
+  logic [7:2]   load;
+  logic         push;
+  logic         output_full;
   logic         take;
   logic         sent;
   logic         advance;
   logic         move;
   logic         input_free;
-  logic         input_load;
   logic         fresh;
   logic         second_pass;
   logic         window_load;
@@ -64,8 +65,8 @@ module hpr_egress
   logic         input_two_pass;
   logic         read_blocked;
 
-  logic [8:2]   stage_restore;
-  logic [8:2]   stage_strip;
+  logic [7:2]   stage_restore;
+  logic [7:2]   stage_strip;
   logic [2:0]   stage_format [2:7];
 
   logic [71:0]  carried;
@@ -80,30 +81,31 @@ module hpr_egress
   logic [13:0]  frame_len;
   logic [6:0]   bytes;
   logic [6:0]   consumed;
+  logic         stripped;
 
   // link handshakes
   assign take = buf_rx_valid && buf_rx_ready;
   assign sent = port_tx_valid && port_tx_ready;
   assign buf_rx_ready = ready && rst_n;
-  assign port_tx_valid = valid[8];
 
-  // The whole pipeline stalls while the output holds a header that is not
-  // taken. A transfer in a stall cycle waits in the skid register, and
-  // buf_rx_ready stays low until the skid register is empty again.
-  assign advance = !valid[8] || port_tx_ready;
+  // the pipeline stalls only while the output skid is full, which keeps
+  // port_tx_ready off every clock enable. a transfer in a stall cycle waits in the
+  // input skid, and buf_rx_ready stays low until it is empty.
+  assign advance = !output_full;
   // a template write to the bank holds the header in the input register for a cycle
   assign move = advance && valid[1] && !read_blocked;
   assign input_free = advance && (!valid[1] || (move && !input_two_pass));
-  assign input_load = input_free && (skid_valid || take);
   assign skid_valid_next = !input_free && (skid_valid || take);
 
-  assign load[2] = move;
+  // a blocked header loads stage 2 too, where valid[2] marks it empty, which keeps
+  // the template test off the stage's clock enables
+  assign load[2] = advance && valid[1];
   assign load[3] = advance && valid[2];
   assign load[4] = advance && valid[3];
   assign load[5] = advance && valid[4] && !second_pass;
   assign load[6] = advance && valid[5];
   assign load[7] = advance && valid[6];
-  assign load[8] = advance && valid[7];
+  assign push = advance && valid[7];
   assign window_load = load[4] || (advance && second_pass);
 
   always_ff @(posedge core_clk) begin
@@ -127,7 +129,6 @@ module hpr_egress
         valid[5] <= valid[4] && !second_pass;
         valid[6] <= valid[5];
         valid[7] <= valid[6];
-        valid[8] <= valid[7];
       end
       fresh <= move && input_restore;
     end
@@ -172,10 +173,6 @@ module hpr_egress
         stage_format[s] <= stage_format[s - 1];
       end
     end
-    if (load[8]) begin
-      stage_restore[8] <= stage_restore[7];
-      stage_strip[8] <= stage_strip[7];
-    end
   end
 
   // counters and drain
@@ -187,9 +184,9 @@ module hpr_egress
       occupancy <= '0;
       drain_count <= '0;
     end else begin
-      count_restored <= sent && stage_restore[8];
-      count_stripped <= sent && stage_strip[8];
-      count_error <= sent && !stage_restore[8] && !stage_strip[8];
+      count_restored <= sent && !port_tx_error && !stripped;
+      count_stripped <= sent && stripped;
+      count_error <= sent && port_tx_error;
       occupancy <= occupancy + 4'(take) - 4'(sent);
       if (drain_req) begin
         drain_count <= occupancy - 4'(sent);
@@ -205,11 +202,11 @@ module hpr_egress
   hpr_egress_input u_input (
     .core_clk    (core_clk),
     .scan_en     (scan_en),
-    .take        (take),
+    .ready       (ready),
     .buf_rx_data (buf_rx_data),
     .buf_rx_len  (buf_rx_len),
     .skid_valid  (skid_valid),
-    .load        (input_load),
+    .load        (input_free),
     .data        (input_data),
     .len         (input_len)
   );
@@ -327,8 +324,11 @@ module hpr_egress
 
   hpr_egress_output u_output (
     .core_clk         (core_clk),
+    .rst_n            (rst_n),
     .scan_en          (scan_en),
-    .load             (load[8:5]),
+    .load             (load[7:5]),
+    .push             (push),
+    .full             (output_full),
     .window           (rebuilt),
     .checksum         (checksum),
     .insert_checksum  (stage_restore[7] && !stage_format[7][1]),
@@ -336,12 +336,16 @@ module hpr_egress
     .frame_len        (frame_len),
     .bytes            (bytes),
     .consumed         (consumed),
-    .error            (!stage_restore[7] && !stage_strip[7]),
+    .restore          (stage_restore[7]),
+    .strip            (stage_strip[7]),
+    .port_tx_valid    (port_tx_valid),
+    .port_tx_ready    (port_tx_ready),
     .port_tx_data     (port_tx_data),
     .port_tx_len      (port_tx_len),
     .port_tx_bytes    (port_tx_bytes),
     .port_tx_consumed (port_tx_consumed),
-    .port_tx_error    (port_tx_error)
+    .port_tx_error    (port_tx_error),
+    .stripped         (stripped)
   );
 
 endmodule

@@ -1,7 +1,7 @@
 module hpr_egress_input (
   input  logic         core_clk,
   input  logic         scan_en,
-  input  logic         take,
+  input  logic         ready,
   input  logic [511:0] buf_rx_data,
   input  logic [13:0]  buf_rx_len,
   input  logic         skid_valid,
@@ -13,14 +13,16 @@ module hpr_egress_input (
   logic [511:0] skid_data;
   logic [13:0]  skid_len;
 
-  // The skid register takes every transfer, which keeps the stall out of its
-  // clock enable. It counts as full only when the input register could not take it.
+  // buf_rx_valid comes too late for a clock gate, so both registers load on
+  // registered terms alone and the valid bits say what they hold. the skid takes
+  // the link in every ready cycle, and counts as full only when the input
+  // register could not take the transfer.
   hpr_egress_register #(
     .WIDTH (526)
   ) u_skid (
     .core_clk (core_clk),
     .scan_en  (scan_en),
-    .load     (take),
+    .load     (ready),
     .data_in  ({buf_rx_data, buf_rx_len}),
     .data_out ({skid_data, skid_len})
   );

@@ -33,6 +33,8 @@ module hpr_template_store (
   logic [511:0] held_data;
 
   // write register
+  // no port reaches a clock gate, whose clock comes early, so the register takes
+  // the write port in every cycle and write_valid says whether it holds a write
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
@@ -41,15 +43,11 @@ module hpr_template_store (
     end
   end
 
-  hpr_egress_register #(
-    .WIDTH (139)
-  ) u_write (
-    .core_clk (core_clk),
-    .scan_en  (scan_en),
-    .load     (table_wr_valid),
-    .data_in  ({table_wr_index, table_wr_quarter, table_wr_data}),
-    .data_out ({write_index, write_quarter, write_data})
-  );
+  always_ff @(posedge core_clk) begin
+    write_index <= table_wr_index;
+    write_quarter <= table_wr_quarter;
+    write_data <= table_wr_data;
+  end
 
   // a write goes first, and a read of the bank that it writes waits a cycle
   assign read_blocked = read_request && write_valid && write_index[8] == read_index[8];
