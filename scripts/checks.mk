@@ -14,14 +14,20 @@ CHECK_MODELS = $(wildcard rtl/models/*.v)
 
 # inputs
 # The final DEF is the flow's, and the final netlist and parasitics are those
-# that the sign-off run writes. CHECK_FROM names an earlier stage instead
-# (6_placed, 7_clock), whose netlist and placement estimates are exported from
-# its DEF, so that the checks can run before the levels are routed.
+# that the sign-off run writes. CHECK_FROM=routed takes the flow's own final
+# netlist and parasitics, before a sign-off run. CHECK_FROM names an earlier
+# stage instead (6_placed, 7_clock), whose netlist and placement estimates are
+# exported from its DEF, so that the checks can run before the levels are routed.
 CHECK_FROM ?= final
 ifeq ($(CHECK_FROM),final)
 check_def = $(BUILD_DIR)/$(1)/final.def
 check_netlist = $(BUILD_DIR)/signoff/$(1)/layout/final.v
 check_spef = $(BUILD_DIR)/signoff/$(1)/parasitics/$(2).spef
+CHECK_EXPORTS :=
+else ifeq ($(CHECK_FROM),routed)
+check_def = $(BUILD_DIR)/$(1)/final.def
+check_netlist = $(BUILD_DIR)/$(1)/final.v
+check_spef = $(BUILD_DIR)/$(1)/final_$(if $(filter SS,$(2)),slow,fast).spef
 CHECK_EXPORTS :=
 else
 check_def = $(BUILD_DIR)/$(1)/$(CHECK_FROM).def
