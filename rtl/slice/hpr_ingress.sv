@@ -336,9 +336,11 @@ module hpr_ingress
   end
 
   // input register
+  // it takes the link in every ready cycle, which keeps port_rx_valid off the
+  // clock gate, and input_valid says whether a window came
   hpr_clock_gate u_input_gate (
     .clk         (core_clk),
-    .enable      (port_transfer),
+    .enable      (port_rx_ready),
     .test_enable (scan_en),
     .gated_clk   (input_clock)
   );

@@ -28,6 +28,7 @@ module hpr_ingress_learn
   logic                         transfer;
   logic                         last_beat;
   logic                         load_beat;
+  logic                         may_load;
   logic [2:0]                   next_beat;
   logic                         beat_clock;
   logic [KEY_BITS-1:0]          key;
@@ -66,6 +67,10 @@ module hpr_ingress_learn
   assign load_beat = loading || transfer && !last_beat;
   assign next_beat = loading ? 3'd0 : beat + 3'd1;
 
+  // learn_ready comes too late for a clock gate, so the gate opens for every beat
+  // that may follow and learn_ready selects the beat register's data
+  assign may_load = loading || learn_valid && !last_beat;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loading <= 1'b0;
@@ -84,7 +89,7 @@ module hpr_ingress_learn
 
   hpr_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (load_beat),
+    .enable      (may_load),
     .test_enable (scan_en),
     .gated_clk   (beat_clock)
   );
@@ -99,7 +104,9 @@ module hpr_ingress_learn
   end
 
   always_ff @(posedge beat_clock) begin
-    learn_data <= beat_data;
+    if (loading || learn_ready) begin
+      learn_data <= beat_data;
+    end
   end
 
   assign busy = loading || learn_valid;

@@ -45,8 +45,7 @@ module hpr_ingress_lookup
   logic [REQUEST_BITS-1:0]  skid_request;
   logic [REQUEST_BITS-1:0]  pushed;
   logic                     request_free;
-  logic                     load_request;
-  logic                     load_skid;
+  logic                     may_load;
   logic                     lookup_valid_next;
   logic                     request_clock;
   logic                     skid_clock;
@@ -58,29 +57,33 @@ module hpr_ingress_lookup
   logic [2:0]               write_slot;
 
   // request and its skid
+  // the skid takes each request pushed while the link holds one, which counts only
+  // if that one is not taken. lookup_ready comes too late for a clock gate, so it
+  // selects the request register's data instead.
   assign pushed = {push_key, push_static, push_set};
   assign request_free = !lookup_valid || lookup_ready;
-  assign load_request = request_free && (skid_valid || push);
-  assign load_skid = push && (skid_valid || !request_free);
-  assign lookup_valid_next = request_free ? skid_valid || push : 1'b1;
+  assign may_load = skid_valid || push;
+  assign lookup_valid_next = request_free ? may_load : 1'b1;
   assign skid_valid_next = request_free ? skid_valid && push : skid_valid || push;
 
   hpr_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (load_request),
+    .enable      (may_load),
     .test_enable (scan_en),
     .gated_clk   (request_clock)
   );
 
   hpr_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (load_skid),
+    .enable      (push && (skid_valid || lookup_valid)),
     .test_enable (scan_en),
     .gated_clk   (skid_clock)
   );
 
   always_ff @(posedge request_clock) begin
-    {lookup_key, lookup_static, lookup_set} <= skid_valid ? skid_request : pushed;
+    if (request_free) begin
+      {lookup_key, lookup_static, lookup_set} <= skid_valid ? skid_request : pushed;
+    end
   end
 
   always_ff @(posedge skid_clock) begin
