@@ -269,10 +269,8 @@ module hpr_egress
     .len           (input_len),
     .restore       (input_restore),
     .strip         (input_strip),
+    .format        (input_format),
     .payload_load  (load[3]),
-    .shift_restore (stage_restore[2]),
-    .shift_strip   (stage_strip[2]),
-    .shift_format  (stage_format[2]),
     .carried       (carried),
     .payload       (payload)
   );
