@@ -176,7 +176,10 @@ module hpr_ingress
   logic [511:0] stage5_network;
   logic [15:0]  checksum_folded;
   logic [79:0]  carried_words;
-  logic [18:0]  carried_total;
+  logic [15:0]  carried_word [5];
+  logic [15:0]  carried_level1 [4];
+  logic [15:0]  carried_level2 [3];
+  logic [15:0]  carried_rows [2];
   logic [15:0]  carried_sum;
   logic         stage5_clock;
   logic [511:0] stage5_window;
@@ -187,7 +190,7 @@ module hpr_ingress
   logic [19:0]  stage5_checksum_total;
   logic [7:0]   stage5_set;
   logic [71:0]  stage5_carried;
-  logic [18:0]  stage5_carried_total;
+  logic [15:0]  stage5_carried_rows [2];
   logic         stage6_clock;
   logic [511:0] stage6_window;
   logic [13:0]  stage6_length;
@@ -540,15 +543,33 @@ module hpr_ingress
     .head_index            (head_index)
   );
 
-  // cycle 5: checksum total, carried words summed
+  // cycle 5: checksum total, carried words reduced to two rows
+  // a carry out of bit 15 is worth 1 in ones' complement, so every carry rotates
+  // into bit 0 and the rows stay 16 bits wide
+  function automatic logic [31:0] ones_compress(input logic [15:0] a, input logic [15:0] b,
+                                                input logic [15:0] c);
+    logic [15:0] sum;
+    logic [15:0] majority;
+    sum = a ^ b ^ c;
+    majority = (a & b) | (a & c) | (b & c);
+    return {majority[14:0], majority[15], sum};
+  endfunction
+
   assign carried_words = {8'd0, stage4_carried};
 
   always_comb begin
-    carried_total = '0;
     for (int i = 0; i < 5; i++) begin
-      carried_total = carried_total
-                      + 19'({carried_words[16*i +: 8], carried_words[16*i+8 +: 8]});
+      carried_word[i] = {carried_words[16*i +: 8], carried_words[16*i+8 +: 8]};
     end
+    {carried_level1[1], carried_level1[0]} = ones_compress(carried_word[0], carried_word[1],
+                                                           carried_word[2]);
+    carried_level1[2] = carried_word[3];
+    carried_level1[3] = carried_word[4];
+    {carried_level2[1], carried_level2[0]} = ones_compress(carried_level1[0], carried_level1[1],
+                                                           carried_level1[2]);
+    carried_level2[2] = carried_level1[3];
+    {carried_rows[1], carried_rows[0]} = ones_compress(carried_level2[0], carried_level2[1],
+                                                       carried_level2[2]);
   end
 
   hpr_clock_gate u_stage5_gate (
@@ -567,10 +588,10 @@ module hpr_ingress
     stage5_checksum_total <= 20'(stage4_checksum_pair) + 20'(stage4_checksum_third);
     stage5_set <= stage4_set;
     stage5_carried <= stage4_carried;
-    stage5_carried_total <= carried_total;
+    stage5_carried_rows <= carried_rows;
   end
 
-  // cycle 6: checksum test, carried sum folded
+  // cycle 6: checksum test, carried rows added
   assign stage5_network = stage5_format[2] ? stage5_window >> 144 : stage5_window >> 112;
 
   hpr_ingress_ones_add u_checksum_fold (
@@ -580,8 +601,8 @@ module hpr_ingress
   );
 
   hpr_ingress_ones_add u_carried_fold (
-    .augend (stage5_carried_total[15:0]),
-    .addend ({13'd0, stage5_carried_total[18:16]}),
+    .augend (stage5_carried_rows[0]),
+    .addend (stage5_carried_rows[1]),
     .sum    (carried_sum)
   );
 
