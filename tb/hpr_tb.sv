@@ -703,8 +703,12 @@ module hpr_tb;
         end
         buf_rx_valid[s] <= presenting[s];
 
-        // readies of the packet buffer and the port, in bursts from level 8 on
-        if (backpressure >= 8) begin
+        // readies of the packet buffer and the port: random below level 8, in bursts up to
+        // level 15, and from 16 on low in every other cycle with a random extra low cycle
+        if (backpressure >= 16) begin
+          buf_tx_ready[s] <= !stall_buf_tx[s] && cycle % 2 == 0 && next_random() % 8 != 0;
+          port_tx_ready[s] <= !stall_port_tx[s] && cycle % 2 == 1 && next_random() % 8 != 0;
+        end else if (backpressure >= 8) begin
           if (buf_tx_hold[s] > 0) begin
             buf_tx_hold[s]--;
           end else if (next_random() % 4 == 0) begin

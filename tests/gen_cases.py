@@ -547,10 +547,58 @@ CARRY_PATTERNS = (
 )
 
 
+def double_carry(window, format_code):
+    carried = hpr.carried_bytes(window, format_code) + b"\0"
+    total = sum(hpr.word_at(carried, 2 * i) for i in range(5))
+    return (total & 0xFFFF) + (total >> 16) > 0xFFFF
+
+
+def double_carry_frame(case, flow):
+    # one free carried word is solved for, so that the sum of the carried words folds twice
+    rng = case.rng
+    code = min(flow.wire_format, 6)
+    if code == 0:
+        return flow.frame(rng, **CARRY_PATTERNS[0])
+    free = 2 if code == 1 else 1
+    while True:
+        fields = dict(tos=rng.randrange(0xC0, 0x100), ttl=rng.randrange(0xC0, 0x100),
+                      hop_limit=rng.randrange(0xC0, 0x100), traffic_class=rng.randrange(0xC0, 0x100),
+                      pcp=7, udp_checksum=rng.randrange(0xC000, 0x10000),
+                      udp_source=rng.randrange(0xC000, 0x10000), ident=rng.randrange(0xC000, 0x10000),
+                      flow_label=rng.randrange(1 << 20))
+        length = rng.choice((flow.header_bytes, 64, 128, 512))
+        window, length = flow.frame(rng, length=max(length, flow.header_bytes), **fields)
+        carried = hpr.carried_bytes(window, code) + b"\0"
+        rest = sum(hpr.word_at(carried, 2 * i) for i in range(5) if i != free)
+        value = None
+        for target in (0x1FFFF, 0x2FFFE, 0x3FFFD, 0x4FFFC):
+            if 0 <= target - rest <= 0xFFFF:
+                value = target - rest
+                break
+        if value is None:
+            continue
+        if code == 1:
+            fields["udp_source"] = value
+        elif code in (2, 3):
+            fields["flow_label"] = (fields["flow_label"] & 0xF0000) | value
+        elif code in (4, 5):
+            fields["ident"] = value
+        else:
+            fields["traffic_class"] = (fields["traffic_class"] & 0xF0) | (value >> 12)
+            fields["flow_label"] = (((value >> 8) & 0xF) << 16) | ((value & 0xFF) << 8) | (
+                fields["flow_label"] & 0xFF)
+        window, length = flow.frame(rng, length=length, **fields)
+        if double_carry(window, code):
+            return window, length
+
+
 def carry_frames(case, flow, count=4):
     frames = []
     for i in range(count):
-        frames.append(flow.frame(case.rng, **CARRY_PATTERNS[i % len(CARRY_PATTERNS)]))
+        if i % 2:
+            frames.append(double_carry_frame(case, flow))
+        else:
+            frames.append(flow.frame(case.rng, **CARRY_PATTERNS[i % len(CARRY_PATTERNS)]))
     return frames
 
 
@@ -818,7 +866,7 @@ def learning(case):
     case.note("learning")
     start(case)
     case.setup_hosts()
-    backpressure = 0 if case.seed == 1 else 3
+    backpressure = 0 if case.seed == 1 else 16
     gaps = (0,) if case.seed == 1 else (0, 0, 1, 3)
 
     # every format on every slice; dr3 four ports to one destination
