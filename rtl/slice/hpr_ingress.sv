@@ -862,9 +862,20 @@ module hpr_ingress
     end
   end
 
-  ready_without_advance: assert property (@(posedge core_clk) disable iff (!rst_n)
+  // assertions start at the first reset, since a random power-up state breaks them before it
+  logic assertions_armed;
+
+  initial assertions_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
+  ready_without_advance: assert property (@(posedge core_clk) disable iff (!rst_n || !assertions_armed)
     port_rx_ready |-> advance && !stage1_repeat);
-  init_against_update: assert property (@(posedge core_clk) disable iff (!rst_n)
+  init_against_update: assert property (@(posedge core_clk) disable iff (!rst_n || !assertions_armed)
     !(init_pending && advance && stage9_valid && stage9_compressed));
 
 endmodule

@@ -111,6 +111,17 @@ module hpr_ingress_learn
 
   assign busy = loading || learn_valid;
 
-  capture_while_busy: assert property (@(posedge clk) disable iff (!rst_n) !(capture && busy));
+  // assertions start at the first reset, since a random power-up state breaks them before it
+  logic assertions_armed;
+
+  initial assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
+  capture_while_busy: assert property (@(posedge clk) disable iff (!rst_n || !assertions_armed) !(capture && busy));
 
 endmodule

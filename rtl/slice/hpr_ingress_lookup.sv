@@ -127,12 +127,23 @@ module hpr_ingress_lookup
 
   assign {head_hit, head_key_match, head_full, head_local, head_index} = entry[0];
 
+  // assertions start at the first reset, since a random power-up state breaks them before it
+  logic assertions_armed;
+
+  initial assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   // the stall logic keeps both queues within their depth
-  request_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  request_overflow: assert property (@(posedge clk) disable iff (!rst_n || !assertions_armed)
     !(push && skid_valid && !request_free));
-  response_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  response_overflow: assert property (@(posedge clk) disable iff (!rst_n || !assertions_armed)
     !(lookup_resp_valid && !pop && count == 3'(DEPTH)));
-  response_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+  response_underflow: assert property (@(posedge clk) disable iff (!rst_n || !assertions_armed)
     !(pop && count == 3'd0));
 
 endmodule

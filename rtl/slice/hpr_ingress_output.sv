@@ -78,7 +78,18 @@ module hpr_ingress_output
     end
   end
 
-  skid_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // assertions start at the first reset, since a random power-up state breaks them before it
+  logic assertions_armed;
+
+  initial assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
+  skid_overflow: assert property (@(posedge clk) disable iff (!rst_n || !assertions_armed)
     !(push && skid_valid && !output_free));
 
 endmodule

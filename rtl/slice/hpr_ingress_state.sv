@@ -136,7 +136,18 @@ module hpr_ingress_state
   assign write_index = init_pending ? init_index : update_index;
   assign write_data = {sequence_number, checksum, current[15:0]};
 
-  update_during_init: assert property (@(posedge clk) disable iff (!rst_n)
+  // assertions start at the first reset, since a random power-up state breaks them before it
+  logic assertions_armed;
+
+  initial assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
+  update_during_init: assert property (@(posedge clk) disable iff (!rst_n || !assertions_armed)
     !(init_pending && advance && update_valid));
 
 endmodule
