@@ -1,3 +1,6 @@
+# the includes define targets of their own, so the default is named here
+.DEFAULT_GOAL := all
+
 -include tools/tools.mk
 -include flow/flow.mk
 -include tb/sim.mk
@@ -9,7 +12,7 @@ LEVELS := hpr_slice hpr_top
 SIGNOFF := signoff run -j $(THREADS)
 
 # Pattern targets stay off .PHONY, since make skips the pattern rules of a phony target.
-.PHONY: all ci signoff model sim check unit floorplan-check
+.PHONY: all ci signoff model sim check unit floorplan-check own-checks ci-mutants
 
 all: check
 
@@ -21,7 +24,7 @@ all: check
 # one landing reports every miss. The last line counts the steps.
 # The layout step runs the flow as far as it goes; the checks read the placed DEF.
 CI_STAGE := 7_clock
-CI_STEPS := ci-design-hpr_slice ci-design-hpr_top unit \
+CI_STEPS := ci-design-hpr_slice ci-design-hpr_top ci-mutants unit \
 	ci-layout-hpr_slice early-hpr_slice floorplan-check-hpr_slice ci-equivalence-hpr_slice \
 	ci-layout-hpr_top early-hpr_top floorplan-check-hpr_top ci-equivalence-hpr_top
 
@@ -41,6 +44,10 @@ ci:
 
 ci-design-%:
 	$(SIGNOFF) signoff/$*.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/ci-$*
+
+# the top's bench holds every slice, so its mutants and coverage cover both levels
+ci-mutants:
+	$(SIGNOFF) signoff/hpr_top.toml --only coverage,mutants --out $(BUILD_DIR)/signoff/ci-mutants
 
 ci-layout-%: $(BUILD_DIR)/%/$(CI_STAGE).odb ;
 
@@ -67,9 +74,18 @@ check: unit floorplan-check
 signoff-%: $(BUILD_DIR)/%/synth.v $(BUILD_DIR)/%/final.def $(BUILD_DIR)/%/final.gds
 	$(SIGNOFF) signoff/$*.toml
 
-signoff-hpr_top: signoff-hpr_slice
 
-signoff: signoff-hpr_top check
+own-checks:
+	$(MAKE) --no-print-directory -f scripts/checks.mk own-checks
+
+# the slice runs first, since the top's run reads its verdict, and every step
+# runs even when one before it fails
+signoff:
+	@status=0; \
+	for step in signoff-hpr_slice signoff-hpr_top own-checks check; do \
+		$(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	exit $$status
 
 # the models and the bench come from their own make files
 ifeq ($(wildcard murphi/model.mk),)
