@@ -5,6 +5,14 @@ set stage 6_placed
 if {[info exists ::env(STAGE)]} {
     set stage $::env(STAGE)
 }
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+set picture $out/$stage.png
+if {[info exists ::env(PICTURE)]} {
+    set picture $::env(PICTURE)
+}
 source flow/$level/setup.tcl
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -20,4 +28,4 @@ foreach block $blocks {
 read_def $out/$stage.def
 
 # cells, macros and pins, without the grid's wires
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $out/$stage.png
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
