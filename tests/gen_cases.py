@@ -592,10 +592,28 @@ def double_carry_frame(case, flow):
             return window, length
 
 
+def header_carry_frame(case, flow):
+    # identification is solved for, so that the nine words of the IPv4 checksum test fold twice
+    rng = case.rng
+    l2 = 18 if flow.wire_format & 4 else 14
+    while True:
+        fields = dict(tos=rng.randrange(256), ttl=rng.randrange(1, 256), ident=0)
+        length = max(rng.choice((flow.header_bytes, 64, 200, 1500)), flow.header_bytes)
+        window, length = flow.frame(rng, length=length, **fields)
+        header = window[l2:l2 + 20]
+        rest = sum(hpr.word_at(header, 2 * i) for i in range(10) if i not in (2, 5))
+        for target in (0x1FFFF, 0x2FFFE, 0x3FFFD, 0x4FFFC, 0x5FFFB, 0x6FFFA, 0x7FFF9, 0x8FFF8):
+            if 0 <= target - rest <= 0xFFFF:
+                fields["ident"] = target - rest
+                return flow.frame(rng, length=length, **fields)
+
+
 def carry_frames(case, flow, count=4):
     frames = []
     for i in range(count):
-        if i % 2:
+        if i % 4 == 3 and not flow.ipv6:
+            frames.append(header_carry_frame(case, flow))
+        elif i % 2:
             frames.append(double_carry_frame(case, flow))
         else:
             frames.append(flow.frame(case.rng, **CARRY_PATTERNS[i % len(CARRY_PATTERNS)]))
