@@ -43,11 +43,23 @@ lef = "build/hpr_slice/hpr_slice.lef"
 gds = "build/hpr_slice/final.gds"
 lib = { slow = "build/hpr_slice/hpr_slice_slow.lib", typical = "build/hpr_slice/hpr_slice_typical.lib", fast = "build/hpr_slice/hpr_slice_fast.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "bit 0 of htrans only tells SEQ from NONSEQ and BUSY from IDLE, which the slave answers alike"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement"
+
+# each slice releases the raw reset through its own synchronizer, which the slice's run checks
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_slice0.core_rst_n", "u_slice1.core_rst_n", "u_slice2.core_rst_n", "u_slice3.core_rst_n"]
+reason = "each slice releases the reset through its own two-stage reset synchronizer, checked in the slice's own run"
 
 [[crossing]]
 scheme = "reset"
@@ -57,9 +69,9 @@ reason = "asynchronous reset pins, each released through the two-stage reset syn
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
+from = ["core_rst_n"]
 modes = ["shift"]
-reason = "scan_mode selects the reset pins past the synchronizers so the tester controls reset; they are held inactive while the chains shift"
+reason = "scan_mode selects the reset pin past the synchronizers so the tester controls reset; it is held inactive while the chains shift"
 
 [[crossing]]
 scheme = "static"
