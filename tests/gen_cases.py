@@ -762,6 +762,9 @@ def start(case):
     case.command(OP_RESET, DOMAIN_CORE | DOMAIN_FABRIC, RESET_PULSE, RESET_PS, RESET_PS, 0)
     case.poll(hpr.REG_STATUS, 1, 3)
 
+    # every counter reads zero before any traffic
+    case.counter_checks()
+
 
 # runs
 
@@ -1325,10 +1328,11 @@ def resets(case):
     case.command(OP_RESET, DOMAIN_CORE | DOMAIN_FABRIC, RESET_PULSE, RESET_PS, RESET_PS,
                  3300 if case.seed == 1 else 0)
     core_reset(case)
-    streams, injections = raw_only(case, 3)
-    case.phase(streams, injections=injections, wait=False)
     case.ahb(hpr.REG_LEARNED, expect=EXPECT_EITHER, expected=0, mask=0xFFFFFFFF)
-    case.command(OP_PHASE_WAIT)
+    case.poll(hpr.REG_LEARNED, 0, 0xFFFFFFFF)
+    case.counter_checks()
+    streams, injections = raw_only(case, 3)
+    case.phase(streams, injections=injections)
     flows = restart(case, 1)
 
     # from a random state: random windows on every link, then both resets
@@ -1355,6 +1359,18 @@ def resets(case):
         case.write(address, old)
         case.command(OP_AHB_RESET, DOMAIN_FABRIC, cycles, 1, address, old, new)
         case.write(address, new)
+
+    # a core reset alone, then a learn and hits from the first cycle after the key table clear
+    case.note("learn as the clear ends")
+    case.command(OP_RESET, DOMAIN_CORE, RESET_PULSE, RESET_PS, 0, 0)
+    core_reset(case)
+    base = hpr.REG_HOST
+    case.write(base + hpr.HOST_MAC_LO, HOSTS[0].mac & 0xFFFFFFFF)
+    case.write(base + hpr.HOST_MAC_HI, (HOSTS[0].mac >> 32) | (1 << 31))
+    case.write(base + hpr.HOST_IPV4, HOSTS[0].ipv4)
+    early = fresh_flow(case, 0, 0, destination=0)
+    learn(case, [early])
+    case.phase([[(*early.frame(rng), {"egress": 0}) for _ in range(8)]])
 
     case.note("after the sweeps")
     flows = restart(case, 1)
