@@ -9,6 +9,10 @@ SYNTHESIZE = $(PINNED) gatesyn tools/synth.tcl
 LAYOUT = $(PINNED) laypnr -threads $(THREADS) -no_splash -exit
 
 # equivalence: eqcheck refuses paths through links, so it runs in the real folder
-EQUIVALENCE = eqcheck
+EQUIVALENCE = $(PINNED) eqcheck
+
+# the final netlist's job: a reference and a netlist copy without the scan outputs
+FINAL_EQUIVALENCE_JOB = $(PINNED) python3 tools/final_equivalence.py
+final_equivalence_job = $(1)/final_eq/eqcheck.yaml
 
 export FLOW_HOOKS := $(CURDIR)/tools/hooks
