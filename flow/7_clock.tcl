@@ -22,10 +22,56 @@ foreach inst [$block getInsts] {
     }
 }
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root
-hook clock
+create_ndr -name clock_trunk -spacing *2
 
-# leaves: tree buffers that drive register clock pins
+# a level with blocks builds its own trunk to their clock pins, and the tool
+# builds the trees below it
+set clock_tree_nets {}
+if {[file exists flow/$level/trunk.tcl]} {
+    source flow/$level/trunk.tcl
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -apply_ndr none \
+    {*}[expr {[llength $clock_tree_nets] ? [list -clk_nets $clock_tree_nets] : {}}]
+hook clock
+if {[file exists flow/$level/balance.tcl]} {
+    source flow/$level/balance.tcl
+}
+
+# trunk rule
+# nets that drive only tree buffers and blocks route at twice the spacing, on
+# the layers that the floorplan stage gives clock nets. leaves keep the
+# default rule, since they reach the registers on M2 and M3.
+set tree_cells [concat $clock_buffers $clock_root]
+set trunk 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $tree_cells} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; [$iterm getInst] getMaster }]
+    if {[llength $loads] && [llength [lmap load $loads { if {[$load getName] in $tree_cells || [$load isBlock]} continue; set load }]] == 0} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk
+    }
+}
+puts "clock trunk nets: $trunk"
+
+# leaves: tree buffers that drive register clock pins, each with the net above
+# its tree. a macro joins only a leaf of the net that it left, since a leaf of
+# another tree may stand behind a clock gate.
+proc tree_root {net} {
+    global tree_cells
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tree_cells} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
 set leaves {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $clock_buffers} {
@@ -37,7 +83,7 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-            lappend leaves [list {*}[$inst getLocation] $net]
+            lappend leaves [list {*}[$inst getLocation] $net [tree_root $net]]
             break
         }
     }
@@ -48,7 +94,10 @@ foreach entry $parked {
     set best {}
     set distance inf
     foreach leaf $leaves {
-        lassign $leaf leaf_x leaf_y net
+        lassign $leaf leaf_x leaf_y net leaf_root
+        if {[$leaf_root getId] != [$root getId]} {
+            continue
+        }
         set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$d < $distance} {
             set distance $d
@@ -68,10 +117,7 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_clock_skew > $out/reports/7_clock_skew.txt
-report_worst_slack -max > $out/reports/7_clock.txt
-report_worst_slack -min >> $out/reports/7_clock.txt
-report_tns -max >> $out/reports/7_clock.txt
-report_tns -min >> $out/reports/7_clock.txt
+source flow/figures.tcl
+report_figures 7_clock
 
 save_stage 7_clock

@@ -15,7 +15,7 @@ RESETS_hpr_top := core_rst_n fabric_rst_n
 VIEW_CORNERS := slow typical fast
 
 .SECONDEXPANSION:
-.PRECIOUS: $(foreach stage,synth.v 6_placed.png 1_floorplan.odb 2_scan.odb 3_global_place.odb 4_repair_design.odb 5_repair_timing.odb 6_placed.odb 7_clock.odb,$(BUILD_DIR)/%/$(stage))
+.PRECIOUS: $(foreach stage,synth.v 6_placed.png 1_floorplan.odb 2_scan.odb 3_global_place.odb 4_repair_design.odb 5_repair_timing.odb 6_placed.odb 7_clock.odb 8_route.odb final.odb final.gds final.png,$(BUILD_DIR)/%/$(stage))
 
 # synthesis
 $(BUILD_DIR)/%/synth.v: designs/%.json constraints/%.func.sdc tools/synth.tcl $$(call design_files,$$*)
@@ -27,6 +27,13 @@ $(BUILD_DIR)/%/synth.v: designs/%.json constraints/%.func.sdc tools/synth.tcl $$
 $(BUILD_DIR)/%/equivalence.log: $(BUILD_DIR)/%/synth.v
 	cd $(realpath $(BUILD_DIR)) && $(EQUIVALENCE) --config $*/eqcheck.yaml > $*/logs/equivalence.log 2>&1
 	cp $(@D)/logs/equivalence.log $@
+
+# the final netlist against the RTL, with the scan enable held low
+$(BUILD_DIR)/%/final_equivalence.log: $(BUILD_DIR)/%/final.v $(BUILD_DIR)/%/synth.v tools/final_equivalence.py
+	$(FINAL_EQUIVALENCE_JOB) $* --build $(BUILD_DIR) --threads $(THREADS) --sources "$(call design_files,$*)" --blackboxes "$(BLACKBOXES_$*)" \
+		> $(@D)/logs/final_reference.log 2>&1 || (cat $(@D)/logs/final_reference.log; exit 1)
+	cd $(realpath $(BUILD_DIR)) && $(EQUIVALENCE) --config $(call final_equivalence_job,$*) > $*/logs/final_equivalence.log 2>&1
+	cp $(@D)/logs/final_equivalence.log $@
 
 # layout stages, each from the database of the one before
 LAYOUT_FILES = flow/common.tcl flow/$$*/setup.tcl constraints/$$*.func.sdc
@@ -49,19 +56,52 @@ $(BUILD_DIR)/%/5_repair_timing.odb: $(BUILD_DIR)/%/4_repair_design.odb flow/5_re
 $(BUILD_DIR)/%/6_placed.odb: $(BUILD_DIR)/%/5_repair_timing.odb flow/6_placed.tcl flow/report.tcl $(LAYOUT_FILES)
 	LEVEL=$* $(LAYOUT) -log $(@D)/logs/6_placed.log flow/6_placed.tcl
 
-$(BUILD_DIR)/%/7_clock.odb: $(BUILD_DIR)/%/6_placed.odb flow/7_clock.tcl flow/%/clock.tcl $(LAYOUT_FILES)
+$(BUILD_DIR)/%/7_clock.odb: $(BUILD_DIR)/%/6_placed.odb flow/7_clock.tcl flow/%/clock.tcl flow/figures.tcl $$(wildcard flow/$$*/trunk.tcl flow/$$*/balance.tcl) $(LAYOUT_FILES)
 	LEVEL=$* $(LAYOUT) -log $(@D)/logs/7_clock.log flow/7_clock.tcl
+
+$(BUILD_DIR)/%/8_route.odb: $(BUILD_DIR)/%/7_clock.odb flow/8_route.tcl flow/%/route.tcl flow/%/clock.tcl flow/figures.tcl $(LAYOUT_FILES)
+	LEVEL=$* $(LAYOUT) -log $(@D)/logs/8_route.log flow/8_route.tcl
+
+# final database, netlist and parasitics
+FINAL_SPEFS := $(foreach corner,$(VIEW_CORNERS),final_$(corner).spef)
+
+$(foreach file,final.odb final.def final.v $(FINAL_SPEFS),$(BUILD_DIR)/%/$(file)): $(BUILD_DIR)/%/8_route.odb flow/9_final.tcl flow/figures.tcl $(LAYOUT_FILES)
+	LEVEL=$* $(LAYOUT) -log $(@D)/logs/9_final.log flow/9_final.tcl
+
+# the routed level in one GDS, each cell as drawn and each block as its own GDS;
+# the memories have no drawing
+layout_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef) $(foreach block,$(BLACKBOXES_$(1)),$(BUILD_DIR)/$(block)/$(block).lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD_DIR)/%/final.gds: $(BUILD_DIR)/%/final.def flow/gds.py $$(foreach block,$$(BLACKBOXES_$$*),$(BUILD_DIR)/$$(block)/final.gds)
+	$(PINNED) python3 flow/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(call layout_lefs,$*) \
+		--gds $(CELL_GDS) $(foreach block,$(BLACKBOXES_$*),$(BUILD_DIR)/$(block)/final.gds) --allow-empty 'fake.*' \
+		--out $@ > $(@D)/logs/gds.log 2>&1 || (cat $(@D)/logs/gds.log; exit 1)
+
+# faults that fail a routed level
+$(BUILD_DIR)/%/reports/layout_check.txt: $(BUILD_DIR)/%/final.odb flow/check_layout.py signoff/pending
+	python3 flow/check_layout.py $* --build $(@D)/.. --pending signoff/pending > $@.new; \
+		status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
 
 $(BUILD_DIR)/%/6_placed.png: $(BUILD_DIR)/%/6_placed.odb flow/picture.tcl
 	LEVEL=$* QT_QPA_PLATFORM=offscreen $(PINNED) openroad -threads $(THREADS) -no_splash -exit -log $(@D)/logs/picture.log flow/picture.tcl
 
-# the placed slice as a block of the top, one session a corner
-SLICE_VIEWS := $(BUILD_DIR)/hpr_slice/hpr_slice.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/hpr_slice/hpr_slice_$(corner).lib)
+$(BUILD_DIR)/%/final.png: $(BUILD_DIR)/%/final.def flow/picture.tcl
+	LEVEL=$* STAGE=final QT_QPA_PLATFORM=offscreen $(PINNED) openroad -threads $(THREADS) -no_splash -exit -log $(@D)/logs/picture_final.log flow/picture.tcl
 
-$(SLICE_VIEWS) &: $(BUILD_DIR)/hpr_slice/6_placed.odb flow/views.tcl flow/common.tcl flow/hpr_slice/setup.tcl constraints/hpr_slice.func.sdc
+# each routed level as a block, one session a corner; the top floorplan takes the slice's
+level_views = $(BUILD_DIR)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(1)/$(1)_$(corner).lib)
+
+define views_rule
+$(call level_views,$(1)) &: $(BUILD_DIR)/$(1)/final.odb flow/views.tcl flow/common.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc
 	for corner in $(VIEW_CORNERS); do \
-		LEVEL=hpr_slice CORNERS=$$corner $(LAYOUT) -log $(BUILD_DIR)/hpr_slice/logs/views_$$corner.log flow/views.tcl || exit 1; \
+		LEVEL=$(1) CORNERS=$$$$corner $(LAYOUT) -log $(BUILD_DIR)/$(1)/logs/views_$$$$corner.log flow/views.tcl || exit 1; \
 	done
+endef
+$(foreach level,hpr_slice hpr_top,$(eval $(call views_rule,$(level))))
+
+SLICE_VIEWS := $(call level_views,hpr_slice)
 
 $(BUILD_DIR)/hpr_top/1_floorplan.odb: $(SLICE_VIEWS)
 
@@ -69,5 +109,9 @@ synth-%: $(BUILD_DIR)/%/synth.v ;
 equivalence-%: $(BUILD_DIR)/%/equivalence.log ;
 floorplan-%: $(BUILD_DIR)/%/1_floorplan.odb ;
 place-%: $(BUILD_DIR)/%/6_placed.odb $(BUILD_DIR)/%/6_placed.png ;
-views-hpr_slice: $(SLICE_VIEWS) ;
 clock-%: $(BUILD_DIR)/%/7_clock.odb ;
+route-%: $(BUILD_DIR)/%/8_route.odb ;
+final-%: $(BUILD_DIR)/%/final.odb $(BUILD_DIR)/%/final.gds $(BUILD_DIR)/%/final.png ;
+views-%: $$(call level_views,$$*) ;
+layout-check-%: $(BUILD_DIR)/%/reports/layout_check.txt ;
+final-equivalence-%: $(BUILD_DIR)/%/final_equivalence.log ;

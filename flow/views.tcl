@@ -1,10 +1,13 @@
 source flow/common.tcl
 set corner [lindex $corners 0]
-set stage 6_placed
+set stage final
 if {[info exists ::env(STAGE)]} {
     set stage $::env(STAGE)
 }
 read_db $out/$stage.odb
+
+# behind the tree, port delays count from the registers' mean arrival
+set ::clock_tree_built [expr {![string match {[1-6]_*} $stage]}]
 
 # the timing model counts the clock port's driving cell into every arc, so the
 # views are written from the constraints without their driving cells.
@@ -20,7 +23,11 @@ read_sdc $out/views/$top.sdc
 source $platform/setRC.tcl
 hook settings
 
-estimate_parasitics -placement
+if {$stage eq "final"} {
+    read_spef $out/final_$corner.spef
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -corner $corner -library_name ${top}_$corner $out/${top}_$corner.lib
 
 # the abstract closes every layer that the block uses, so the top routes over it on M7 alone

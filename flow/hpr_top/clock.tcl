@@ -1,10 +1,13 @@
 # tree
 # the platform takes clock wires at 51 ohm a um; the trunk's M5 has 19. the
-# slices' clock pins are sinks whose models give their own tree's delay, so
-# the top's registers are balanced to the slices' registers.
+# trunk to the slices is built by hand, and the top's registers are delayed
+# to the slices' registers by buffers of the delay cell behind their tap.
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root BUFx16f_ASAP7_75t_L
+set delay_cell BUFx4_ASAP7_75t_L
+# what one of them adds at the slow corner, until one has been measured
+set delay_step 20.0
 
 # the registers at the ports stand within 30 ps of the mean arrival
 set clock_skew 30

@@ -1,0 +1,55 @@
+set ::clock_tree_built 1
+source flow/common.tcl
+load_stage 7_clock
+source flow/$level/clock.tcl
+source flow/$level/route.tcl
+
+# register file pins
+# the register file's abstract leaves M4 open for 0.1 um inside its pin edge,
+# and the router drops vias into that strip, 13 nm from the file's own supply
+# stripes. its outline is closed on M4, as the template SRAM's abstract is, so
+# that every pin is entered along M4 from outside.
+set register_file [[ord::get_db] findMaster fakeregfile_128x64]
+if {$register_file ne "NULL"} {
+    odb::dbBox_create $register_file [[ord::get_db_tech] findLayer M4] 0 0 [$register_file getWidth] [$register_file getHeight]
+}
+
+# global route
+foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_report_file $out/reports/8_route_congestion.rpt
+
+# repair on global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/8_route_congestion.rpt
+estimate_parasitics -global_routing
+source flow/figures.tcl
+report_figures 8_global_route
+
+# antennas
+# the kit's technology LEF has no antenna rules, so this repairs nothing today;
+# it stays so that a rule added there is met
+repair_antennas
+check_placement -verbose
+
+# fill
+# fillers and decaps go in before the detailed route, so that its wires keep
+# their spacing to the decaps' metal
+filler_placement {DECAP* FILLER*}
+check_placement -verbose
+
+# supply pins
+# the scan flops were made anew after the floorplan, and their supply pins
+# join the grid only here
+global_connect
+
+detailed_route -output_drc $out/reports/8_route_drc.rpt -verbose 1
+
+check_antennas -report_file $out/reports/8_route_antennas.txt
+
+save_stage 8_route

@@ -1,0 +1,109 @@
+set ::clock_tree_built 1
+source flow/common.tcl
+load_stage 8_route
+hook routed
+
+# final database
+# written before extraction, which drops the router's patches
+write_db $out/final.odb
+write_def $out/final.def
+
+# netlist without the cells that have no signal pin (taps, fill and decaps)
+set block [ord::get_db_block]
+set physical {}
+foreach master [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] getName }]] {
+    set signals [lmap term [[[ord::get_db] findMaster $master] getMTerms] { if {[$term getSigType] in {POWER GROUND}} continue; set term }]
+    if {![llength $signals]} {
+        lappend physical $master
+    }
+}
+write_verilog -remove_cells $physical $out/final.v
+
+# parasitics
+# the kit has one set of extraction rules, so every corner's file holds the
+# same values. a route that the router left with shorts is still extracted, so
+# that the level gets its figures and checks; its markers fail it.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+foreach corner {slow typical fast} {
+    write_spef $out/final_$corner.spef
+}
+foreach corner $corners {
+    read_spef -corner $corner $out/final_$corner.spef
+}
+source flow/figures.tcl
+report_figures 9_final
+
+# layout checks
+# each line gives a count that must be zero
+set checks [open $out/reports/9_final_checks.txt w]
+
+check_setup -verbose -unconstrained_endpoints > $out/reports/9_final_setup.txt
+# the timer lists an endpoint that only a set_max_delay bounds, such as a
+# register behind a static input or the reset synchronizer, as unconstrained.
+# an endpoint counts here only if no path to it is timed.
+set unconstrained 0
+set bounded 0
+set file [open $out/reports/9_final_setup.txt]
+foreach line [split [read $file] \n] {
+    if {![regexp {^\s+(\S+)} $line -> name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin] && [llength [find_timing_paths -to $pin]]} {
+        incr bounded
+    } else {
+        puts "unconstrained endpoint: $name"
+        incr unconstrained
+    }
+}
+close $file
+puts $checks "unconstrained_endpoints $unconstrained"
+puts $checks "bounded_endpoints $bounded"
+
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+puts $checks "unrouted_nets $unrouted"
+
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr unconnected
+        }
+    }
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -error_file $out/reports/9_final_grid_$net.txt}]} {
+        incr unconnected
+    }
+}
+puts $checks "unconnected_supplies $unconnected"
+
+set die [$block getDieArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; $inst getBBox }]
+set illegal 0
+foreach box $macros {
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]
+        || [$box xMin] % $grid || [$box yMin] % $grid} {
+        incr illegal
+    }
+    foreach other $macros {
+        if {$other ne $box && [$box xMin] < [$other xMax] && [$other xMin] < [$box xMax]
+            && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+            incr illegal
+        }
+    }
+}
+puts $checks "illegal_macros $illegal"
+close $checks
