@@ -295,6 +295,8 @@ module hpr_tb;
   int     egress_wait [4];
   int     buf_tx_hold [4];
   int     port_tx_hold [4];
+  logic   buf_tx_low [4];
+  logic   port_tx_low [4];
   logic   stall_buf_tx [4];
   logic   stall_port_tx [4];
   int     backpressure = 0;
@@ -332,6 +334,19 @@ module hpr_tb;
     random_state ^= random_state >> 17;
     random_state ^= random_state << 5;
     return random_state;
+  endfunction
+
+  function automatic int run_length();
+    case (next_random() % 11)
+      0, 1, 2: return 1;
+      3, 4: return 2;
+      5: return 3;
+      6: return 4;
+      7: return 5;
+      8: return 8;
+      9: return 15;
+      default: return 30;
+    endcase
   endfunction
 
   function automatic logic [31:0] argument(logic [255:0] command, int position);
@@ -665,7 +680,7 @@ module hpr_tb;
           last_progress = cycle;
           if (ingress_next[s] < ingress_end[s]) begin
             ingress_wait[s] = frames[ingress_next[s]].gap;
-            if (backpressure != 0 && next_random() % 4 == 0) begin
+            if (backpressure != 0 && backpressure < 32 && next_random() % 4 == 0) begin
               ingress_wait[s] += next_random() % backpressure;
             end
           end
@@ -688,7 +703,7 @@ module hpr_tb;
           presenting[s] = 1'b0;
           last_progress = cycle;
           egress_wait[s] = 0;
-          if (backpressure != 0 && next_random() % 4 == 0) begin
+          if (backpressure != 0 && backpressure < 32 && next_random() % 4 == 0) begin
             egress_wait[s] = next_random() % backpressure;
           end
         end
@@ -704,8 +719,24 @@ module hpr_tb;
         buf_rx_valid[s] <= presenting[s];
 
         // readies of the packet buffer and the port: random below level 8, in bursts up to
-        // level 15, and from 16 on low in every other cycle with a random extra low cycle
-        if (backpressure >= 16) begin
+        // level 15, from 16 on low in every other cycle with a random extra low cycle, and from
+        // 32 on in runs of either level from one cycle to thirty, with frames back to back
+        if (backpressure >= 32) begin
+          if (buf_tx_hold[s] > 1) begin
+            buf_tx_hold[s]--;
+          end else begin
+            buf_tx_hold[s] = run_length();
+            buf_tx_low[s] = !buf_tx_low[s];
+          end
+          if (port_tx_hold[s] > 1) begin
+            port_tx_hold[s]--;
+          end else begin
+            port_tx_hold[s] = run_length();
+            port_tx_low[s] = !port_tx_low[s];
+          end
+          buf_tx_ready[s] <= !stall_buf_tx[s] && !buf_tx_low[s];
+          port_tx_ready[s] <= !stall_port_tx[s] && !port_tx_low[s];
+        end else if (backpressure >= 16) begin
           buf_tx_ready[s] <= !stall_buf_tx[s] && cycle % 2 == 0 && next_random() % 8 != 0;
           port_tx_ready[s] <= !stall_port_tx[s] && cycle % 2 == 1 && next_random() % 8 != 0;
         end else if (backpressure >= 8) begin
@@ -1157,6 +1188,8 @@ module hpr_tb;
       egress_wait[s] = 0;
       buf_tx_hold[s] = 0;
       port_tx_hold[s] = 0;
+      buf_tx_low[s] = 1'b0;
+      port_tx_low[s] = 1'b0;
       stall_buf_tx[s] = 1'b0;
       stall_port_tx[s] = 1'b0;
       held_buf_tx[s] = 1'b0;

@@ -1150,6 +1150,10 @@ def contention(case):
         for gap in [0] * 12 + [1, 0, 2, 0, 0, 3, 1, 7]:
             streams[s].append((*flow.frame(rng), {"gap": gap, "egress": rng.randrange(4)}))
     case.phase(streams, backpressure=backpressure)
+
+    # every output ready high and low in runs of one cycle to thirty, with headers back to back
+    case.note("output stalls in runs")
+    case.phase(traffic(case, flows, 400), backpressure=32)
     case.end()
 
 
