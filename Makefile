@@ -22,8 +22,15 @@ all: check
 # ci
 # Each step runs on its own and the run goes on past a failed step, so that
 # one landing reports every miss. The last line counts the steps.
-# The layout step runs the flow as far as it goes; the checks read the placed DEF.
-CI_STAGE := 7_clock
+# The layout step runs the flow as far as the level goes: through routing and
+# the GDS, with the routed level held to the pending list, once the level has
+# routed, else through the clock tree. Equivalence takes that stage's last
+# netlist; the early run and the floorplan check read the placed DEF.
+# The top does not route yet (global routing stops on congestion).
+CI_LAYOUT_hpr_slice := final.gds reports/layout_check.txt
+CI_NETLIST_hpr_slice := final_equivalence.log
+CI_LAYOUT_hpr_top := 7_clock.odb
+CI_NETLIST_hpr_top := equivalence.log
 CI_STEPS := ci-design-hpr_slice ci-design-hpr_top ci-mutants unit \
 	ci-layout-hpr_slice early-hpr_slice floorplan-check-hpr_slice ci-equivalence-hpr_slice \
 	ci-layout-hpr_top early-hpr_top floorplan-check-hpr_top ci-equivalence-hpr_top
@@ -49,9 +56,10 @@ ci-design-%:
 ci-mutants:
 	$(SIGNOFF) signoff/hpr_top.toml --only coverage,mutants --out $(BUILD_DIR)/signoff/ci-mutants
 
-ci-layout-%: $(BUILD_DIR)/%/$(CI_STAGE).odb ;
+.SECONDEXPANSION:
+ci-layout-%: $$(addprefix $(BUILD_DIR)/%/,$$(CI_LAYOUT_$$*)) ;
 
-ci-equivalence-%: $(BUILD_DIR)/%/equivalence.log ;
+ci-equivalence-%: $(BUILD_DIR)/%/$$(CI_NETLIST_$$*) ;
 
 early-%: $(BUILD_DIR)/%/6_placed.odb
 	$(SIGNOFF) signoff/$*.toml --early $(BUILD_DIR)/$*/6_placed.def
