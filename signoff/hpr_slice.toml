@@ -75,12 +75,6 @@ modes = ["func"]
 reason = "asynchronous reset pin, released through the two-stage reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "scan_mode selects the reset pin past the synchronizer so the tester controls reset; it is held inactive while the chains shift"
-
-[[crossing]]
 scheme = "static"
 from = ["mgmt_block_id", "mgmt_slice_id", "mgmt_host_valid", "mgmt_host_mac", "mgmt_host_ipv4", "mgmt_host_ipv6"]
 reason = "block and slice numbers and host addresses come from the top's registers and change only while no traffic runs"

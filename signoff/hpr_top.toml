@@ -68,12 +68,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each released through the two-stage reset synchronizer of its own clock"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "scan_mode selects the reset pin past the synchronizers so the tester controls reset; it is held inactive while the chains shift"
-
-[[crossing]]
 scheme = "static"
 from = ["block_id"]
 reason = "strap that changes only while core_rst_n is low"
