@@ -32,7 +32,6 @@ if {[file exists flow/$level/trunk.tcl]} {
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -apply_ndr none \
     {*}[expr {[llength $clock_tree_nets] ? [list -clk_nets $clock_tree_nets] : {}}]
-hook clock
 if {[file exists flow/$level/balance.tcl]} {
     source flow/$level/balance.tcl
 }
@@ -60,7 +59,7 @@ foreach inst [$block getInsts] {
 puts "clock trunk nets: $trunk"
 
 # leaves: tree buffers that drive register clock pins, each with the net above
-# its tree. a macro joins only a leaf of the net that it left, since a leaf of
+# its tree. a macro takes only a leaf of the net that it left, since a leaf of
 # another tree may stand behind a clock gate.
 proc tree_root {net} {
     global tree_cells
@@ -88,6 +87,12 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# each macro clock pin takes 25 fF, as much as thirty registers, so it gets a
+# leaf of its own beside the pin, of the largest tree buffer, fed from the net
+# above the nearest leaf
+set macro_leaf [[ord::get_db] findMaster [lindex $clock_buffers end]]
+set own 0
 foreach entry $parked {
     lassign $entry iterm root
     lassign [$iterm getAvgXY] found x y
@@ -104,8 +109,24 @@ foreach entry $parked {
             set best $net
         }
     }
-    $iterm connect [expr {$best eq "" ? $root : $best}]
+    if {$best eq ""} {
+        $iterm connect $root
+        continue
+    }
+    set sibling [[$best getFirstOutput] getInst]
+    set buffer [odb::dbInst_create $block $macro_leaf clock_macro_leaf[incr own]]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$sibling findITerm A] getNet]
+    set net [odb::dbNet_create $block [$buffer getName]_out]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
 }
+puts "macro clock pins: [llength $parked], $own on leaves of their own"
+
+# the tree again, with the macros on it
+hook clock
 
 # constraints again, now against the built tree, so that port delays count
 # from the registers' mean arrival

@@ -36,4 +36,5 @@ proc report_figures {stage} {
     report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1 > $out/reports/${stage}_paths.txt
     report_checks -path_delay min -group_path_count 3 -digits 1 > $out/reports/${stage}_hold.txt
     report_clock_skew > $out/reports/${stage}_skew.txt
+    report_check_types -max_slew -max_capacitance -violators > $out/reports/${stage}_limits.txt
 }
