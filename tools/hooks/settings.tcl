@@ -3,7 +3,9 @@
 # every port keeps a buffer of its own, which sign-off asks for
 set_opt_config -keep_port_buffers 1
 
-# the links that cross the other row's slice keep to M7, the one layer over it
+# the links that cross the other row's slice keep to M7 over it, the one layer
+# it leaves free, and to M5 and M6 in the strip and the channel where they
+# come down to their pins
 if {[llength $crossing_pins]} {
-    set_net_routing -layers M7 [get_nets -of_objects [get_pins $crossing_pins]]
+    set_net_routing -layers M5-M7 [get_nets -of_objects [get_pins $crossing_pins]]
 }
