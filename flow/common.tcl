@@ -79,6 +79,30 @@ proc on_grid {x y} {
     list [expr {round($x / 0.432) * 0.432}] [expr {round($y / 2.16) * 2.16}]
 }
 
+# the top's width and its M5 straps
+# the top is two slices, two key table replicas (each two SRAM columns back to
+# back with a channel on either side) and the control column, rounded up to
+# the 1.728 um at which sites and tracks repeat. its M5 strap pairs stand
+# every 5.4 um, centred so that the pattern is its own mirror image across the
+# die: every slice then meets them at the same places of its own edge, mirrored
+# or not, and keeps its link pins clear of them. the slice needs that to place
+# its pins, so both levels take the figures from here.
+set replica_channel 8.64
+set replica_back 2.16
+set control_width 30.24
+set top_strap_pitch 5.4
+proc top_die_width {slice_width sram_width} {
+    global replica_channel replica_back control_width
+    set replica_width [expr {2 * $replica_channel + 2 * $sram_width + $replica_back}]
+    set width [expr {2 * $slice_width + 2 * $replica_width + $control_width}]
+    expr {ceil($width / 1.728 - 1e-9) * 1.728}
+}
+proc top_strap_centre {die_width} {
+    global top_strap_pitch
+    set half [expr {fmod($die_width, $top_strap_pitch) / 2}]
+    expr {$half + $top_strap_pitch / 2}
+}
+
 # tool settings that no OpenROAD command gives
 proc hook {stage} {
     set file $::env(FLOW_HOOKS)/$stage.tcl

@@ -65,6 +65,73 @@ set_io_pin_constraint -pin_names [get_ports buf_*] -region top:*
 set_io_pin_constraint -pin_names [get_ports {lookup_* learn_* table_* mgmt_* scan_* core_rst_n}] -region right:*
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 
+# link pins
+# at the top, a north slice's port links and a south slice's buffer links come
+# over the other row's slice on M7 and drop to their M5 pins in the channel
+# between the rows, the ones at its south edge and the others at its north
+# edge. so that both sets pass there side by side, the links are spread evenly
+# over the edge in pairs of neighbouring M5 tracks, the port pin of each pair
+# on its first track and the buffer pin on its second, in the order that pin
+# placement gave each edge. no pin stands under the top's M5 straps, which
+# cross the channel and the strips at the same places of every slice.
+proc spread_links {sets} {
+    global die_width
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set layer [[ord::get_db_tech] findLayer M5]
+    set sram [[ord::get_db] findMaster fakeram_256x128]
+    set top_width [top_die_width $die_width [expr {double([$sram getWidth]) / $dbu}]]
+    set centre [expr {fmod([top_strap_centre $top_width], $::top_strap_pitch)}]
+    set clear 0.4
+    set edge 2.0
+    set tracks {}
+    foreach x [[$block findTrackGrid $layer] getGridX] {
+        set um [expr {double($x) / $dbu}]
+        set off [expr {fmod($um - $centre + 10 * $::top_strap_pitch, $::top_strap_pitch)}]
+        set free [expr {$um >= $edge && $um <= $die_width - $edge && $off >= $clear && $off <= $::top_strap_pitch - $clear}]
+        lappend tracks [list $x $free]
+    }
+    # pairs of neighbouring free tracks, none shared
+    set pairs {}
+    for {set i 0} {$i + 1 < [llength $tracks]} {incr i} {
+        if {[lindex $tracks $i 1] && [lindex $tracks [expr {$i + 1}] 1]} {
+            lappend pairs [list [lindex $tracks $i 0] [lindex $tracks [expr {$i + 1}] 0]]
+            incr i
+        }
+    }
+    set count 0
+    foreach {pattern slot} $sets {
+        set count [expr {max($count, [llength [get_ports $pattern]])}]
+    }
+    if {$count > [llength $pairs]} {
+        error "[llength $pairs] track pairs for $count links"
+    }
+    foreach {pattern slot} $sets {
+        set placed {}
+        foreach port [get_ports $pattern] {
+            set bterm [$block findBTerm [get_full_name $port]]
+            set bpin [lindex [$bterm getBPins] 0]
+            set box [lindex [$bpin getBoxes] 0]
+            lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] $bterm [$box yMin] [$box yMax]]
+        }
+        set index 0
+        foreach entry [lsort -integer -index 0 $placed] {
+            lassign $entry x bterm y0 y1
+            set pair [lindex $pairs [expr {$index * [llength $pairs] / $count}]]
+            set x [lindex $pair $slot]
+            foreach bpin [$bterm getBPins] {
+                odb::dbBPin_destroy $bpin
+            }
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $layer [expr {$x - 12}] $y0 [expr {$x + 12}] $y1
+            $bpin setPlacementStatus PLACED
+            incr index
+        }
+    }
+    puts "link pins: $count on [llength $pairs] pairs of free M5 tracks"
+}
+spread_links {port_* 0 buf_* 1}
+
 # taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x 1.0 -halo_width_y 1.0
@@ -77,10 +144,17 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
+# the rails are M1 and M2 side by side, and the M5 straps stand every 2.7 um:
+# with M1 rails alone and straps every 5.4 um the drop reached 2.1% against
+# the slice's 1.0% (whole run of commit 01d7c4f), in the rails and in the
+# single-cut via stacks up to M5 about equally by a hand estimate; with the
+# straps every 2.7 um it was 1.24%, worst where a row ends beside a macro.
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid macros -layers {M4 M5}
