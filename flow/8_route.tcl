@@ -22,12 +22,17 @@ global_route -congestion_report_file $out/reports/8_route_congestion.rpt
 
 # repair on global routes
 estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/8_route_congestion.rpt
-estimate_parasitics -global_routing
+if {$route_repair} {
+    global_route -start_incremental
+    # scan_en and scan_mode are constant only for timing, and their trees are
+    # repaired on their real wires like any other net
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design
+    repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $route_hold_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out/reports/8_route_congestion.rpt
+    estimate_parasitics -global_routing
+}
 source flow/figures.tcl
 report_figures 8_global_route
 

@@ -115,3 +115,4 @@ final-%: $(BUILD_DIR)/%/final.odb $(BUILD_DIR)/%/final.gds $(BUILD_DIR)/%/final.
 views-%: $$(call level_views,$$*) ;
 layout-check-%: $(BUILD_DIR)/%/reports/layout_check.txt ;
 final-equivalence-%: $(BUILD_DIR)/%/final_equivalence.log ;
+routed-%: $(BUILD_DIR)/%/reports/layout_check.txt $(BUILD_DIR)/%/final_equivalence.log $(BUILD_DIR)/%/final.gds $(BUILD_DIR)/%/final.png ;

@@ -11,5 +11,6 @@ set clock_skew 30
 # macros on the register tree
 set macro_clock_pins {clk rclk wclk}
 
-# hold inside the slice reads some 6 ps worse at the top, so the slice keeps that much
-set hold_margin 6
+# hold inside the slice reads some 6 ps worse at the top, and with a margin of
+# 6 a routed scan input read 3.3 ps short at FF, so the slice keeps 10
+set hold_margin 10

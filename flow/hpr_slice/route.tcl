@@ -2,3 +2,11 @@
 # the low layers keep a quarter of their tracks for pin access. M5 and M6 carry
 # the long wires and hold no cell pins, and their straps are blockages already.
 set route_adjustments {M2-M4 0.25 M5 0.15 M6 0}
+
+# repair on global routes
+# routed, the slice read 4.7 ps worse in setup at SS than on its global routes,
+# and with 10 ps kept in hand for that, 2.2 ps short of hold at FF at a scan
+# input; the repair there keeps 10 ps of each
+set route_repair 1
+set route_setup_margin 10
+set route_hold_margin 10

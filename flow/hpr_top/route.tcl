@@ -2,3 +2,11 @@
 # the low layers keep a quarter of their tracks for pin access. M5 to M7 carry
 # the long wires and hold no cell pins, and their straps are blockages already.
 set route_adjustments {M2-M4 0.25 M5 0.15 M6-M7 0}
+
+# repair on global routes
+# the top routes as the clock stage left it. repaired on their global routes,
+# the links took 16,000 buffers and the hold fixes more, all in the replica
+# channels and the strips, which then overflowed three- to fourfold.
+set route_repair 0
+set route_setup_margin 0
+set route_hold_margin 0
