@@ -40,9 +40,12 @@ set checks [open $out/reports/9_final_checks.txt w]
 check_setup -verbose -unconstrained_endpoints > $out/reports/9_final_setup.txt
 # the timer lists an endpoint that only a set_max_delay bounds, such as a
 # register behind a static input or the reset synchronizer, as unconstrained.
-# an endpoint counts here only if no path to it is timed.
+# an endpoint counts here only if no path to it is timed. it also lists an
+# input port that drives nothing (the AHB's htrans[0], which a slave does not
+# read): such a port has no path to time and is counted on its own.
 set unconstrained 0
 set bounded 0
+set unloaded 0
 set file [open $out/reports/9_final_setup.txt]
 foreach line [split [read $file] \n] {
     if {![regexp {^\s+(\S+)} $line -> name]} {
@@ -54,6 +57,10 @@ foreach line [split [read $file] \n] {
     }
     if {[llength $pin] && [llength [find_timing_paths -to $pin]]} {
         incr bounded
+    } elseif {[llength [get_ports -quiet $name]] && [get_property [get_ports $name] direction] eq "input"
+              && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_ports $name]]]]} {
+        puts "unloaded input: $name"
+        incr unloaded
     } else {
         puts "unconstrained endpoint: $name"
         incr unconstrained
@@ -62,6 +69,7 @@ foreach line [split [read $file] \n] {
 close $file
 puts $checks "unconstrained_endpoints $unconstrained"
 puts $checks "bounded_endpoints $bounded"
+puts $checks "unloaded_inputs $unloaded"
 
 set unrouted 0
 foreach net [$block getNets] {
