@@ -40,12 +40,13 @@ foreach inst [get_cells -filter "ref_name == hpr_slice"] {
     place_macro -macro_name $name -location [on_grid $x $y] -orientation [expr {$east ? "MY" : "R0"}]
 }
 
-# the channel over each slice column holds no cells. its room goes to the
-# links that end there: a south slice's buffer links and a north slice's port
-# links come down from M7 to their M5 pins in it, on tracks that the slice
-# leaves clear of the M5 straps. the first few microns at the west edge stay
-# open for the port buffers of the AHB and fabric pins there.
-set open_west 3.456
+# the channel over each slice column holds no cells and no M5 or M6 straps.
+# its room goes to the links that end there: a south slice's buffer links and
+# a north slice's port links come down from M7 to their M5 pins in it. with
+# an M6 strap pair across its middle the router left 574 violations there, all
+# on M6 (run 19). the first microns at the west edge keep rows and one M5
+# strap pair, for the port buffers of the AHB and fabric pins there.
+set open_west 5.184
 set channel_bottom [expr {round(($strip + $slice_height) * $dbu)}]
 set channel_top [expr {round(($strip + $slice_height + $channel) * $dbu)}]
 set kept [list 0 [expr {round($open_west * $dbu)}] [expr {round($slice_width * $dbu)}] [expr {round(($die_width - $slice_width) * $dbu)}]]
@@ -113,7 +114,19 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells hpr_slice
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram_256x128 -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid srams -layers {M4 M5}
+set tech [ord::get_db_tech]
+set channel_obstructions {}
+foreach {left right} [list $open_west $slice_width [expr {$die_width - $slice_width}] $die_width] {
+    foreach layer {M5 M6} {
+        lappend channel_obstructions [odb::dbObstruction_create [ord::get_db_block] [$tech findLayer $layer] \
+            [expr {round($left * $dbu)}] $channel_bottom [expr {round($right * $dbu)}] $channel_top]
+    }
+}
 pdngen
+# the obstructions only keep the straps out; the links' wires may use the room
+foreach obstruction $channel_obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
 
 # pins
 # port links leave on the south edge and buffer links on the north, each
