@@ -22,15 +22,13 @@ all: check
 # ci
 # Each step runs on its own and the run goes on past a failed step, so that
 # one landing reports every miss. The last line counts the steps.
-# The layout step runs the flow as far as the level goes: through routing and
-# the GDS, with the routed level held to the pending list, once the level has
-# routed, else through the clock tree. Equivalence takes that stage's last
+# The layout step runs each level's flow through detailed routing and the GDS,
+# and holds the routed level to the pending list. Equivalence takes the final
 # netlist; the early run and the floorplan check read the placed DEF.
-# The top does not route yet (global routing stops on congestion).
 CI_LAYOUT_hpr_slice := final.gds reports/layout_check.txt
 CI_NETLIST_hpr_slice := final_equivalence.log
-CI_LAYOUT_hpr_top := 7_clock.odb
-CI_NETLIST_hpr_top := equivalence.log
+CI_LAYOUT_hpr_top := final.gds reports/layout_check.txt
+CI_NETLIST_hpr_top := final_equivalence.log
 CI_STEPS := ci-design-hpr_slice ci-design-hpr_top ci-mutants unit \
 	ci-layout-hpr_slice early-hpr_slice floorplan-check-hpr_slice ci-equivalence-hpr_slice \
 	ci-layout-hpr_top early-hpr_top floorplan-check-hpr_top ci-equivalence-hpr_top
