@@ -8,6 +8,8 @@ module hpr_tb;
   localparam int SCRIPT_CAPACITY = 1024;
   localparam int KEY_CAPACITY = 1024;
   localparam int GROUP_CAPACITY = 256;
+  // the block number of seed 1 runs; seed 2 runs take its complement, so
+  // that every bit of the number is seen both ways
   localparam logic [3:0] BLOCK_ID = 4'h9;
   localparam int INGRESS_LATENCY = 13;
   localparam int EGRESS_LATENCY = 8;
@@ -1159,6 +1161,7 @@ module hpr_tb;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    block_id = seed == 2 ? ~BLOCK_ID : BLOCK_ID;
     random_state = 32'h2545F491 ^ (seed * 32'h9E3779B9);
     stem = $sformatf("tests/cases/%s_s%0d", test_name, seed);
     $readmemh({stem, ".frames.hex"}, windows);

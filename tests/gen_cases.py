@@ -8,8 +8,11 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 import hpr_model as hpr  # noqa: E402
 
-BLOCK_ID = 0x9
-FOREIGN_BLOCK_ID = 0x3
+# the block numbers of a run: seed 2 runs take the complements of seed 1's, so
+# that every bit of the slice's block number is seen both ways (hpr_tb does the
+# same); set for each run by main()
+SEED_BLOCK_IDS = {1: (0x9, 0x3), 2: (0x6, 0xC)}
+BLOCK_ID, FOREIGN_BLOCK_ID = SEED_BLOCK_IDS[1]
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 RUNS = (("workload", 1), ("formats", 1), ("formats", 2), ("learning", 1), ("learning", 2),
         ("contention", 1), ("contention", 2), ("ahb", 1), ("resets", 1), ("resets", 2))
@@ -1404,6 +1407,8 @@ def main():
             continue
         if arguments.seed and seed != arguments.seed:
             continue
+        global BLOCK_ID, FOREIGN_BLOCK_ID
+        BLOCK_ID, FOREIGN_BLOCK_ID = SEED_BLOCK_IDS[seed]
         case = generate(name, seed)
         print("{}_s{}: {} frames, {} injections, {} commands".format(
             name, seed, len(case.records), len(case.injections), len(case.commands)))
