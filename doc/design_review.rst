@@ -92,11 +92,15 @@ check marked "not yet run" names the run that will cover the case.
        electrical check requires a buffer at every switching port, about
        8,600 of them.
      - serious
-     - The slices stand 5 um in from the north and south edges, the strips
+     - The slices stand in from the north and south edges, the strips
        hold the top's port buffers, and the slice's port budgets give up
-       their delay.
+       their delay. The plan's 5 um strips (16 rows) left 2,186 router
+       violations, most in the strips; they are 8.64 um (32 rows) now
+       (Runs, runs 13 and 16).
      - The top's floorplan and placement, and the sign-off's electrical
-       check on ``hpr_top`` (not yet run).
+       check on ``hpr_top`` (run 20): every port has its buffer, and 311
+       output buffer inputs behind crossing links are over the 0.32 ns slew
+       limit at SS (listed in the pending list).
    * - DR-8
      - The learn request (key, check and header, 733 bits) did not fit four
        beats of 128 bits.

@@ -476,10 +476,13 @@ Floorplan
 The slices stand in two rows of two, with the top's spine between the columns.
 Slices 1 and 3 are mirrored about the Y axis, so every slice's ``lookup_*``,
 ``learn_*``, ``table_*`` and ``mgmt_*`` pins face the spine. The slices stand
-5 um in from the north and south edges, and these strips hold the top's buffer
-for every port. The port links of slices 0 and 1 and the buffer links of
-slices 2 and 3 reach their slice across a strip. The others cross the other
-row's slice on M7, which the slices leave free. Each replica, four SRAMs in
+8.64 um (32 rows) in from the north and south edges, and these strips hold the
+top's buffer for every port. The plan's 5 um strips were tried at 16 rows
+(4.32 um): with 4,300 port buffers, the hold buffers of the links and the via
+stacks of as many links, they were the most crowded place of the die and left
+2,186 router violations (Runs, runs 13 and 16). The port links of slices 0
+and 1 and the buffer links of slices 2 and 3 reach their slice across a strip.
+The others cross the other row's slice on M7, which the slices leave free. Each replica, four SRAMs in
 two columns of two, stands beside its slice, with its pin edges facing the
 slice and the compare logic. The allocator, the AHB slave and the crossing
 stand in the middle column at the channel, and the AHB pins sit on the west
@@ -518,17 +521,41 @@ height, which sets the outline's height. At RTL freeze the same formula is
 applied to the cell area of the routed design, since the clock tree and hold
 repair add cells.
 
-The top's height is a strip, a slice, the channel, a slice and a strip, 4.32 +
-181.44 + 8.64 + 181.44 + 4.32 = 380.16 um. Its width is a slice, the spine and a
+Proposed outline at RTL freeze (commit ad5c3a0), from the routed slice of run
+18 (Runs):
+
+=======================================================  ==================
+item                                                     figure
+=======================================================  ==================
+routed cell area, taps, tree and repair included         10,532 um2
+template SRAMs and state register files                  12,360 um2
+utilization in the present outline (157.25 x 181.44 um)  68.2%
+core for 58%, macros plus cell area over 0.58            30,519 um2
+core at the present height of 179.28 um                  170.23 um wide
+outline, 100 x 1.728 um by 21 x 8.64 um                  172.8 x 181.44 um
+die area                                                 31,353 um2
+utilization in that outline                              57.8%
+=======================================================  ==================
+
+The outline keeps the height and the 1.728 um step, so that the four copies
+stay on the top's tracks. The top grows by twice the added width, to about
+482 x 389 um. The cell area will move a little with the room, since repair
+and hold buffers depend on it; the next floorplan takes this outline and
+reports its routed utilization.
+
+The top's height is a strip, a slice, the channel, a slice and a strip, 8.64 +
+181.44 + 8.64 + 181.44 + 8.64 = 388.8 um. Its width is a slice, the spine and a
 slice, 157.25 + 136.51 + 157.25 = 451.01 um. The spine's width follows from the
 replicas and the top's own cells. In each row it holds two replicas of two SRAM
 columns (67 um) with their halos. The top's own cells take 2,818 um2 at
 synthesis, and the port buffers in the strips a part of that, so area alone asks
 for far less than the rest of the spine. The spine keeps about 70 um beside the
 replicas for the allocator, the AHB slave, the hold buffers that the SRAM inputs
-need and the pin access along the slices' spine edges. The strips and the
-channel are rows of cells, 4.32 um and 8.64 um tall, within the specification's
-10 um.
+need and the pin access along the slices' spine edges. The strips are rows of
+cells 8.64 um tall. The channel is 8.64 um tall, within the specification's
+10 um, and holds rows only in the spine and in the first 3.5 um at the west
+edge, for the AHB pins' buffers: over the slice columns it is left to the
+links' vias.
 
 Pins and channels:
 
@@ -544,18 +571,39 @@ slice north              buffer link                                     1,071  
 slice spine edge         lookup, learn, table, mgmt, clock, reset, scan  813              190 um on M4 and M6, 6,900 tracks
 =======================  ==============================================  ===============  =========================================
 
-An M7 crossing carries the 1,071 nets of one link over a slice 190 um wide,
-which has 2,968 M7 tracks, so it takes 36% of them. The rest carries the
+An M7 crossing carries the 1,071 nets of one link over a slice 157 um wide,
+which has 2,457 M7 tracks, so it takes 44% of them. The rest carries the
 straps that join the top's mesh to the slices' M6. The channel between the
-rows is 10 um wide, the specification's limit for plain channels. It carries
-the AHB from the west edge to the middle column and the vias by which the
-crossings reach the slices' pins.
+rows is 8.64 um wide, within the specification's limit for plain channels. It
+carries the AHB from the west edge to the middle column and the vias by which
+the crossings reach the slices' pins.
+
+Link pins. Each slice edge holds its 1,071 link pins in pairs of neighbouring
+M5 tracks, the port pin on the first track of a pair and the buffer pin on the
+second, spread evenly over the edge in the order that pin placement gives.
+In a column the north slice's port pins and the south slice's buffer pins
+therefore face each other across the channel on neighbouring tracks, and both
+come down from M7 to M5 there without crossing. The top's M5 straps stand
+every 5.4 um, centred so that the pattern is its own mirror image across the
+die; every slice meets them at the same places of its edges, mirrored or not,
+and keeps 0.4 um on either side of each strap pair free of pins. At the top
+each link's die pin stands in line with its slice pin: on M5 on the same
+track for a link to the slice next to the edge, and on the nearest M7 track
+clear of the M7 straps for a link that crosses the other row. The crossing
+links keep to M7 over the slices and use M5 and M6 only in the strips and the
+channel, which holds neither cells nor M5 and M6 straps over the slice
+columns. With pins placed for wire length alone the router left 12,690
+violations at the top; so placed, and with the channel clear, none (Runs,
+runs 11 and 20).
 
 Power grid
 ----------
 
-The slice's grid is M1 rails with M5 and M6 straps, which reach the SRAMs and
-register files and are brought out as M6 pins. The top's grid is an M8 and M9
+The slice's grid is M1 and M2 rails with M5 straps every 2.7 um and M6 straps
+every 5.4 um, which reach the SRAMs and register files and are brought out as
+M6 pins. With M1 rails alone and M5 straps every 5.4 um the static drop was
+2.1% against the slice's 1.0%, and with straps every 2.7 um 1.24%; with both
+rails it is 0.61% (Runs, runs 10, 12 and 14). The top's grid is an M8 and M9
 mesh fed at the bumps. It is joined through M7 to the slices' M6 pins and to
 the M5 and M6 straps over the top's own rows.
 

@@ -19,7 +19,23 @@ run   level      commit     stage     WNS      TNS      hold   overflow  DRC    
 7     hpr_top    6a91af5    placed    -14.2    -21.7    -8.3                    17.7%   `Placement of both levels`_
 8     hpr_slice  6a91af5    clock     -44.1    -1898    +6.1                    64.0%   `Clock gate enables`_
 9     hpr_slice  f716f1a    clock     +0.4     0        +6.0                    61.8%   `Clock gate enables`_
+10    hpr_slice  0743ac6    routed    +5.1     0        +2.9              0      68.4%   `First routed slice`_
+11    hpr_top    68a29e5*   routed    -172     n/a      n/a    178%       12,690 18.8%   `Top channel and strips`_
+12    hpr_slice  75dbcc1*   routed    -7.2     -69      +5.1              0      68.8%   `Top channel and strips`_
+13    hpr_top    75dbcc1*   routed    -493     n/a      -11.9  150%       2,186  18.8%   `Top channel and strips`_
+14    hpr_slice  2b37e4c*   routed    -4.7     -10      +1.3              0      67.1%   `Slice supply`_
+15    hpr_slice  2b37e4c*   clock     -10.1    -135     -60.7                   65.2%   `Link hold in the slice`_
+16    hpr_top    65ba68b*   routed    -230     n/a      -10.8  157%       25     17.1%   `Top channel and strips`_
+17    hpr_slice  05104c7*   routed    +3.3     0        -3.3              0      67.3%   `Repair margins`_
+18    hpr_slice  05104c7    routed    +0.1     0        -3.8              0      68.2%   `Repair margins`_
+19    hpr_top    05104c7    routed    n/a      n/a      n/a    n/a       574    n/a     `Top channel and strips`_
+20    hpr_top    9fcdb07    routed    -94.3    -33284   +3.8   171%       0      17.1%   `Top channel and strips`_
 ====  =========  =========  ========  =======  =======  =====  ========  =====  ======  ======================================
+
+A commit marked * is the nearest one: the run was made from a working tree
+one change short of it, which the record names. Top slack at global route
+(runs 11, 13, 16) rests on global-route parasitics; overflow there is the
+worst gcell's demand over its capacity, as the router reports it.
 
 Full adders in the slice
 ------------------------
@@ -88,3 +104,138 @@ once in the slice, and the two deepest stages were split differently (commits
 after the tree. That run was made in a separate build folder and its database
 is not the one that the flow's reports show; the next run rebuilds the slice
 from this RTL.
+
+First routed slice
+------------------
+
+The slice was first routed at commit 0743ac6 of the flow: no router
+violation, +5.1 ps setup at SS and +2.9 ps hold at FF, 68.4%. Its first whole
+sign-off run, on the RTL of commit 01d7c4f, passed every check but six. The
+static drop was 2.09% on VDD and 2.17% on VSS against the slice's 1.0%; the
+DRC deck marked 87 vias of V1.S.3 (corner spacing) between M1 pins and M2;
+seven flops of the registered block number missed pulse width by 33 ps, had
+272 ps of clock slew at TT and 104.8 ps of port skew, and 43 clock pins were
+over the 0.32 ns slew limit. Those flops hung on a branch of the macro tree:
+each SRAM and register file clock pin takes 25 fF and had been joined to the
+nearest leaf net, which then drove them all unbuffered. Since commit 75dbcc1
+each macro clock pin gets a leaf buffer of its own, and the tree is evened
+after; run 18's whole sign-off run shows the clock and electrical checks
+passing.
+
+Top channel and strips
+----------------------
+
+The first routed top (run 11, the flow of commit 68a29e5 with the global-route
+repair left out at the top) left 12,690 router violations: 7,800 in the
+8.64 um channel between the rows, 3,100 in the south strip and 1,100 in the
+north one. Pin placement had clustered each slice's 1,071 port and 1,071 buffer
+pins into its middle third, so that over 40 um of the channel 21 links a
+micron had to come down from M7, whose 15.6 tracks a micron (13.5 clear of the
+straps) could not take them; at global route the channel asked for 178% of
+its tracks near the spine. The links then wandered: a crossing link read
+58 fF and 172 ps of wire where a straight one is about 30 fF, and the top
+missed setup by 172 ps at global route. The top's M5 straps also ran through
+the channel and the strips on tracks where slice pins stood.
+
+The fixes, each justified by those figures: the slice spreads its link pins
+evenly over each edge in pairs of neighbouring M5 tracks, clear of the top's
+M5 straps, which the top centres so that every slice, mirrored or not, meets
+them at the same places (commit 2b37e4c); the top sets each link's die pin in
+line with its slice pin, drops the rows and cells from the channel over the
+slice columns, and lets the crossing links use M5 and M6 where they come down
+(commits 1c95e15 and 65ba68b). Run 13 then left 2,186 violations, 667 in the
+south strip, 900 in the channel and 385 in the north strip; global route put
+the strip at 150% near its west end. Each strip held 4,300 port buffers and
+1,900 of the 4,204 hold buffers that the top's repair put on the links. With
+32-row strips (8.64 um) the router left 25 (run 16), every one a pin beside a
+supply strap: M5 link pins 0.048 um from the top's M5 straps, which the grid
+had snapped 60 nm off the centre that the slice assumed, and AHB pins on the
+M6 straps at the west edge, since pins were placed before the grid. The
+slice now keeps 0.4 um either side of a strap pair, and the top places its
+pins after the grid. Run 19 moved the channel's violations back: 574, all on
+M6 in the channel, around the M6 strap pair that crossed its middle. The
+channel over the slice columns now holds no M5 or M6 straps (commit 9fcdb07),
+and run 20 routed with no violation in 14 passes, though global route still
+asked for 171% of the tracks at the east end of the channel. Its final
+netlist is proven equal to the RTL. Setup at SS is -94.3 ps (TNS -33.3 ns,
+flow's extraction), all of it on links between ports and slice pins; hold at
+FF is met by 3.8 ps, after 3,820 hold buffers at the tree stage.
+
+The top's setup misses are on the links. Between a top port and a slice pin
+the top has 10.8% of the period (75 ps) for its port buffer and the M7 wire.
+That share goes on the two clock trees: the top's ports count from the mean
+arrival at its registers, balanced to the slices' registers, but read late
+(+5%) at the launch, while the slice's flops are read early (-5%) at the
+capture, and the slice's own hold buffers on each input (four ``BUFx2`` on
+the worst, 144 ps at SS, for about 30 ps of hold at FF) sit in the path.
+
+Slice supply
+------------
+
+With M1 rails and M5 straps every 5.4 um the slice dropped 2.09% (run 10). By
+a hand estimate about half of that lies in the 18 nm M1 rail between straps
+and half in the single-cut via stacks from M1 to M5. M5 straps every 2.7 um
+gave 1.24% (``signoff run --only ir`` on run 12), worst where a row ends
+beside a macro; M2 rails over the M1 rails, joined to them and to M5, gave
+0.61% (run 14, commit 2b37e4c).
+
+Link hold in the slice
+----------------------
+
+To move the top's link hold buffers into the slice, the slice's link ports
+were given -30 ps of minimum input and output delay (run 15). At the slice's
+tree 4,024 endpoints missed hold; the repair put in 4,388 buffers, ran out of
+room in the packed rows (29.6% of the cell area free in all, but not where the
+fixes wanted it) and stopped at -60.7 ps, with setup at -10.1 ps. The change
+was taken back, and the links' hold stays at the top.
+
+Repair margins
+--------------
+
+The slice routed 4.7 ps worse in setup at SS than on its global routes (run
+14). With 10 ps of setup and hold kept in hand by the repair on global routes
+it routed at +3.3 ps, but a scan input's first flop read 3.3 ps short of hold
+at FF (run 17); with 10 ps of hold at the tree instead of 6 it read +0.1 ps
+and -3.8 ps (run 18, commit 05104c7). The whole sign-off run on run 18 found
+setup 0.3 ps short on one endpoint and hold met at FF: the flow's own
+extraction and sign-off's differ by those few picoseconds.
+
+Whole sign-off runs of runs 18 and 20
+-------------------------------------
+
+``signoff run`` on the slice of run 18 (commit 05104c7, ``-j 4 --record``,
+about 37 minutes) and on the top of run 20 (commit 9fcdb07, with that slice,
+``-j 8 --record``, about 31 minutes), both modes, corners SS, TT and FF. The
+console output of each is in ``runs/signoff/`` with its worst setup path;
+``runs/signoff.csv`` holds the recorded figures.
+
+Slice: 21 checks passed. IR drop 0.61%, clocks and electrical passed (the
+macro clock leaves of commit 75dbcc1), DRC passed on the 61 of 304 windows
+that the deck sampled, LVS, equivalence, crossings, gate-level simulation,
+coverage (99.7% of lines, 99.1% of branches) and mutants (29 of 30, control
+20 of 20) passed. Open: setup 0.3 ps short at SS on one endpoint, a buffer
+link input whose path carries four hold buffers. The mutant that survived,
+the slice's registered block number with bit 0 held at 1, could not show
+with block number 9 (and foreign number 3), whose bit 0 is 1; the seed 2
+cases now take the complements, 6 and 12, and that mutant fails four runs
+(commit 3ab42ae).
+
+Top: lock, design, bench, coverage, mutants (26 of 30, control 20 of 20),
+size, goals and every check that the old pending rows named passed. Open:
+setup -150.4 ps at SS over 1,159 link endpoints and output setup -41.7 ps on
+15; slew over 0.32 ns at 311 output buffer inputs behind crossing links; IR
+drop 4.34% on VDD and 4.30% on VSS at the slices' supply pins, fed over the
+21 M9 pin shapes; 102 markers of V1.S.3 in 359 of 1,794 sampled DRC windows,
+in the spine near the channel; and the slice's verdict. The four surviving
+mutants are the ones listed before: a counter's reset value in a slice's
+management block, the ingress output skid condition, the allocator's clear
+state and the DEI bit of an untagged frame.
+
+The project's own checks on the same two layouts, with the flow's own final
+netlists and parasitics (``make -f scripts/checks.mk own-checks
+CHECK_FROM=routed``): flat timing across the hierarchy read -83.9 ps setup
+and +9.5 ps hold at SS in functional mode (FF: +84.2 and +0.3 ps; shift mode
+met at both), scan shift passed on the slice's 8 chains and the top's 36, the
+four-state reset simulation and the SLVT share passed (slice 8.5%, top
+22.3%), the top's floorplan check passed (strips and channel 8.6 um), and the
+slice's failed on utilization, 68.2% against its band of 53 to 63%.
