@@ -916,18 +916,23 @@ def learning(case):
             streams[s].append((window, length, {"gap": gap, "egress": rng.randrange(4)}))
     case.phase(streams, backpressure=backpressure)
 
-    # d6 key match with other static fields: raw, counted, no second context
+    # d6 key match with other static fields: raw, counted, no second context, on
+    # every slice, so that each slice's mismatch counter is seen to count
     case.note("d6 key match other static")
-    base = next(f for f in flows if f.slice == 0 and f.wire_format == 1)
-    same = dict(dst_mac=base.dst_mac, dst_ip=base.dst_ip, vid=0)
-    variants = [Flow(rng, 0, 1, udp_destination=4792, **same), Flow(rng, 0, 0, **same),
-                Flow(rng, 0, 4, **same), Flow(rng, 0, 1, flags_offset=0, **same)]
-    streams = [[(*flow.frame(rng), {"gap": 2}) for flow in variants for _ in range(2)]]
+    streams = []
+    for s in range(4):
+        base = next(f for f in flows if f.slice == s and f.wire_format == 1)
+        same = dict(dst_mac=base.dst_mac, dst_ip=base.dst_ip, vid=0)
+        variants = [Flow(rng, s, 1, udp_destination=4792, **same), Flow(rng, s, 0, **same),
+                    Flow(rng, s, 4, **same), Flow(rng, s, 1, flags_offset=0, **same)]
+        streams.append([(*flow.frame(rng), {"gap": 2}) for flow in variants for _ in range(2)])
     learned = case.block.learned
     case.phase(streams)
-    assert case.block.learned == learned and case.block.counters[0][hpr.COUNT_STATIC_MISMATCH] == 8
+    assert case.block.learned == learned
+    assert all(case.block.counters[s][hpr.COUNT_STATIC_MISMATCH] == 8 for s in range(4))
     case.read(hpr.REG_LEARNED)
-    case.command(OP_COUNTER, 0, hpr.COUNT_STATIC_MISMATCH, COUNTER_EXACT, 8)
+    for s in range(4):
+        case.command(OP_COUNTER, s, hpr.COUNT_STATIC_MISMATCH, COUNTER_EXACT, 8)
 
     # d1 a destination off the block, or a host whose valid bit is clear, is never learned
     case.note("d1 foreign destination")
