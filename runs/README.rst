@@ -226,10 +226,20 @@ setup -150.4 ps at SS over 1,159 link endpoints and output setup -41.7 ps on
 15; slew over 0.32 ns at 311 output buffer inputs behind crossing links; IR
 drop 4.34% on VDD and 4.30% on VSS at the slices' supply pins, fed over the
 21 M9 pin shapes; 102 markers of V1.S.3 in 359 of 1,794 sampled DRC windows,
-in the spine near the channel; and the slice's verdict. The four surviving
-mutants are the ones listed before: a counter's reset value in a slice's
-management block, the ingress output skid condition, the allocator's clear
-state and the DEI bit of an untagged frame.
+in the spine near the channel; and the slice's verdict. Four mutants
+survived. Slice 1's static mismatch counter, cleared outside reset by the
+mutant, was read only where it stayed 0: the key-match case with other static
+fields now runs on every slice and checks each slice's counter, and an RTL
+copy with slice 1's mismatch counter stopped fails both learning runs (commit
+3ee6b01). The ingress output skid's ``skid_valid && push`` held at 0 is not
+reached in operation: a probe in a copy of the RTL saw a push into a full skid
+with the output free only once a run, in the first cycle after the random
+power-up state of the resets runs, and the same mutation in all four slices
+passed every run; so no test can show it, and it stays listed. The DEI bit of
+an untagged frame, with the tag flag held at 1, reads bit 4 of byte 14, the
+IP version's low bit, which is 0 for IPv4 and IPv6, so it cannot show either.
+The allocator's clear state with a constant bit inverted, in the logic of
+``table_init_valid``, was not analysed further; it stays a listed weakness.
 
 The project's own checks on the same two layouts, with the flow's own final
 netlists and parasitics (``make -f scripts/checks.mk own-checks
