@@ -238,8 +238,11 @@ power-up state of the resets runs, and the same mutation in all four slices
 passed every run; so no test can show it, and it stays listed. The DEI bit of
 an untagged frame, with the tag flag held at 1, reads bit 4 of byte 14, the
 IP version's low bit, which is 0 for IPv4 and IPv6, so it cannot show either.
-The allocator's clear state with a constant bit inverted, in the logic of
-``table_init_valid``, was not analysed further; it stays a listed weakness.
+The allocator's clear state with a constant bit inverted raises
+``table_init_valid`` in each of the 256 clear cycles, so that the slices set
+the state word of the index last learned (or 0) to its initial value again;
+every entry is invalid then, and learning initializes a word before any use,
+so this cannot show at the pins either. It stays listed.
 
 The project's own checks on the same two layouts, with the flow's own final
 netlists and parasitics (``make -f scripts/checks.mk own-checks
