@@ -16,3 +16,9 @@ FINAL_EQUIVALENCE_JOB = $(PINNED) python3 tools/final_equivalence.py
 final_equivalence_job = $(1)/final_eq/eqcheck.yaml
 
 export FLOW_HOOKS := $(CURDIR)/tools/hooks
+
+# the synthesized netlist's job, written by the synthesis script
+synth_equivalence_job = $(1)/eqcheck.yaml
+
+# the simulator's own targets
+SIM_TOOL_MAKE := tools/sim-poppy.mk
