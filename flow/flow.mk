@@ -25,7 +25,7 @@ $(BUILD_DIR)/%/synth.v: designs/%.json constraints/%.func.sdc tools/synth.tcl $$
 	$(SYNTHESIZE) $* $(@D) > $(@D)/logs/synth.log 2>&1
 
 $(BUILD_DIR)/%/equivalence.log: $(BUILD_DIR)/%/synth.v
-	cd $(realpath $(BUILD_DIR)) && $(EQUIVALENCE) --config $*/eqcheck.yaml > $*/logs/equivalence.log 2>&1
+	cd $(realpath $(BUILD_DIR)) && $(EQUIVALENCE) --config $(call synth_equivalence_job,$*) > $*/logs/equivalence.log 2>&1
 	cp $(@D)/logs/equivalence.log $@
 
 # the final netlist against the RTL, with the scan enable held low

@@ -51,4 +51,4 @@ sim-clean:
 
 sim-force:
 
--include tools/sim-poppy.mk
+-include $(SIM_TOOL_MAKE)
