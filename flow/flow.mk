@@ -38,7 +38,7 @@ $(BUILD_DIR)/%/final_equivalence.log: $(BUILD_DIR)/%/final.v $(BUILD_DIR)/%/synt
 # layout stages, each from the database of the one before
 LAYOUT_FILES = flow/common.tcl flow/$$*/setup.tcl constraints/$$*.func.sdc
 
-$(BUILD_DIR)/%/1_floorplan.odb: $(BUILD_DIR)/%/synth.v flow/1_floorplan.tcl flow/%/floorplan.tcl $(LAYOUT_FILES)
+$(BUILD_DIR)/%/1_floorplan.odb: $(BUILD_DIR)/%/synth.v flow/1_floorplan.tcl flow/%/floorplan.tcl $$(wildcard flow/$$*/grid.tcl) $(LAYOUT_FILES)
 	LEVEL=$* $(LAYOUT) -log $(@D)/logs/1_floorplan.log flow/1_floorplan.tcl
 
 $(BUILD_DIR)/%/2_scan.odb: $(BUILD_DIR)/%/1_floorplan.odb flow/2_scan.tcl $(LAYOUT_FILES)
