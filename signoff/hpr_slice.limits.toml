@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.3]
+
+[[goal]]
+figure = "die_area_um2"        # slice outline fixed at RTL freeze: 172.8 x 181.44 um, 58% by the specification's basis
+min = 31300
+max = 31360
