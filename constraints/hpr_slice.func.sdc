@@ -21,7 +21,11 @@ set_case_analysis 0 [get_ports scan_mode]
 # environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
-set_load 31 [get_ports {port_rx_ready port_tx_* buf_rx_ready buf_tx_* scan_out*} -filter "direction == output"]
+# a link output that crosses the other row's slice at the top drives about
+# 205 um of M7 and the top's port buffer: 52.5 fF at the slice pin in the flat
+# timing of runs 18 and 20, so its driver is sized for 56 fF
+set link_load 56
+set_load $link_load [get_ports {port_rx_ready port_tx_* buf_rx_ready buf_tx_* scan_out*} -filter "direction == output"]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
@@ -35,17 +39,23 @@ set core [at_mean_arrival core_clk]
 # into that wire takes about 35 ps and the wire about 30 ps at SS, 70 ps with the
 # derate, so every link loses 75 ps here and its outputs drive 31 fF.
 set crossing 75
+# the least delay that the top puts ahead of a link input at FF: its port
+# buffer and wire, at least 80 ps over a crossing, and on a link to its own
+# row the hold buffers that the top adds, since the slice's view asks for them.
+# without this credit the slice padded its link inputs with hold buffers that
+# cost 144 ps of the setup budget at SS (runs 18 and 20).
+set link_min [expr {0.05 * $core_period}]
 set port_in [get_ports {port_rx_* port_tx_*} -filter "direction == input"]
 set port_out [get_ports {port_rx_* port_tx_*} -filter "direction == output"]
 set_input_delay {*}$core -max [expr {0.40 * $core_period + $crossing}] $port_in
-set_input_delay {*}$core -min 0 $port_in
+set_input_delay {*}$core -min $link_min $port_in
 set_output_delay {*}$core -max [expr {0.40 * $core_period + $crossing}] $port_out
 set_output_delay {*}$core -min 0 $port_out
 
 set buffer_in [get_ports {buf_rx_* buf_tx_*} -filter "direction == input"]
 set buffer_out [get_ports {buf_rx_* buf_tx_*} -filter "direction == output"]
 set_input_delay {*}$core -max [expr {0.50 * $core_period + $crossing}] $buffer_in
-set_input_delay {*}$core -min 0 $buffer_in
+set_input_delay {*}$core -min $link_min $buffer_in
 set_output_delay {*}$core -max [expr {0.50 * $core_period + $crossing}] $buffer_out
 set_output_delay {*}$core -min 0 $buffer_out
 

@@ -15,17 +15,19 @@ name = "shift"
 sdc = ["constraints/hpr_slice.shift.sdc"]
 
 # the slice's own port budgets: each link loses the top's port buffer and an M7 crossing (75 ps),
-# and the links to the top split the period between launch and capture
+# and the links to the top split the period between launch and capture. the top puts at
+# least 5% of the period ahead of every port and buffer link input at FF (its port buffer
+# and wire, or hold buffers on a link to its own row), so the slice's hold counts from there.
 [[timing.port]]
 name = ["port_*"]
 modes = ["func"]
-input_pct = [0, 50.8]
+input_pct = [5, 50.8]
 output_pct = [0, 50.8]
 
 [[timing.port]]
 name = ["buf_*"]
 modes = ["func"]
-input_pct = [0, 60.8]
+input_pct = [5, 60.8]
 output_pct = [0, 60.8]
 
 [[timing.port]]

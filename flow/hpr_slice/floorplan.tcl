@@ -1,13 +1,12 @@
 # outline
-# the synthesized slice (43,500 cells, 7,020 um2) grows to about 8,890 um2 with
-# its scan flops, port buffers, taps and repair. at 58% of the core less the
-# macros (12,360 um2) that asks for a core of 27,800 um2. the two SRAMs of a
-# column and their gap set the height at 170 um, so the die is 157.2 um wide
-# and 181.4 um high. it is a whole number of 1.728 um in x and 8.64 um in y,
-# where the sites, the rows and the tracks of M1 to M7 all repeat, so that the
-# four copies at the top stay on track. a ring of four rows and twenty sites
-# is left free of cells along the die edge for the pins and their buffers.
-set die_width [expr {91 * 1.728}]
+# the outline fixed at RTL freeze: 172.8 x 181.44 um (31,353 um2), 57.8% on
+# the specification's basis of 10,532 um2 of cells in the routed slice of
+# commit 05104c7. the two SRAMs of a column and their gap set the height. the
+# die is a whole number of 1.728 um in x and 8.64 um in y, where the sites,
+# the rows and the tracks of M1 to M7 all repeat, so that the four copies at
+# the top stay on track. a ring of four rows and twenty sites is left free of
+# cells along the die edge for the pins and their buffers.
+set die_width [expr {100 * 1.728}]
 set die_height [expr {21 * 8.64}]
 set margin_x [expr {20 * 0.054}]
 set margin_y [expr {4 * 0.27}]

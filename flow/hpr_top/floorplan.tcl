@@ -8,7 +8,7 @@
 # replica beside each slice, two SRAM columns back to back with an 8.64 um
 # channel on either side for the compare logic and the SRAM pins' buffers,
 # and a 30 um column in the middle for the allocator, the AHB slave and the
-# crossing. with the 157.2 x 181.4 um slice the die is 451 x 389 um.
+# crossing. with the 172.8 x 181.44 um slice the die is 482 x 389 um.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set slice [[ord::get_db] findMaster hpr_slice]
 set slice_width [expr {double([$slice getWidth]) / $dbu}]
