@@ -25,7 +25,11 @@ set_load 5 [all_outputs]
 # 205 um of M7 and the top's port buffer: 52.5 fF at the slice pin in the flat
 # timing of runs 18 and 20, so its driver is sized for 56 fF
 set link_load 56
-set_load $link_load [get_ports {port_rx_ready port_tx_* buf_rx_ready buf_tx_* scan_out*} -filter "direction == output"]
+set link_out [get_ports {port_rx_ready port_tx_* buf_rx_ready buf_tx_* scan_out*} -filter "direction == output"]
+set_load $link_load $link_out
+# at the far end of a crossing, a BUFx5 driver left 568 ps of slew and 189 ps
+# of wire delay (top of commit b3293c0), so link outputs keep a sharp edge
+set_max_transition 60 $link_out
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]

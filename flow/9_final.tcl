@@ -32,6 +32,10 @@ foreach corner $corners {
 }
 source flow/figures.tcl
 report_figures 9_final
+if {[llength [get_cells -quiet -filter "ref_name == hpr_slice" u_slice*]]} {
+    source flow/links.tcl
+    report_links $out/reports/9_final_links.txt $out/reports/9_final_link_paths.txt slow fast
+}
 
 # layout checks
 # each line gives a count that must be zero

@@ -65,7 +65,7 @@ $(BUILD_DIR)/%/8_route.odb: $(BUILD_DIR)/%/7_clock.odb flow/8_route.tcl flow/%/r
 # final database, netlist and parasitics
 FINAL_SPEFS := $(foreach corner,$(VIEW_CORNERS),final_$(corner).spef)
 
-$(foreach file,final.odb final.def final.v $(FINAL_SPEFS),$(BUILD_DIR)/%/$(file)): $(BUILD_DIR)/%/8_route.odb flow/9_final.tcl flow/figures.tcl $(LAYOUT_FILES)
+$(foreach file,final.odb final.def final.v $(FINAL_SPEFS),$(BUILD_DIR)/%/$(file)): $(BUILD_DIR)/%/8_route.odb flow/9_final.tcl flow/figures.tcl flow/links.tcl $(LAYOUT_FILES)
 	LEVEL=$* $(LAYOUT) -log $(@D)/logs/9_final.log flow/9_final.tcl
 
 # the routed level in one GDS, each cell as drawn and each block as its own GDS;
@@ -91,7 +91,7 @@ $(BUILD_DIR)/%/final.png: $(BUILD_DIR)/%/final.def flow/picture.tcl
 	LEVEL=$* STAGE=final QT_QPA_PLATFORM=offscreen $(PINNED) openroad -threads $(THREADS) -no_splash -exit -log $(@D)/logs/picture_final.log flow/picture.tcl
 
 # each routed level as a block, one session a corner; the top floorplan takes the slice's
-level_views = $(BUILD_DIR)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(1)/$(1)_$(corner).lib)
+level_views = $(BUILD_DIR)/$(1)/$(1).lef $(BUILD_DIR)/$(1)/$(1)_clock.txt $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(1)/$(1)_$(corner).lib)
 
 define views_rule
 $(call level_views,$(1)) &: $(BUILD_DIR)/$(1)/final.odb flow/views.tcl flow/common.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc

@@ -30,6 +30,13 @@ if {$stage eq "final"} {
 }
 write_timing_model -corner $corner -library_name ${top}_$corner $out/${top}_$corner.lib
 
+# the registers' mean clock arrival, to which the top balances its own
+if {$corner eq "slow"} {
+    set file [open $out/${top}_clock.txt w]
+    puts $file [format %.1f [mean_clock_arrival core_clk slow]]
+    close $file
+}
+
 # the abstract closes every layer that the block uses, so the top routes over it on M7 alone
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/$top.lef

@@ -131,6 +131,11 @@ report_checks -path_delay min -group_path_count 10 -format end -digits 1 > $out/
 report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1 > $out/setup_paths.txt
 report_checks -path_delay min -group_path_count 3 -fields {fanout capacitance slew} -digits 1 > $out/hold_paths.txt
 
+if {$mode eq "func"} {
+    source flow/links.tcl
+    report_links $out/links.txt $out/link_paths.txt "" ""
+}
+
 puts [format "flat %s %s: setup %.1f ps (total %.1f), hold %.1f ps (total %.1f), %d drivers unannotated, %d in part" \
     $mode $corner $setup $setup_total $hold $hold_total [llength $unannotated] [llength $partial]]
 if {[llength $unannotated] || [llength $partial]} {

@@ -1,21 +1,17 @@
 # balance
 # the top's registers are brought to the slices' registers: the arrival at a
-# slice's clock pin, plus the latency inside the slice that its slow view
-# gives. delay buffers go in behind each tap until its registers' mean
-# arrival is within half a buffer of that.
+# slice's clock pin, plus the mean latency of the registers inside the slice
+# at SS, which its views stage writes. the views' own clock tree arcs give the
+# earliest and the latest register, whose midpoint stood 15 ps early. delay
+# buffers go in behind each tap until its registers' mean arrival is within
+# half a buffer of that.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set file [open $::env(BUILD_DIR)/hpr_slice/hpr_slice_slow.lib]
-set text [read $file]
+set file [open $::env(BUILD_DIR)/hpr_slice/hpr_slice_clock.txt]
+set inside [string trim [read $file]]
 close $file
-set inside 0.0
-foreach side {min max} {
-    set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)}]
-    regexp $pattern $text -> value
-    set inside [expr {$inside + $value / 2}]
-}
 
 # arrival at a pin, midway between early and late
 proc clock_arrival {pin corner} {
