@@ -16,6 +16,7 @@ FINAL_EQUIVALENCE_JOB = $(PINNED) python3 tools/final_equivalence.py
 final_equivalence_job = $(1)/final_eq/eqcheck.yaml
 
 export FLOW_HOOKS := $(CURDIR)/tools/hooks
+LAYOUT_HOOKS := $(wildcard tools/hooks/*.tcl)
 
 # the synthesized netlist's job, written by the synthesis script
 synth_equivalence_job = $(1)/eqcheck.yaml

@@ -5,7 +5,9 @@ set_opt_config -keep_port_buffers 1
 
 # the links that cross the other row's slice keep to M7 over it, the one layer
 # it leaves free, and to M5 and M6 in the strip and the channel where they
-# come down to their pins
+# come down to their pins. each runs straight from its strip to its slice
+# pin, about 199 um, and is held to 205 um: left free, the router sent some
+# 54 um along the channel on M5 and M6 (6.4 kohm, 67 fF, 189 ps at SS).
 if {[llength $crossing_pins]} {
-    set_net_routing -layers M5-M7 [get_nets -of_objects [get_pins $crossing_pins]]
+    set_net_routing -layers M5-M7 -max_length 205 [get_nets -of_objects [get_pins $crossing_pins]]
 }
