@@ -20,7 +20,7 @@ set_case_analysis 1 [get_ports scan_mode]
 # environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
-set_load 31 [get_ports {port_rx_ready port_tx_* buf_rx_ready buf_tx_* scan_out*} -filter "direction == output"]
+set_load 56 [get_ports {port_rx_ready port_tx_* buf_rx_ready buf_tx_* scan_out*} -filter "direction == output"]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
@@ -39,6 +39,10 @@ set link_in [delete_from_list $link_in $static_in]
 set link_out [get_ports {port_* buf_* lookup_* learn_* table_* mgmt_*} -filter "direction == output"]
 set_input_delay {*}$core -max [expr {0.40 * $shift_period}] $link_in
 set_input_delay {*}$core -min 0 $link_in
+# the top's port buffers and wires stay ahead of the port and buffer links in
+# this mode too, so these inputs keep the credit of functional mode
+set link_min 34.7
+set_input_delay {*}$core -min $link_min [get_ports {port_* buf_*} -filter "direction == input"]
 set_output_delay {*}$core -max [expr {0.40 * $shift_period}] $link_out
 set_output_delay {*}$core -min 0 $link_out
 

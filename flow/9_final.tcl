@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/common.tcl
-load_stage 8_route
+load_stage 8_repair
 hook routed
 
 # final database

@@ -60,7 +60,10 @@ def main():
     # keeps tracks back for pin access, and the detailed route judges the rest
     crowded = count_markers(reports / "8_route_congestion.rpt")
 
-    markers = count_markers(reports / "8_route_drc.rpt")
+    for name in ("8_route_drc.rpt", "8_repair_drc.rpt"):
+        if not (reports / name).exists():
+            faults.append(f"{name}: not written")
+    markers = count_markers(reports / "8_repair_drc.rpt")
     if markers and not listed(rows, args.level, "routing"):
         faults.append(f"router DRC violations: {markers}")
 

@@ -15,7 +15,7 @@ RESETS_hpr_top := core_rst_n fabric_rst_n
 VIEW_CORNERS := slow typical fast
 
 .SECONDEXPANSION:
-.PRECIOUS: $(foreach stage,synth.v 6_placed.png 1_floorplan.odb 2_scan.odb 3_global_place.odb 4_repair_design.odb 5_repair_timing.odb 6_placed.odb 7_clock.odb 8_route.odb final.odb final.gds final.png,$(BUILD_DIR)/%/$(stage))
+.PRECIOUS: $(foreach stage,synth.v 6_placed.png 1_floorplan.odb 2_scan.odb 3_global_place.odb 4_repair_design.odb 5_repair_timing.odb 6_placed.odb 7_clock.odb 8_route.odb 8_repair.odb final.odb final.gds final.png,$(BUILD_DIR)/%/$(stage))
 
 # synthesis
 $(BUILD_DIR)/%/synth.v: designs/%.json constraints/%.func.sdc tools/synth.tcl $$(call design_files,$$*)
@@ -36,7 +36,7 @@ $(BUILD_DIR)/%/final_equivalence.log: $(BUILD_DIR)/%/final.v $(BUILD_DIR)/%/synt
 	cp $(@D)/logs/final_equivalence.log $@
 
 # layout stages, each from the database of the one before
-LAYOUT_FILES = flow/common.tcl flow/$$*/setup.tcl constraints/$$*.func.sdc
+LAYOUT_FILES = flow/common.tcl flow/$$*/setup.tcl constraints/$$*.func.sdc $(LAYOUT_HOOKS)
 
 $(BUILD_DIR)/%/1_floorplan.odb: $(BUILD_DIR)/%/synth.v flow/1_floorplan.tcl flow/%/floorplan.tcl $$(wildcard flow/$$*/grid.tcl) $(LAYOUT_FILES)
 	LEVEL=$* $(LAYOUT) -log $(@D)/logs/1_floorplan.log flow/1_floorplan.tcl
@@ -62,10 +62,13 @@ $(BUILD_DIR)/%/7_clock.odb: $(BUILD_DIR)/%/6_placed.odb flow/7_clock.tcl flow/%/
 $(BUILD_DIR)/%/8_route.odb: $(BUILD_DIR)/%/7_clock.odb flow/8_route.tcl flow/%/route.tcl flow/%/clock.tcl flow/figures.tcl $(LAYOUT_FILES)
 	LEVEL=$* $(LAYOUT) -log $(@D)/logs/8_route.log flow/8_route.tcl
 
+$(BUILD_DIR)/%/8_repair.odb: $(BUILD_DIR)/%/8_route.odb flow/8_repair.tcl flow/%/route.tcl $(LAYOUT_FILES)
+	LEVEL=$* $(LAYOUT) -log $(@D)/logs/8_repair.log flow/8_repair.tcl
+
 # final database, netlist and parasitics
 FINAL_SPEFS := $(foreach corner,$(VIEW_CORNERS),final_$(corner).spef)
 
-$(foreach file,final.odb final.def final.v $(FINAL_SPEFS),$(BUILD_DIR)/%/$(file)): $(BUILD_DIR)/%/8_route.odb flow/9_final.tcl flow/figures.tcl flow/links.tcl $(LAYOUT_FILES)
+$(foreach file,final.odb final.def final.v $(FINAL_SPEFS),$(BUILD_DIR)/%/$(file)): $(BUILD_DIR)/%/8_repair.odb flow/9_final.tcl flow/figures.tcl flow/links.tcl $(LAYOUT_FILES)
 	LEVEL=$* $(LAYOUT) -log $(@D)/logs/9_final.log flow/9_final.tcl
 
 # the routed level in one GDS, each cell as drawn and each block as its own GDS;

@@ -36,6 +36,13 @@ modes = ["func"]
 input_pct = [0, 40]
 output_pct = [0, 60]
 
+# in shift mode the port and buffer links keep the top's least delay ahead of them (35 ps)
+[[timing.port]]
+name = ["port_*", "buf_*"]
+modes = ["shift"]
+input_pct = [0.35, 40]
+output_pct = [0, 40]
+
 # scan ports keep the tester's 40% in every mode, and in shift mode so does every other port
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

@@ -10,3 +10,7 @@ set route_adjustments {M2-M4 0.25 M5 0.15 M6 0}
 set route_repair 1
 set route_setup_margin 10
 set route_hold_margin 10
+
+# routed repair
+set repair_setup_margin 10
+set repair_hold_margin 10

@@ -10,3 +10,10 @@ set route_adjustments {M2-M4 0.25 M5 0.15 M6-M7 0}
 set route_repair 0
 set route_setup_margin 0
 set route_hold_margin 0
+
+# routed repair
+# on the own-row link inputs sign-off read hold 22 ps worse at FF than the
+# flow's extraction did (-37.8 against -15.6 ps, commit 56194ac), so the
+# routed repair keeps 20 ps of hold in hand
+set repair_setup_margin 5
+set repair_hold_margin 20
