@@ -11,3 +11,9 @@ set_opt_config -keep_port_buffers 1
 if {[llength $crossing_pins]} {
     set_net_routing -layers M5-M7 -max_length 205 [get_nets -of_objects [get_pins $crossing_pins]]
 }
+
+# a level with room to spare prices a percent of the period at more area, and
+# closes the ends within reach where others miss
+if {[info exists area_per_period]} {
+    set_opt_config -area_per_period $area_per_period -close_reachable 1
+}
