@@ -78,12 +78,15 @@ set_max_delay -ignore_clock_latency $fabric_period -from [get_ports fabric_rst_n
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
 # scan
-# the chains are idle here and take the port links' budget
+# the chains are idle here, since the tester drives them only in shift mode,
+# so their ports keep 20% of the period outside. a chain of a north slice runs
+# some 250 um from the south edge, and at the port links' 40% it missed by
+# 54 ps at SS (build of commit f7fe1f6).
 set core_scan_in [delete_from_list [get_ports scan_in*] [get_ports {scan_in[35]}]]
 set core_scan_out [delete_from_list [get_ports scan_out*] [get_ports {scan_out[35]}]]
-set_input_delay {*}$core -max [expr {0.40 * $core_period}] $core_scan_in
+set_input_delay {*}$core -max [expr {0.20 * $core_period}] $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max [expr {0.40 * $core_period}] $core_scan_out
+set_output_delay {*}$core -max [expr {0.20 * $core_period}] $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 # chain 35 holds the fabric_clk registers
 set_input_delay {*}$fabric -max [expr {0.40 * $fabric_period}] [get_ports {scan_in[35]}]

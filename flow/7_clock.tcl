@@ -133,7 +133,7 @@ hook clock
 set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 

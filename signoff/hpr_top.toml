@@ -14,9 +14,17 @@ sdc = ["constraints/hpr_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/hpr_top.shift.sdc"]
 
-# scan ports keep the tester's 40% in every mode, and in shift mode so does every other port
+# scan ports keep the tester's 40% in shift mode, and 20% in functional mode, where the chains are
+# idle; in shift mode every other port keeps 40% too
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 

@@ -14,3 +14,5 @@ set macro_clock_pins {clk rclk wclk}
 # hold inside the slice reads some 6 ps worse at the top, and with a margin of
 # 6 a routed scan input read 3.3 ps short at FF, so the slice keeps 10
 set hold_margin 10
+set setup_margin 0
+set hold_buffer_percent 20

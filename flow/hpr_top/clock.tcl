@@ -16,3 +16,9 @@ set clock_skew 30
 set macro_clock_pins {clk}
 
 set hold_margin 0
+
+# the top's long links read some 20 ps worse once routed than on their
+# placement, and its hold repair stopped at the default cap of 20% of the
+# cells in buffers with 2,832 ends open (build of commit f7fe1f6)
+set setup_margin 20
+set hold_buffer_percent 50

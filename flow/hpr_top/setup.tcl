@@ -16,3 +16,5 @@ set crossing_pins {u_slice0/buf_* u_slice1/buf_* u_slice2/port_* u_slice3/port_*
 set scan_side south
 # the top's nets are long and run on M4 to M7, where the platform's mean of all layers overstates them
 set signal_layers {M4 M5}
+# the top has room to spare, so repairs may spend area freely on timing
+set area_per_period 20
