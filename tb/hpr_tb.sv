@@ -1045,11 +1045,14 @@ module hpr_tb;
       pulse(domains, argument(command, 2) / 1000.0, argument(command, 3) / 1000.0, argument(command, 4) / 1000.0);
       settle(domains);
     end else begin
+      // these commands start at a clock edge, so the pin is written after that edge has
+      // sampled it. A blocking write was taken at that edge in the RTL and one edge later
+      // in the routed netlist, which then missed the bench's count of reset edges.
       if (domains[0]) begin
-        core_rst_n = action == RESET_RELEASE;
+        core_rst_n <= action == RESET_RELEASE;
       end
       if (domains[1]) begin
-        fabric_rst_n = action == RESET_RELEASE;
+        fabric_rst_n <= action == RESET_RELEASE;
       end
       if (action == RESET_RELEASE) begin
         settle(domains);
