@@ -1068,6 +1068,21 @@ def learning(case):
     case.command(OP_PHASE_WAIT)
     case.write(hpr.REG_HOST + 0x20 + hpr.HOST_IPV4, HOSTS[1].ipv4)
     case.phase(hit_streams(case, [moving], 6))
+
+    # d6 a tagged header that differs from its context in the DEI bit alone goes raw and
+    # is counted, and the same header with the learned bit is still compressed
+    case.note("d6 dei alone")
+    streams = []
+    for s in range(4):
+        tagged = next(f for f in flows if f.slice == s and f.wire_format == 4 + s % 2)
+        items = [(*tagged.frame(rng, dei=1), {"gap": 1}) for _ in range(2)]
+        items.append((*tagged.frame(rng), {"gap": 1}))
+        streams.append(items)
+    mismatches = [case.block.counters[s][hpr.COUNT_STATIC_MISMATCH] for s in range(4)]
+    learned = case.block.learned
+    case.phase(streams)
+    assert case.block.learned == learned
+    assert all(case.block.counters[s][hpr.COUNT_STATIC_MISMATCH] == mismatches[s] + 2 for s in range(4))
     case.end()
 
 
