@@ -52,3 +52,101 @@ sim-clean:
 sim-force:
 
 -include $(SIM_TOOL_MAKE)
+
+# bench with checkers bound inside the design
+# It runs the same cases as the bench, with each checker's $error failing the run.
+CHECKS_BUILD = $(SIM_BUILD)/checks
+CHECKS_BENCH := $(wildcard tests/checks/*.sv)
+CHECKS_RTL ?= $(SIM_DESIGN)
+
+.PHONY: sim-checks sim-checks-fault
+
+$(CHECKS_BUILD)/%/hpr_tb: $(SIM_MODELS) $(SIM_BENCH) $(CHECKS_BENCH) $(CHECKS_RTL)
+	@mkdir -p $(@D)
+	verilator --binary --timing --x-initial unique -Wno-fatal -Wno-WIDTH -j $(SIM_THREADS) \
+		--Mdir $(@D) --top-module hpr_tb -o hpr_tb $(SIM_MODELS) $(CHECKS_RTL) $(SIM_BENCH) $(CHECKS_BENCH) \
+		> $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; exit 1)
+
+$(CHECKS_BUILD)/design/%.log: $(CHECKS_BUILD)/design/hpr_tb sim-force
+	@test=$(word 1,$(subst -, ,$*)); seed=$(word 2,$(subst -, ,$*)); \
+	extra=$$(test $$test = resets && echo "+verilator+rand+reset+2 +verilator+seed+$$seed"); \
+	$(CHECKS_BUILD)/design/hpr_tb +test=$$test +seed=$$seed $$extra +period_ns=$(SIM_PERIOD_NS) > $@ 2>&1; \
+	echo "$*: $$(grep -E '^BENCH' $@ | tail -1), $$(grep -c -E '%Error' $@) errors"
+
+sim-checks: $(CHECKS_BUILD)/design/hpr_tb
+	@$(MAKE) --no-print-directory -j $(SIM_THREADS) $(foreach run,$(SIM_RUNS),$(CHECKS_BUILD)/design/$(run).log)
+	@passed=0; for run in $(SIM_RUNS); do \
+		log=$(CHECKS_BUILD)/design/$$run.log; \
+		if test "$$(grep -E '^BENCH' $$log | tail -1)" = "BENCH PASS" && ! grep -q -E "%Error" $$log; then \
+			passed=$$((passed + 1)); \
+		else \
+			grep -H -m 3 -E "%Error|BENCH FAIL" $$log; \
+		fi; \
+	done; \
+	echo "checks: $$passed passed, $$(( $(words $(SIM_RUNS)) - passed )) failed"; \
+	test $$passed -eq $(words $(SIM_RUNS))
+
+# The allocator of this copy never raises the state initialization, so the first
+# header of each learned context reads a word that nothing wrote. The state checker
+# must report it.
+$(CHECKS_BUILD)/fault/rtl/top/hpr_allocator.sv: rtl/top/hpr_allocator.sv
+	@mkdir -p $(@D)
+	python3 scripts/plant_fault.py drop-line $< $@ --line "table_init_valid_next = 1'b1;"
+
+sim-checks-fault: $(CHECKS_BUILD)/fault/rtl/top/hpr_allocator.sv
+	@$(MAKE) --no-print-directory $(CHECKS_BUILD)/fault/hpr_tb \
+		CHECKS_RTL="$(subst rtl/top/hpr_allocator.sv,$(CHECKS_BUILD)/fault/rtl/top/hpr_allocator.sv,$(SIM_DESIGN))"
+	@$(CHECKS_BUILD)/fault/hpr_tb +test=learning +seed=1 +period_ns=$(SIM_PERIOD_NS) > $(CHECKS_BUILD)/fault/learning-1.log 2>&1; \
+	if grep -q "read before its initialization" $(CHECKS_BUILD)/fault/learning-1.log; then \
+		echo "FAULT CAUGHT: $$(grep -m 1 'read before its initialization' $(CHECKS_BUILD)/fault/learning-1.log)"; \
+	else \
+		echo "FAULT MISSED: the state checker said nothing, see $(CHECKS_BUILD)/fault/learning-1.log"; exit 1; \
+	fi
+
+# proofs
+# Each proves a property of the ingress, with its inputs free, from the first reset on.
+# FORMAL_ROOT names the tree whose rtl/ is read, so that a copy with a fault can be proven too.
+FORMAL_BUILD = $(SIM_BUILD)/formal
+FORMAL_ROOT ?= $(CURDIR)
+FORMAL_PROOFS := skid_push untagged_dei
+FORMAL_DESIGN := tb/cells/ICGx2_ASAP7_75t_L.sv rtl/models/fakeregfile_128x64.v \
+	$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/hpr_slice.json"))["files"]))')
+
+.PHONY: formal formal-fault $(foreach proof,$(FORMAL_PROOFS),formal-$(proof))
+
+formal: $(foreach proof,$(FORMAL_PROOFS),formal-$(proof))
+
+$(foreach proof,$(FORMAL_PROOFS),formal-$(proof)): formal-%: tests/formal/%.sby tests/formal/%.sv
+	@mkdir -p $(FORMAL_BUILD)
+	@printf '%s\n' $(addprefix $(FORMAL_ROOT)/,$(FORMAL_DESIGN)) > $(FORMAL_BUILD)/$*.f
+	@{ cat tests/formal/$*.sby; printf '\n[files]\ndesign.f %s\n%s\n' $(abspath $(FORMAL_BUILD)/$*.f) $(abspath tests/formal/$*.sv); } \
+		> $(FORMAL_BUILD)/$*.sby
+	@sby -f -d $(FORMAL_BUILD)/$* $(FORMAL_BUILD)/$*.sby > $(FORMAL_BUILD)/$*.log 2>&1; \
+	status=$$?; echo "formal $*: $$(grep -o -E 'DONE \([A-Z]+, rc=[0-9]+\)' $(FORMAL_BUILD)/$*.log || echo 'no result')"; \
+	test $$status -eq 0
+
+# a copy whose fault breaks each property, which its proof must then fail. The engine's
+# verdict is read, since the solver's counterexample cannot be written back onto the
+# reader's flattened names and the run then ends in an error.
+FORMAL_FAULT_skid_push := rtl/slice/hpr_ingress.sv s/assign advance_next = !output_skid_next \&\& /assign advance_next = /
+FORMAL_FAULT_untagged_dei := rtl/slice/hpr_ingress_parser.sv s/first == 8'h45/first[3:0] == 4'h5/
+
+formal-fault:
+	@failed=0; for proof in $(FORMAL_PROOFS); do \
+		root=$(abspath $(FORMAL_BUILD))/fault-$$proof; \
+		rm -rf $$root; mkdir -p $$root; cp -r rtl tb designs $$root/; \
+		$(MAKE) --no-print-directory formal-fault-edit-$$proof ROOT=$$root; \
+		if $(MAKE) --no-print-directory formal-$$proof FORMAL_ROOT=$$root FORMAL_BUILD=$$root/proof > /dev/null 2>&1; then \
+			echo "FAULT MISSED: formal $$proof passed on $$root"; failed=$$((failed + 1)); \
+		elif grep -q "returned FAIL" $$root/proof/$$proof.log; then \
+			echo "FAULT CAUGHT: formal $$proof failed on $$root"; \
+		else \
+			echo "FAULT MISSED: formal $$proof ended without a result, see $$root/proof/$$proof.log"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	test $$failed -eq 0
+
+formal-fault-edit-%:
+	@file=$(word 1,$(FORMAL_FAULT_$*)); \
+	sed -i "$(wordlist 2,20,$(FORMAL_FAULT_$*))" $(ROOT)/$$file; \
+	if cmp -s $$file $(ROOT)/$$file; then echo "formal-fault: $$file did not change"; exit 1; fi
