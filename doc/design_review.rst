@@ -8,8 +8,9 @@ whose fixes Interface already holds. The Specification describes the design
 with every fix. No target was eased.
 
 Tests are named by the testbench run (``+test=NAME``, with seeds 1 and 2) and
-the scenario label that the run prints. Their results come with the runs. A
-check marked "not yet run" names the run that will cover the case.
+the scenario label that the run prints, or by their make target. Every run
+that a row names passes, and section Results gives each result with the commit
+that it was run on.
 
 .. list-table::
    :header-rows: 1
@@ -97,10 +98,11 @@ check marked "not yet run" names the run that will cover the case.
        their delay. The plan's 5 um strips (16 rows) left 2,186 router
        violations, most in the strips; they are 8.64 um (32 rows) now
        (Runs, runs 13 and 16).
-     - The top's floorplan and placement, and the sign-off's electrical
-       check on ``hpr_top`` (run 20): every port has its buffer, and 311
-       output buffer inputs behind crossing links are over the 0.32 ns slew
-       limit at SS (listed in the pending list).
+     - ``make floorplan-check-hpr_top``, rule slices: strips of 8.6 um on
+       both edges and a channel of 8.6 um. The sign-off's electrical check on
+       ``hpr_top`` (run 20) finds a buffer at every port, and 311 output
+       buffer inputs behind crossing links over the 0.32 ns slew limit at SS,
+       which the pending list holds.
    * - DR-8
      - The learn request (key, check and header, 733 bits) did not fit four
        beats of 128 bits.
@@ -124,8 +126,9 @@ check marked "not yet run" names the run that will cover the case.
      - minor
      - The plan names its basis, both figures are reported, and the outline
        follows the plan's basis.
-     - The project's floorplan check on the placed slice, which reports the
-       plan's figure (not yet run on a placed slice).
+     - ``make floorplan-check-hpr_slice``, rule utilization, which reports the
+       plan's figure: 68.2% on the routed slice, outside its band of 53% to
+       63% until the proposed outline is applied (pending list).
    * - R2-1
      - Every destination was learned. A frame from a port to a host behind
        another block of the switch was compressed here but had to leave
@@ -187,9 +190,9 @@ check marked "not yet run" names the run that will cover the case.
        the slice's host registers, and the other 44 static bits are stored
        exactly in the key entry and compared at lookup.
      - ``+test=learning``, scenario "d6 key match other static" (UDP
-       destination port, format and protocol, IPv4 flags), and
-       ``+test=formats``, scenario "dr1 dr2 every format" (another source MAC
-       or IP). No test yet varies the DEI bit alone.
+       destination port, format and protocol, IPv4 flags), scenario "d6 dei
+       alone" (the DEI bit of a tagged header), and ``+test=formats``,
+       scenario "dr1 dr2 every format" (another source MAC or IP).
    * - R2-6
      - The lookup response did not tell a key match with other static fields
        from a miss, so such a header raised a learn request. With the plan's
@@ -202,3 +205,97 @@ check marked "not yet run" names the run that will cover the case.
      - ``+test=learning``, scenario "d6 key match other static": the headers
        go raw, are counted as static mismatches, and make no second
        context.
+
+Results
+-------
+
+The runs below were made at commit 1909f20 on the RTL (``make sim``, and the
+sign-off's bench check on ``hpr_slice``, which passed 13 of 13 items), with
+the state checker bound in (``make sim-checks``), and on the routed netlists
+of both levels (``make sim-gates``). The netlists were the top of run 20 and
+a rebuild of the slice by the flow of commit aac083b, whose routed figures
+equal run 18's (10,532 um2 of cells, 68.2%, +0.1 ps setup and -3.8 ps hold).
+
+==============  ====================  ======  =============  ========  ============
+run             rows                  RTL     state checker  netlists  netlist run
+==============  ====================  ======  =============  ========  ============
+workload-1                            pass    pass           pass      17 s
+formats-1       DR-1, DR-2, DR-4,     pass    pass           pass      9 s
+                DR-9, R2-5
+formats-2       the same              pass    pass           pass      10 s
+learning-1      DR-3, DR-5, DR-6,     pass    pass           pass      9 s
+                DR-8, R2-1 to R2-6
+learning-2      the same              pass    pass           pass      13 s
+contention-1    R2-3                  pass    pass           pass      9 s
+contention-2    R2-3                  pass    pass           pass      13 s
+ahb-1                                 pass    pass           pass      11 s
+resets-1                              pass    pass           pass      14 s
+resets-2                              pass    pass           pass      13 s
+==============  ====================  ======  =============  ========  ============
+
+The ten netlist runs took 118 s in all on one core. Both reset runs first
+failed on the netlists with a link ready four edges into a core reset. The
+bench wrote the reset pin at a clock edge, which the RTL took at that edge and
+the netlist one edge later, and it now writes the pin after the edge (Runs,
+section Bench on the routed netlists).
+
+The learning model (``make model``) explored 1,513,039 states in 112 s and the
+state pipeline model 497 states, both without error (DR-6, R2-3, R2-4). The
+floorplan check, run with the arguments of its make target on the final DEFs
+of the same two levels, passed every rule of the top, strips and channel
+included (DR-7), and failed the slice's utilization at 68.2% (DR-10).
+
+Mutants that cannot show
+------------------------
+
+Three mutants of the top's mutant run (run 20) survive every run, and none
+can change what the block's pins show. The fourth survivor of that run, slice
+1's static mismatch counter cleared outside reset, has been caught since
+commit 3ee6b01. Each claim is backed by a proof or by
+a checker in the bench, and each of those was seen to fail on an RTL copy with
+a planted fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - mutant
+     - why it cannot show
+     - evidence
+   * - ``hpr_ingress_output.sv`` line 45, ``skid_valid && push`` held at 0
+       (slice 2)
+     - The term acts only when a window is pushed while the skid is full
+       and the output register frees. ``advance`` is a flop set from the
+       skid's next state, so the ingress neither advances nor pushes while
+       the skid is full.
+     - ``make formal``, proof ``skid_push``: proven for every input after
+       the first reset. It fails on a copy whose ``advance`` ignores the
+       skid.
+   * - ``hpr_ingress_key.sv`` line 33, ``vlan`` held at 1 in
+       ``vlan && window[8*14+4]`` (slice 0)
+     - An untagged header's DEI bit then reads bit 4 of byte 14, the low bit
+       of the IP version. The parser supports version 4 only with IHL 5
+       (0x45) and version 6, whose bit 4 is 0. The static fields decide a
+       header's fate only when it is compressible, which needs a supported
+       format.
+     - ``make formal``, proof ``untagged_dei``: no supported untagged header
+       reaches the key stage with that bit set. It fails on a copy whose
+       parser takes IPv4 of any version.
+   * - ``hpr_allocator.sv`` line 158, the clear state's value of
+       ``table_init_valid_next`` inverted
+     - Every slice then initializes the state word of ``table_index`` in
+       each of the 256 clear cycles. A header reads a state word only on a
+       hit, every entry is invalid after the clear, and an entry becomes
+       valid only after its learn has initialized the same word again.
+     - ``make sim-checks``: in every run no state word is read before its
+       initialization since the slice's reset. It reports the first read on
+       a copy whose allocator never initializes. This covers the bench's
+       cases only and is not a proof.
+
+The first two terms can never act. The skid term makes the output stage a
+complete two-entry skid on its own, and the ingress's registered stall makes
+it redundant. The DEI term gives the static field the value that Interface,
+section The key and the static fields, defines for an untagged header (0), and
+the parser's version test makes it redundant. Both stay while the RTL is
+frozen. The third is not dead logic: the clear state leaves
+``table_init_valid`` low, and a high value there would be harmless.

@@ -721,6 +721,71 @@ second. One header a cycle is 1.44 G a second at freeze, so 17.3% of the
 cycles are spare for the contentions listed under Stalls and contention, and
 20.6% at 1.5 GHz.
 
+Verification
+------------
+
+The testbench (``tb/hpr_tb.sv``) holds the block as ``dut`` and plays scripts
+that ``tests/gen_cases.py`` writes into ``tests/cases/`` from the reference
+model (``model/hpr_model.py``). It drives every port link, buffer link, the
+AHB slave and both resets, keeps a packet buffer that passes each ingress
+output to an egress, and compares every output window, length and byte count,
+every counter and every AHB response with the model. A run passes when it
+ends with ``BENCH PASS`` and no error. The sign-off's bench check judges the
+ten runs below, and ``make sim`` runs the same ten in the cycle-based
+simulator.
+
+==========  =====  ===============================================================
+run         seeds  content
+==========  =====  ===============================================================
+workload    1      sustained traffic on the four ports, with the throughput and
+                   latency figures
+formats     1, 2   every format with changing carried fields and lengths, raw and
+                   padded frames, and headers that egress must flag
+learning    1, 2   learning on every slice, sequences, static mismatches, foreign
+                   destinations, full sets, invalidate and release, duplicate
+                   requests
+contention  1, 2   learning and key commands against traffic, drains, headers to
+                   one index back to back, output stalls
+ahb         1      registers, error responses and key table entries
+resets      1, 2   each reset alone and both together in mid traffic, at the
+                   minimum length, from a random state and in each cycle of an
+                   AHB transfer
+==========  =====  ===============================================================
+
+Seed 2 adds backpressure and gaps, and takes the complement of the block
+number. The reset commands that start at a clock edge write the reset pins
+after that edge has sampled them, so that the RTL and the routed netlists see
+the reset at the same edge.
+
+Further runs check what the bench cannot see at the pins:
+
+==========================  ==========================================================
+target                      what it checks
+==========================  ==========================================================
+``make sim-gates``          the ten runs on both levels' routed netlists
+                            (``BUILD_DIR/hpr_slice/final.v`` and
+                            ``BUILD_DIR/hpr_top/final.v``) in the four-state
+                            simulator, with the kit's cell models and the SRAM
+                            models, from an unknown state and without delays
+``make formal``             two proofs on ``hpr_ingress`` with every input free,
+                            from the first reset on: no window is pushed into the
+                            output skid while the skid is full, and no supported
+                            untagged header reaches the key stage with bit 4 of
+                            byte 14 set
+``make sim-checks``         the ten runs with a checker in every slice's state
+                            update, which reports a state word read for a header
+                            before its initialization since the slice's reset
+``make formal-fault``       each proof on an RTL copy with a fault that breaks it,
+                            passing only when both proofs fail
+``make sim-checks-fault``   learning seed 1 on a copy whose allocator never
+                            initializes a state word, passing only when the checker
+                            reports it
+==========================  ==========================================================
+
+Coverage and mutants are judged by the sign-off on the top's bench, which holds
+every slice, so they cover both levels. The mutants that no run can catch are
+listed in Design review, section Mutants that cannot show.
+
 Integration rules
 -----------------
 

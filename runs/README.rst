@@ -252,3 +252,45 @@ met at both), scan shift passed on the slice's 8 chains and the top's 36, the
 four-state reset simulation and the SLVT share passed (slice 8.5%, top
 22.3%), the top's floorplan check passed (strips and channel 8.6 um), and the
 slice's failed on utilization, 68.2% against its band of 53 to 63%.
+
+Bench on the routed netlists
+----------------------------
+
+The bench's ten runs were first run on the routed netlists of both levels
+(``make sim-gates``), on the top of run 20 with a rebuild of the slice of run
+18 by the flow of commit aac083b. Eight passed. Both reset runs failed four
+edges into the core reset of scenario "core reset mid traffic", on every
+slice::
+
+    ERROR: tb/hpr_tb.sv:386: resets: cycle 2895: slice 0: an rx link is ready while the core is in reset
+    ERROR: tb/hpr_tb.sv:386: resets: cycle 2895: slice 0: a tx link offers a window while the core is in reset
+    BENCH FAIL: 8 errors
+
+The bench's assert command starts right after a clock edge and wrote the
+reset pin with a blocking assignment in that time step. The RTL's first
+synchronizer flop took the new level at that edge, and the netlist's at the
+next, so the netlist's ready fell one edge after the bench's count of four.
+A pin that changes at an edge may be taken at either, so the design was
+right and the bench was not. The bench now writes the pin after the edge
+(commit b73f042), and both runs pass on the RTL and on the netlists.
+
+============  ==========  ==================  ==========  ==========
+run           RTL before  netlists before     RTL after   netlists after
+============  ==========  ==================  ==========  ==========
+resets-1      pass        fail, 8 errors      pass        pass
+resets-2      pass        fail, 8 errors      pass        pass
+other eight   pass        pass                pass        pass
+============  ==========  ==================  ==========  ==========
+
+The same commits answer the three mutants of run 20 that no test can catch,
+with two proofs and a checker bound into every slice (Design review, section
+Mutants that cannot show), and close the gap that R2-5 named. A copy of the
+RTL that leaves the DEI bit out of the static fields passed both learning
+runs, and fails them since scenario "d6 dei alone" (commit 6d7bd63).
+
+The netlist runs have no delays, so they check function and reset
+behaviour, not timing. The checker behind the third mutant covers the bench's
+cases and is not a proof. The proofs read the design with its own assertions
+left out, since the reader cannot take them, and the solver's counterexamples
+on the faulted copies could not be written back onto the flattened names, so
+those runs are judged by the engine's verdict.
