@@ -489,7 +489,7 @@ class Case:
                 handle.write(hex_word(value, 256) + "\n")
 
 
-# scenario helpers
+# scenario parts
 
 def rounds(flows):
     # one request a slice, and no two in one set, whose ways would then go by the arbiter's turn
