@@ -292,6 +292,11 @@ a planted fault.
        a copy whose allocator never initializes. This covers the bench's
        cases only and is not a proof.
 
+The top's coverage and mutant run at commit 1909f20 (``signoff run
+signoff/hpr_top.toml --only coverage,mutants -j 2``, 35 minutes) caught 27 of
+30 mutants and 20 of 20 in control logic, with these three the only
+survivors, and reached 99.8% of lines and 98.9% of branches.
+
 The first two terms can never act. The skid term makes the output stage a
 complete two-entry skid on its own, and the ingress's registered stall makes
 it redundant. The DEI term gives the static field the value that Interface,

@@ -288,6 +288,14 @@ Mutants that cannot show), and close the gap that R2-5 named. A copy of the
 RTL that leaves the DEI bit out of the static fields passed both learning
 runs, and fails them since scenario "d6 dei alone" (commit 6d7bd63).
 
+The top's coverage and mutant run at commit 1909f20 caught 27 of 30 mutants
+(26 on run 20) and 20 of 20 in control logic, and left these three::
+
+    PASS  mutants      2 of 2 items passed, 2103 s
+            note: survivor 10 (all): rtl/slice/hpr_ingress_output.sv:45: 'skid_valid && push' stuck at 0, ...
+            note: survivor 11 (all): rtl/top/hpr_allocator.sv:158: bit 0 of a constant inverted in 'state[CLEAR]: begin', ...
+            note: survivor 17 (all): rtl/slice/hpr_ingress_key.sv:33: u_slice0.u_ingress.u_key.vlan stuck at 1 in ...
+
 The netlist runs have no delays, so they check function and reset
 behaviour, not timing. The checker behind the third mutant covers the bench's
 cases and is not a proof. The proofs read the design with its own assertions
