@@ -29,9 +29,14 @@ set link_out [get_ports {port_rx_ready port_tx_* buf_rx_ready buf_tx_* scan_out*
 set_load $link_load $link_out
 # at the far end of a crossing, a BUFx5 driver left 568 ps of slew and 189 ps
 # of wire delay (top of commit b3293c0), so link outputs keep a sharp edge.
-# at 60 ps the largest buffer still left 78 ps at some pins, whose buffer
-# stands behind the free ring along the edge.
-set_max_transition 90 $link_out
+# the flow aims at a tighter edge than the limit (link_slew), since at 60 ps
+# the largest buffer still left 78 ps at some pins, whose buffer stands behind
+# the free ring along the edge, and at 90 ps alone the drivers came out too
+# weak for the crossings (top of commit 37812f1).
+if {![info exists link_slew]} {
+    set link_slew 90
+}
+set_max_transition $link_slew $link_out
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]

@@ -9,8 +9,9 @@ buffer_ports
 
 # a link across the other row's slice can have no repeater over it. its port
 # buffer stands in the strip at the port and drives or takes the whole M7
-# wire, so it is sized for that, held there through global placement, and the
-# wire is left as it is by every repair.
+# wire, so it is the largest buffer, held there through global placement, and
+# the wire is left as it is by every repair. a BUFx12f left up to 0.50 ns of
+# slew at the far end of some crossings at sign-off (build of commit 37812f1).
 set held {}
 if {[llength $crossing_pins]} {
     set block [ord::get_db_block]
@@ -22,7 +23,7 @@ if {[llength $crossing_pins]} {
                 continue
             }
             if {[get_property $pin direction] eq "output"} {
-                replace_cell $cell BUFx12f_ASAP7_75t_L
+                replace_cell $cell BUFx16f_ASAP7_75t_L
             }
             set inst [$block findInst [get_full_name $cell]]
             if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -12,3 +12,6 @@ set state_pattern {g_file\[(\d)\]}
 set crossing_pins {}
 set scan_side east
 set signal_layers {}
+# the flow sizes the link outputs' drivers for a 50 ps edge, under the
+# constraints' limit of 90
+set link_slew 50

@@ -13,7 +13,8 @@ set route_hold_margin 0
 
 # routed repair
 # on the own-row link inputs sign-off read hold 22 ps worse at FF than the
-# flow's extraction did (-37.8 against -15.6 ps, commit 56194ac), so the
-# routed repair keeps 20 ps of hold in hand
+# flow's extraction did (-37.8 against -15.6 ps, commit 56194ac); with the
+# registers balanced to the slices' mean it read 4.6 ps worse (+4.3 against
+# +8.9 ps, commit 37812f1), so the routed repair keeps 10 ps of hold in hand
 set repair_setup_margin 5
-set repair_hold_margin 20
+set repair_hold_margin 10
