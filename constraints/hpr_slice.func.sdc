@@ -70,13 +70,6 @@ set_input_delay {*}$core -min $link_min $buffer_in
 set_output_delay {*}$core -max [expr {0.50 * $core_period + $crossing}] $buffer_out
 set_output_delay {*}$core -min 0 $buffer_out
 
-# the two ready inputs fan out to every lane, and behind a crossing their
-# 55 fF of wire left 62 ps of slew; with the port links' budget the top missed
-# by 32 ps on port_tx_ready at sign-off (build of commit b515e62), so the
-# slice gives them 40 ps less
-set_input_delay {*}$core -max [expr {0.40 * $core_period + $crossing + 40}] [get_ports port_tx_ready]
-set_input_delay {*}$core -max [expr {0.50 * $core_period + $crossing + 40}] [get_ports buf_tx_ready]
-
 # links to the top
 # each of these is register to register across the boundary. the launching side
 # keeps 40% of the period for its clock to output and the wire to the pin, and

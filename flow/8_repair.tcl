@@ -8,9 +8,6 @@ source flow/$level/route.tcl
 # nets that change are routed again. where no net was routed again, the
 # route's own marker report stands for this stage.
 file delete $out/reports/8_repair_drc.rpt
-if {[llength [info procs repair_constraints]]} {
-    repair_constraints
-}
 hook repair
 if {![file exists $out/reports/8_repair_drc.rpt]} {
     file copy $out/reports/8_route_drc.rpt $out/reports/8_repair_drc.rpt

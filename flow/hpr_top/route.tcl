@@ -18,12 +18,3 @@ set route_hold_margin 0
 # +8.9 ps, commit 37812f1), so the routed repair keeps 10 ps of hold in hand
 set repair_setup_margin 5
 set repair_hold_margin 10
-
-# sign-off read hold on the crossing link inputs 16 ps worse at FF than the
-# flow did (-6.3 against +10.1 ps, build of commit b515e62), so this stage
-# takes their ports' least outside delay 16 ps earlier; the constraints
-# themselves stay as they are
-proc repair_constraints {} {
-    global core
-    set_input_delay {*}$core -min -16 [get_ports {buf0_* buf1_* port2_* port3_*} -filter "direction == input"]
-}
