@@ -3,8 +3,10 @@
 # slice's clock pin, plus the mean latency of the registers inside the slice
 # at SS, which its views stage writes. the views' own clock tree arcs give the
 # earliest and the latest register, whose midpoint stood 15 ps early. delay
-# buffers go in behind each tap until its registers' mean arrival is within
-# half a buffer of that.
+# buffers go in ahead of each tap until its registers' mean arrival is within
+# half a buffer of that, and the tap keeps driving its tree. put behind it,
+# the first one drove the whole tree and moved the larger tap by some 48 ps,
+# which left it 20 to 24 ps off the target.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -67,7 +69,7 @@ foreach name $taps {
             break
         }
         set before $mean
-        set buffer [insert_buffer -net [[[$tap findITerm Y] getNet] getName] -buffer_cell $delay_cell \
+        set buffer [insert_buffer -load_pins [list $name/A] -buffer_cell $delay_cell \
             -location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu) + 1}]] -buffer_name clock_delay -net_name clock_delay]
         set_dont_touch $buffer
         estimate_parasitics -placement
