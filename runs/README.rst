@@ -30,6 +30,7 @@ run   level      commit     stage     WNS      TNS      hold   overflow  DRC    
 18    hpr_slice  05104c7    routed    +0.1     0        -3.8              0      68.2%   `Repair margins`_
 19    hpr_top    05104c7    routed    n/a      n/a      n/a    n/a       574    n/a     `Top channel and strips`_
 20    hpr_top    9fcdb07    routed    -94.3    -33284   +3.8   171%       0      17.1%   `Top channel and strips`_
+21    hpr_top    3609adc    routed    -195.8   -50658   -1.4   161%       47     16.2%   `V1 corner spacing at the top`_
 ====  =========  =========  ========  =======  =======  =====  ========  =====  ======  ======================================
 
 A commit marked * is the nearest one: the run was made from a working tree
@@ -274,8 +275,7 @@ A pin that changes at an edge may be taken at either, so the design was
 right and the bench was not. The bench now writes the pin after the edge
 (commit b73f042), and both runs pass on the RTL and on the netlists.
 
-============  ==========  ==================  ==========  ==========
-run           RTL before  netlists before     RTL after   netlists after
+============  ==========  ==================  ==========  ===run           RTL before  netlists before     RTL after   netlists after
 ============  ==========  ==================  ==========  ==========
 resets-1      pass        fail, 8 errors      pass        pass
 resets-2      pass        fail, 8 errors      pass        pass
@@ -302,3 +302,76 @@ cases and is not a proof. The proofs read the design with its own assertions
 left out, since the reader cannot take them, and the solver's counterexamples
 on the faulted copies could not be written back onto the flattened names, so
 those runs are judged by the engine's verdict.
+=======
+V1 corner spacing at the top
+----------------------------
+
+The whole run of commit 9fcdb07 (run 20) found 102 places of V1.S.3 in the
+top's sampled windows. The deck asks for 30 nm corner to corner between two
+V1 cuts when neither has an M2 end-cap on the facing side, and it reads an M2
+end exactly 5 nm past a cut as no end-cap. Every one of the 102 pairs a cut of
+the power grid with a router's via onto a cell pin in the next row, 9 nm
+across and 27 nm up or down, 28.5 nm corner to corner. The grid's cut sat at
+the foot of a via stack from an M1 rail to an M5 strap, under an M2 pad that
+ended 5 nm past it, and the pin via's M2 also ended 5 nm past its cut. The
+markers stood along the M5 straps, 5.4 um apart, in the rows of the spine and
+at two places in the south strip. None was between two signal vias.
+
+The slice found 87 such places in its first whole run (commit 01d7c4f), when
+its grid also reached M5 from bare M1 rails. Commit 2b37e4c laid M2 rails over
+the M1 rails and joined M1 to M2 and M2 to M5, to cut the slice's static drop.
+Each rail cut has since lain under a continuous M2 rail, capped on both sides,
+and a pin via beside it falls under V1.S.4 (27 nm), which stock blocks break
+too and which 28.5 nm meets. The top kept its bare M1 rails. The router is
+told only the 18 nm V1 spacing, as it is in stock blocks, which show no
+V1.S.3, so no router rule was added. A plain 30 nm V1 spacing in the
+router's LEF would also forbid the aligned cuts 18 nm apart on neighbouring
+tracks that V1.S.1 allows. No such rule was tried.
+
+Commit 3609adc gives the top the slice's rails. The trial layout (run 21) was
+built from the slice of run 18 and the top's netlist of run 20 at two
+threads. In each of the first three DRC windows of the spine the rails now
+hold about 12,500 V1 cuts, the nearest M2 end 2.6 um or more away, where run
+20 had 246 cuts in such a window, 164 of them 5 nm from the end of their pad.
+
+``signoff run --only drc`` draws its windows from the same seed, weighted by
+signal wires, so 308 of the 317 trial windows that hold wires were also
+checked in run 20, and they hold 99 of the 102 markers. The run on the trial
+had finished 299 of its 359 windows when this record was written, and the
+marker files of those windows, which held 99 of the 102 markers at commit
+9fcdb07, show no V1.S.3.
+
+=====================================  =====================  =====================
+figure                                 run 20 (9fcdb07)       run 21 (3609adc)
+=====================================  =====================  =====================
+V1.S.3 markers                         102 in 359 windows     0 in 299 windows
+V1 cuts on the rails, spine window     246                    about 12,500
+router violations                      0 at 8 threads         47 on M6 at 2 threads
+setup at SS, flow's extraction         -94.3 ps               -195.8 ps
+hold at FF, flow's extraction          +3.8 ps                -1.4 ps
+=====================================  =====================  =====================
+
+The router left 47 shorts and end-of-line faults on M6 over the east pin edge
+of replica 0's upper way-1 SRAM (x 200.2 to 201.8 um, y 137 to 158 um), where
+no M2 rail lies. Routed again from the same clock database with the router's
+seed 1, the trial closed with none, and run 20's clock database routed at two
+threads closed with none, so the rails do not keep the route from closing.
+The new rails moved the placement a little, and the trial's clock tree came out with
+115.6 ps of estimated skew against 97.9 ps and 4,010 hold buffers against
+3,820. Its worst setup path is still a buffer link (slice 0's
+``buf_rx_data[86]``), but 13 learn paths from slice 0 into the allocator's
+``replica_entry`` registers now miss by up to 116 ps, with their capture clock
+200 ps later than their launch. Run 20 met them. The rails were not tried
+alone on run 20's placement, so how much of this is theirs is not known.
+
+On the slice of run 18 the sign-off DRC has now run with seeds 0 (run 18), 1
+and 2. Each draw covers 61 of its 304 windows, and together they covered 139 windows
+(46%), with no V1.S.3 and no rule beyond the stock ones in any draw.
+The rule is closed there by the M2 rails, which every row has, and the draws
+confirm it on that share of the die.
+
+At the top, run 20's draw covered 359 of 1,794 windows of the old layout, and
+the trial's run covered 299 windows of the new one (17%) by the time of
+writing. The rest of its draw, any other seed at the top, a whole sign-off
+run with the new rails, and the trial's IR drop, LVS and sign-off timing were
+not run.
