@@ -22,3 +22,6 @@ synth_equivalence_job = $(1)/eqcheck.yaml
 
 # the simulator's own targets
 SIM_TOOL_MAKE := tools/sim-poppy.mk
+
+# an ECO round's netlist against the frozen netlist: the job's writer
+ECO_EQUIVALENCE_JOB = $(PINNED) python3 tools/eco_equivalence.py

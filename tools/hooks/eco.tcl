@@ -1,0 +1,11 @@
+# laypnr's own options for the ECO's repairs
+
+# setup repair leaves the clock tree, the logic and the registers as they are
+set eco_setup_options {-skip_last_gasp -skip_remap -copy_registers off}
+
+# hold repair pads only the ends that miss, where its default also pads ends
+# that meet hold narrowly
+set eco_hold_options {-hold_missed_only}
+
+# a changed cell costs the ECO no area, so speed is priced high
+set_opt_config -area_per_period 30
