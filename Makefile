@@ -3,6 +3,7 @@
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/eco.mk
 -include tb/sim.mk
 -include murphi/model.mk
 

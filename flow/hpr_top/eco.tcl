@@ -1,9 +1,27 @@
-# period
-# the ECO raises the clock to 1.5 GHz; the constraints take this period in place of 694.4 ps
-set core_period 666.7
+# constraints
+# the ECO's constraints set the 1.5 GHz period and keep the frozen setup uncertainty
+set eco_sdc eco/hpr_top.func.sdc
 
-# changes
-# the specification's limits on the ECO, as shares of the level's instances
+# limits
+# the specification's limits on the ECO, as shares of the frozen level's cells
 set eco_resized_share 0.03
 set eco_added_share 0.01
 set slvt_share 0.25
+
+# repair
+# Vt swaps and sizes come first, and buffers only where those leave a miss
+set eco_setup_moves vt_swap,size
+set eco_setup_margin 5
+set eco_buffering 1
+set eco_hold_margin 0
+
+# swaps on failing paths
+# a swap keeps 5 ps of hold on every path through the cell, for the gap
+# between the round's timing and sign-off's
+set eco_swap_hold_margin 5
+set eco_swap_passes 3
+
+# a new size moves the cell and reroutes its nets. in the slice's full rows
+# beside its pins that cost the port paths up to 40 ps, so the swaps keep
+# each cell's size
+set eco_swap_sizes 0
