@@ -21,10 +21,14 @@ ECO_BLOCK_GDS_hpr_top := $(ECO_SLICE)/final.gds
 
 .PRECIOUS: $(foreach level,$(ECO_LEVELS),$(foreach round,$(ECO_ROUNDS),$(BUILD_DIR)/$(level)_eco$(round)/final.odb $(BUILD_DIR)/$(level)_eco$(round)/final.gds))
 
+# the top's sign-off runs read the frozen slice in round 0 and the slice's
+# ECO round after it
+eco_signoff_vars = $(if $(filter hpr_top,$(1)),-D slice=$(if $(filter 0,$(2)),$(BUILD_DIR)/hpr_slice,$(ECO_SLICE)))
+
 # a round's start as sign-off reads it: its slack at 666.7 ps and its parasitics
 define eco_signoff_rule
 $(BUILD_DIR)/signoff/$(1)_eco$(2)/parasitics/SS.spef: $(call eco_folder,$(1),$(2))/final.def $(call eco_folder,$(1),$(2))/final.gds signoff/$(1)_eco.toml eco/$(1).func.sdc
-	$$(SIGNOFF) signoff/$(1)_eco.toml -D database=$(call eco_folder,$(1),$(2)) --only slack --out $(BUILD_DIR)/signoff/$(1)_eco$(2) \
+	$$(SIGNOFF) signoff/$(1)_eco.toml -D database=$(call eco_folder,$(1),$(2)) $(call eco_signoff_vars,$(1),$(2)) --only slack --out $(BUILD_DIR)/signoff/$(1)_eco$(2) \
 		> $(BUILD_DIR)/signoff/$(1)_eco$(2).log 2>&1 || (tail -20 $(BUILD_DIR)/signoff/$(1)_eco$(2).log; exit 1)
 endef
 
@@ -72,6 +76,6 @@ eco: eco-hpr_slice eco-hpr_top ;
 
 # the sign-off run of a round
 eco-signoff-%:
-	$(SIGNOFF) signoff/$*_eco.toml -D database=$(BUILD_DIR)/$*_eco$(ECO_ROUND) --out $(BUILD_DIR)/signoff/$*_eco
+	$(SIGNOFF) signoff/$*_eco.toml -D database=$(BUILD_DIR)/$*_eco$(ECO_ROUND) $(call eco_signoff_vars,$*,$(ECO_ROUND)) --out $(BUILD_DIR)/signoff/$*_eco
 
 .PHONY: eco eco-hpr_slice eco-hpr_top
