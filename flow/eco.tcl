@@ -38,10 +38,10 @@ report_slack start
 
 # cells of the frozen database
 # every limit counts against the frozen database's standard cells, taps, fill
-# and decaps aside, so a later round adds its changes to those of the rounds
-# before it
+# and decaps aside, as sign-off and the Vt check count them, so a later round
+# adds its changes to those of the rounds before it
 proc counted {master} {
-    expr {[$master getType] eq "CORE" && ![$master isBlock]}
+    expr {[string match CORE* [$master getType]] && [$master getType] ni {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}}
 }
 set frozen_master [dict create]
 set file [open $frozen/final.def]
