@@ -25,11 +25,14 @@ ECO_BLOCK_GDS_hpr_top := $(ECO_SLICE)/final.gds
 # ECO round after it
 eco_signoff_vars = $(if $(filter hpr_top,$(1)),-D slice=$(if $(filter 0,$(2)),$(BUILD_DIR)/hpr_slice,$(ECO_SLICE)))
 
-# a round's start as sign-off reads it: its slack at 666.7 ps and its parasitics
+# a round's start as sign-off reads it: its slack at 666.7 ps and its parasitics.
+# the start misses setup, which is why the round runs, so the run's verdict is
+# kept in its log and only missing parasitics stop make
 define eco_signoff_rule
 $(BUILD_DIR)/signoff/$(1)_eco$(2)/parasitics/SS.spef: $(call eco_folder,$(1),$(2))/final.def $(call eco_folder,$(1),$(2))/final.gds signoff/$(1)_eco.toml eco/$(1).func.sdc
 	$$(SIGNOFF) signoff/$(1)_eco.toml -D database=$(call eco_folder,$(1),$(2)) $(call eco_signoff_vars,$(1),$(2)) --only slack --out $(BUILD_DIR)/signoff/$(1)_eco$(2) \
-		> $(BUILD_DIR)/signoff/$(1)_eco$(2).log 2>&1 || (tail -20 $(BUILD_DIR)/signoff/$(1)_eco$(2).log; exit 1)
+		> $(BUILD_DIR)/signoff/$(1)_eco$(2).log 2>&1; \
+	for corner in SS TT FF; do test -s $(BUILD_DIR)/signoff/$(1)_eco$(2)/parasitics/$$$$corner.spef || { tail -20 $(BUILD_DIR)/signoff/$(1)_eco$(2).log; exit 1; }; done
 endef
 
 # a round on the routed database before it
