@@ -37,6 +37,32 @@ one change short of it, which the record names. Top slack at global route
 (runs 11, 13, 16) rests on global-route parasitics; overflow there is the
 worst gcell's demand over its capacity, as the router reports it.
 
+ECO rounds
+----------
+
+The 1.5 GHz timing ECO runs in rounds on the routed databases (``make
+eco-LEVEL``, record `First ECO round on the old outline`_). Round 0 is the
+sign-off at 1.44 GHz. Every slack in this table is sign-off's, in ps, setup
+at SS and hold at FF, at 694.4 ps in round 0 and at 666.7 ps after it.
+Resized and Vt-swapped cells and added cells are counted against the frozen
+level's standard cells, taps, fill and decaps aside, as sign-off counts them
+(64,480 in the slice and 42,547 at the top), and the SLVT share is of the
+cells after the round.
+Rows marked trial were run on copies of the databases of runs 18 and 20,
+which are routed on the old slice outline, so they are not the ECO of the
+frozen design.
+
+=======  =========  =======  ======  =======  ====  =======  =============  ===========  =====  ======  ==================================
+round    level      commit   WNS     TNS      hold  resized  swapped        added        SLVT   router  sign-off
+=======  =========  =======  ======  =======  ====  =======  =============  ===========  =====  ======  ==================================
+0        hpr_slice  05104c7  -0.3    -0.3     +1.4  0        0              0            8.5%   0       whole run, open on setup (run 18)
+0        hpr_top    9fcdb07  -150.4  -48,230  +4.1  0        0              0            22.3%  0       whole run, open (run 20)
+1 trial  hpr_slice  c004027  +1.2    0        +6.5  0        224 (0.35%)    180 (0.28%)  9.0%   0       slack, frozen, equiv and rtl pass;
+                                                                                                        die area goal fails (old outline)
+1 trial  hpr_top    c004027  -143.7  -57,980  +4.1  0        1,276 (3.00%)  5 (0.01%)    25.0%  0       frozen, equiv and rtl pass;
+                                                                                                        slack fails
+=======  =========  =======  ======  =======  ====  =======  =============  ===========  =====  ======  ==================================
+
 Full adders in the slice
 ------------------------
 
@@ -252,3 +278,79 @@ met at both), scan shift passed on the slice's 8 chains and the top's 36, the
 four-state reset simulation and the SLVT share passed (slice 8.5%, top
 22.3%), the top's floorplan check passed (strips and channel 8.6 um), and the
 slice's failed on utilization, 68.2% against its band of 53 to 63%.
+
+First ECO round on the old outline
+----------------------------------
+
+The ECO stage (commit c004027) was tried on copies of the routed databases of
+runs 18 and 20, which are routed at 1.44 GHz on the old 157.25 um slice
+outline, with the parasitics of their whole sign-off runs. Both levels ran as
+``make eco-hpr_slice eco-hpr_top`` with ``ECO_PARASITICS_hpr_slice`` and
+``ECO_PARASITICS_hpr_top`` set to those runs' parasitics folders, on two
+cores. The slice's round took about a minute and the top's about four, and
+the GDS, views and equivalence a few minutes more each. Sign-off judged the
+slice's round as an earlier build of the stage (commit b7664ba) made it, and
+that DEF is the same as this commit's.
+
+At 666.7 ps the frozen slice misses setup on 152 endpoints, all of them buffer
+link inputs into the egress input register. Each of these paths carries up to
+four hold buffers that were put in for hold at FF, and with sign-off's
+parasitics the stage reads 24 ps of hold slack on the worst of them. In a
+first try the repair's own sizing left 39 of the endpoints short, so the stage
+now first swaps the Vt of the cells on each failing path, and keeps a swap
+only where every path through the cell keeps 5 ps of hold and the cell's
+drivers keep their setup slack. Two earlier tries failed after the route. In
+one, new sizes moved the hold buffers in the full rows beside the pins and
+their rerouted wires cost up to 40 ps (-37.9 ps), so the swaps now keep each
+cell's size. In the other, the hold repair moved neighbouring cells to make
+room and took setup from +5.0 to -24.0 ps, so every standing cell is now
+locked through the repairs. The round swapped the Vt of 224 cells and added
+179 buffers for setup and one for hold, and the slice meets 666.7 ps at
+sign-off.
+
+The top misses on the links between its ports and the slices' pins, through
+the port buffer, the M7 wire across the other row's slice and the slice's
+input. No swap or size reaches those wires. The round spent the whole 3% on
+Vt swaps along the failing paths and filled the SLVT share to 25.0%, and with
+the slice's new views the worst slack went from -164.2 to -143.7 ps. The
+frozen top also missed the slice's own minimum period by 3.8 ps through the
+frozen slice's views, which the slice's ECO views clear. These links need the
+new outline and link constraints, and a further round at the top has no room
+left under the limits.
+
+=========================================  ============  ============  ============  ============
+sign-off figure, 666.7 ps                  slice before  slice after   top before    top after
+=========================================  ============  ============  ============  ============
+setup WNS at SS                            -14.1 ps      +1.2 ps       -164.2 ps     -143.7 ps
+setup TNS at SS                            -589.7 ps     0             -69,240 ps    -57,980 ps
+endpoints that miss setup at SS            152           0             1,641         1,251
+output setup WNS at SS                     met           met           -55.5 ps      -57.9 ps
+hold WNS at FF                             +1.4 ps       +6.5 ps       +4.1 ps       +4.1 ps
+cells resized or swapped, shares           0             224, 0.35%    0             1,276, 3.00%
+cells added, share                         0             180, 0.28%    0             5, 0.01%
+SLVT share                                 8.5%          9.0%          22.3%         25.0%
+router violations                          0             0             0             0
+=========================================  ============  ============  ============  ============
+
+The slice's worst path after the round, from sign-off's report at SS::
+
+    0.4083    0.6590 v input external delay
+    0.0327    0.6948 v input513/Y (BUFx2_ASAP7_75t_L)
+    0.0484    0.7431 v _060595_/Y (AO32x1_ASAP7_75t_SL)
+    0.0518    0.7950 v hold14984/Y (BUFx4_ASAP7_75t_R)
+    0.0411    0.8361 v hold32687/Y (BUFx4_ASAP7_75t_R)
+              0.8373   data required time
+
+Each round's netlist was proved equal to the frozen netlist by the equivalence
+tool, register by register with scan included (slice in 6 s, top in a few
+seconds). Sign-off's equiv and rtl checks passed at both levels, with the scan
+outputs left out and the scan enable held low as configured. On the slice, 28
+of 55,675 compare points of rtl rest on 20,000 random cycles. The sign-off
+runs were partial (``--only``): on each level's round placement, frozen,
+slack, goals, equiv and rtl, and on both frozen databases slack at 666.7 ps,
+and sdc on the slice's. Frozen passed at both levels, with ports, logic, clock
+tree, pins, pin order and outline unchanged. The slice's goals failed only on
+the locked die area (28,531 um2 against 31,300 to 31,360), which the old
+outline cannot meet. The top's bench goals were not measured, since the bench
+did not run. Not run: the whole sign-off of either round, DRC, LVS,
+electrical, clocks, IR drop and the project's own checks on the ECO databases.
