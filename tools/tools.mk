@@ -25,3 +25,4 @@ SIM_TOOL_MAKE := tools/sim-poppy.mk
 
 # an ECO round's netlist against the frozen netlist: the job's writer
 ECO_EQUIVALENCE_JOB = $(PINNED) python3 tools/eco_equivalence.py
+eco_equivalence_job = $(1)/eco_eq/eqcheck.yaml
