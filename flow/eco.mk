@@ -64,7 +64,7 @@ $(BUILD_DIR)/$(1)_eco$(2)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)
 # the round's netlist against the frozen netlist, register by register
 $(BUILD_DIR)/$(1)_eco$(2)/eco_equivalence.log: $(BUILD_DIR)/$(1)_eco$(2)/final.v $(BUILD_DIR)/$(1)/final_equivalence.log tools/eco_equivalence.py
 	$(ECO_EQUIVALENCE_JOB) $(1) $(1)_eco$(2) --build $(BUILD_DIR) --threads $(THREADS)
-	cd $$(realpath $(BUILD_DIR)) && $(EQUIVALENCE) --config $(1)_eco$(2)/eco_eq/eqcheck.yaml > $(1)_eco$(2)/logs/eco_equivalence.log 2>&1
+	cd $$(realpath $(BUILD_DIR)) && $(EQUIVALENCE) --config $(call eco_equivalence_job,$(1)_eco$(2)) > $(1)_eco$(2)/logs/eco_equivalence.log 2>&1
 	cp $(BUILD_DIR)/$(1)_eco$(2)/logs/eco_equivalence.log $$@
 endef
 
