@@ -347,15 +347,15 @@ seconds). Sign-off's equiv and rtl checks passed at both levels, with the scan
 outputs left out and the scan enable held low as configured. On the slice, 28
 of 55,675 compare points of rtl rest on 20,000 random cycles. The sign-off
 runs were partial (``--only``): on each level's round placement, frozen,
-slack, goals, equiv and rtl, with routing, electrical, structure and LVS on
-the slice's, and on both frozen databases slack at 666.7 ps, and sdc on the
-slice's, which passed with the ECO's constraints (666.7 ps and 20.8 ps of
-setup uncertainty). Routing, electrical, structure and LVS (the GDS's metal
-traced to the cells' pins) passed on the slice's round. Frozen passed at both
-levels, with ports, logic, clock tree, pins, pin order and outline unchanged.
-The slice's goals failed only on the locked die area (28,531 um2 against
-31,300 to 31,360), which the old outline cannot meet. The top's bench goals
-were not measured, since the bench did not run. Not run: the whole sign-off of
-either round, DRC, clocks and IR drop, routing, electrical, structure and LVS
-at the top, and the project's own checks on the ECO databases but the Vt
-share, which passed (slice 9.0%, top 25.0%).
+slack, goals, equiv and rtl, with routing, structure and LVS at both levels
+and electrical on the slice's, and on both frozen databases slack at 666.7 ps,
+and sdc on the slice's, which passed with the ECO's constraints (666.7 ps and
+20.8 ps of setup uncertainty). Routing, structure and LVS (the GDS's metal
+traced to the cells' pins) passed at both levels, and electrical on the
+slice's round. Frozen passed at both levels, with ports, logic, clock tree,
+pins, pin order and outline unchanged. The slice's goals failed only on the
+locked die area (28,531 um2 against 31,300 to 31,360), which the old outline
+cannot meet. The top's bench goals were not measured, since the bench did not
+run. Not run: the whole sign-off of either round, DRC, clocks, IR drop and
+electrical at the top, and the project's own checks on the ECO databases but
+the Vt share, which passed (slice 9.0%, top 25.0%).
