@@ -356,6 +356,6 @@ slice's round. Frozen passed at both levels, with ports, logic, clock tree,
 pins, pin order and outline unchanged. The slice's goals failed only on the
 locked die area (28,531 um2 against 31,300 to 31,360), which the old outline
 cannot meet. The top's bench goals were not measured, since the bench did not
-run. Not run: the whole sign-off of either round, DRC, clocks, IR drop and
-electrical at the top, and the project's own checks on the ECO databases but
-the Vt share, which passed (slice 9.0%, top 25.0%).
+run. Not run: the whole sign-off of either round, DRC, clocks and IR drop at
+both levels, electrical at the top, and the project's own checks on the ECO
+databases but the Vt share, which passed (slice 9.0%, top 25.0%).
