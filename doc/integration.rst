@@ -117,18 +117,55 @@ without the driving cells, so that no corner takes another's clock to output.
 Power
 -----
 
-The block has one supply and one ground, ``VDD`` and ``VSS``. Its top grid is
-an M8 and M9 mesh, to be fed at the bumps above it, and joined through M7 to
-the slices' M6 pins and the top's own rows. The slices' grids are M1 rails with
-M5 and M6 straps. M8 and M9 carry no signal.
+The block has one supply and one ground, ``VDD`` and ``VSS``. Its supply pins
+are its M9 straps, which run the full height of the block, 1.92 um wide, in
+VSS and VDD pairs every 5.948 um. M8 and M9 carry no signal. Below M9 the grid
+reaches the slices' M6 pins through M8 and M7, and the top's own rows through
+M7, M6 and M5 (Specification, section Power grid).
+
+Supply connection
+~~~~~~~~~~~~~~~~~
+
+The block is fed from the chip's power grid on the pad layer, directly above
+its M9. That grid must meet the following requirements over every placed
+copy of the block.
+
+==================================  ==================================================================
+item                                requirement
+==================================  ==================================================================
+straps                              horizontal, across the full width of the block
+order and pitch                     VSS and VDD alternating, one strap every 10.8 um, so that the
+                                    straps of one net are 21.6 um apart
+position                            the first VSS strap centred 5.4 um above the block's lower edge
+                                    (36 straps over the 388.8 um height)
+width                               at least 4 um
+connection                          a via array over the whole crossing of each strap with every M9
+                                    strap of its own net, 1.92 x 4 um, on all 81 M9 straps of a net
+drop of the chip grid               at the connections, within the chip's own share of the supply
+==================================  ==================================================================
+
+The chip grid, not a bump map, is assumed because the analysis puts a slice's
+whole current, 188 mA a rail, on the slice's M6 pins at its centre line, and
+the drop in the M8 and M9 mesh grows in proportion to the distance between
+the feed rows of one net (Specification, section Power grid). At the 21.6 um
+above, the block reads 0.99%. A bump map on the M9 straps alone, with its
+pads tens of microns apart, was not analysed.
+
+The sign-off analysis feeds the block at exactly these connections, at three
+points along the M9 strap inside each crossing (1,458 crossings a net). The
+points are written into ``[power]`` of ``signoff/hpr_top.toml`` by
+``scripts/feed_points.py`` from a DEF of the routed top, so that they follow the
+die and the straps::
+
+    python3 scripts/feed_points.py --def build/hpr_top/final.def --config signoff/hpr_top.toml
+
+Drop budget
+~~~~~~~~~~~
 
 The block keeps its static IR drop within 3% of the supply, 1.0% in each slice
-and 2.0% in the top's grid, counted from its M9 feed points. The drop of the
-bumps, the package and the chip's own grid comes on top of that. The analysis
-feeds the mesh at the bump places that the layout scripts assume, and the
-chip's bump map must give the same or denser feeds. The macros draw 30 mW in
-each slice and 48 mW in the top by the specification's assumption. The cells'
-power comes from the workload run.
+and 2.0% in the top's grid, counted from the connections above. The drop of
+the chip grid, the bumps and the package comes on top of that. The currents
+behind the figures are given in Specification, section Power grid.
 
 State
 -----

@@ -601,19 +601,106 @@ Power grid
 
 The slice's grid is M1 and M2 rails with M5 straps every 2.7 um and M6 straps
 every 5.4 um, which reach the SRAMs and register files and are brought out as
-M6 pins. With M1 rails alone and M5 straps every 5.4 um the static drop was
+M6 pins, a VSS and a VDD pin 0.384 um apart in each pair and a pair every
+5.4 um. With M1 rails alone and M5 straps every 5.4 um the static drop was
 2.1% against the slice's 1.0%, and with straps every 2.7 um 1.24%; with both
-rails it is 0.61% (Runs, runs 10, 12 and 14). The top's grid is an M8 and M9
-mesh fed at the bumps. It is joined through M7 to the slices' M6 pins and to
-the M5 and M6 straps over the top's own rows.
+rails it is 0.61% (Runs, runs 10, 12 and 14).
+
+The top's grid runs from M9, which holds the block's supply pins, down to the
+slices' M6 pins and the top's own rows. The chip feeds it from horizontal
+straps on the pad layer every 10.8 um, VSS and VDD alternating, each joined to
+every M9 strap of its net that it crosses (Integration notes, section Power).
+
+=====  ==========  ========  ==================  ==============================================
+layer  direction   width     pitch of one net    place
+=====  ==========  ========  ==================  ==============================================
+M1     horizontal  0.018 um  rails               the top's rows
+M5     vertical    0.12 um   5.4 um              the top's rows, not in the channel over the
+                                                 slice columns, and a pair over the last
+                                                 0.4 um of each row that ends at a key table
+                                                 SRAM
+M6     horizontal  0.288 um  5.4 um              as M5
+M7     vertical    0.544 um  10.665 um           the whole die, a pair on each slice's centre
+                                                 line
+M8     horizontal  1.6 um    5.4 um              the whole die, over a slice beside each of its
+                                                 M6 pin pairs
+M9     vertical    1.92 um   5.948 um            the whole die, a pair on each slice's centre
+                                                 line
+=====  ==========  ========  ==================  ==============================================
+
+Every crossing of two layers of one net carries a via array. V6 onto a
+slice's M6 pin is 4 x 7 cuts at a 0.078 um pitch (0.29 ohm), V7 7 x 21 cuts
+(0.056 ohm) and V8 14 x 17 cuts at a 0.114 um pitch (0.027 ohm). The cut
+pitches keep the V6 and V8 arrays within the deck's via spacing.
 
 The static IR drop limit of 3% a rail is shared between the levels, whose
 drops add. The slice's grid is given 1.0%, from its M6 pins to every cell and
-macro, and the top's grid 2.0%, from the bumps to the slices' pins and the
-top's own cells. At the 0.7 V of the typical corner, where the drop is
-analysed, that is 7 mV and 14 mV. For the analysis each 256x128 SRAM draws
-3 mW and each 128x64 register file 1.5 mW, so a slice's macros draw 30 mW and
-the top's replicas 48 mW. The cells draw what the workload's activity gives.
+macro, and the top's grid 2.0%, from the chip grid's connections to the
+slices' pins and the top's own cells. At the 0.7 V of the typical corner,
+where the drop is analysed, that is 7 mV and 14 mV.
+
+Currents in the sign-off analysis of commit deefb60, at 0.7 V:
+
+=========================================  ========  =================
+load                                       power     current a rail
+=========================================  ========  =================
+four slices, 131.5 mW each                 526.0 mW  751 mA
+16 key table SRAMs, 4.0 mW each            64.1 mW   92 mA
+the top's cells                            16.5 mW   24 mA
+block                                      606.6 mW  867 mA
+=========================================  ========  =================
+
+A slice counts with the 119.5 mW of its own workload run on top of the
+12.0 mW that its Liberty view gives, and the SRAMs with their Liberty power,
+which is above the 3 mW that the specification assumes for each. The analysis
+puts a slice's whole current on its 34 M6 pins of each net at the slice's
+centre line, 5.5 mA a pin and 1.04 mA for each micron of the line. The
+slice's real current is spread over its area, so this is the harder case,
+and the grid is built for it. A VSS and VDD strap pair on M7 and on M9 stands
+on each centre line: the M7 and M9 pitches are the 309.288 um between the two
+lines divided by 29 and by 52. Over a slice each M8 strap lies 0.36 um beyond
+the M6 pin of its net, with 1.1 um to the other net's strap, so that a pin's
+current rises from M7 to M8 at once. Every slice, mirrored or not, has its
+pins at the same heights, so one M8 pattern serves all four.
+
+The top's own rows take their supply from M1 rails and the M5 straps every
+5.4 um. A row that ends at a key table SRAM gets one more M5 pair over its
+last 0.4 um, since its end could lie 4 um from the nearest strap, and a clock
+buffer there dropped 11 mV in the 0.018 um rail (Runs, record Top supply).
+
+The worst point lies on a slice's centre line midway between two chip straps
+of one net. Its drop, estimated layer by layer:
+
+===================================  ================================================  =======
+path                                 figures                                           drop
+===================================  ================================================  =======
+M9 and M8, from the chip straps to   0.186 x 1.10 ohm/sq x 1.04 mA/um x 21.6 um        4.6 mV
+the line
+connections of the chip straps       about 10 mA into the three points of a crossing   1.0 mV
+M8 between the V8 and V7 arrays      0.4 um x 0.25 ohm/um x 5.5 mA                     0.6 mV
+V8 and V7                            11 mA x 0.027 ohm, 5.2 mA x 0.056 ohm             0.6 mV
+M7, pin to M8 strap                  0.36 um x 0.74 ohm/um x 5.2 mA                    1.4 mV
+V6                                   5.2 mA x 0.29 ohm                                 1.5 mV
+into the slice, the M6 pin from the  0.32 um x 1.32 ohm/um x 5.2 mA                    2.2 mV
+line to the M7 strap
+total                                                                                  11.9 mV
+===================================  ================================================  =======
+
+The first row treats the mesh as a sheet fed along rows P = 21.6 um apart,
+with a line sink of i = 1.04 mA/um across them. Midway between the rows it
+drops 2G/pi^2 x R x i x P = 0.186 R i P, where G is Catalan's constant and R is
+the geometric mean of one net's sheet resistances across the line (M8 with
+the slice's M6 pins, 1.14 ohm/sq) and along it (M9 with M7, 1.07 ohm/sq). The
+estimate takes 95% of a pin's 5.5 mA through the M7 strap on the line, since
+the next strap of its net stands 10.7 um away.
+
+The sign-off analysis of commit deefb60 reads 6.90 mV (0.99%) on VDD and
+6.83 mV (0.98%) on VSS, at slice 1's pins on its centre line, within the top's
+14 mV. The estimate, 11.9 mV or 1.70%, is above it: in the analysis the M7
+strap on the line carries 86% of the slice's current, not 95%, and the sheet
+model of the first row, the least certain figure, overstates the spread
+between chip straps. The old grid of commit b3293c0 with the same feed read
+6.56% and 7.58% (Runs, record Top supply).
 
 Budgets
 -------

@@ -30,6 +30,8 @@ run   level      commit     stage     WNS      TNS      hold   overflow  DRC    
 18    hpr_slice  05104c7    routed    +0.1     0        -3.8              0      68.2%   `Repair margins`_
 19    hpr_top    05104c7    routed    n/a      n/a      n/a    n/a       574    n/a     `Top channel and strips`_
 20    hpr_top    9fcdb07    routed    -94.3    -33284   +3.8   171%       0      17.1%   `Top channel and strips`_
+21    hpr_top    85a384b*   routed    n/a      n/a      n/a    200%       20,313 n/a     `Top supply`_
+22    hpr_top    deefb60    routed    -69.2    -18696   -18.0  144%       0      17.7%   `Top supply`_
 ====  =========  =========  ========  =======  =======  =====  ========  =====  ======  ======================================
 
 A commit marked * is the nearest one: the run was made from a working tree
@@ -252,3 +254,72 @@ met at both), scan shift passed on the slice's 8 chains and the top's 36, the
 four-state reset simulation and the SLVT share passed (slice 8.5%, top
 22.3%), the top's floorplan check passed (strips and channel 8.6 um), and the
 slice's failed on utilization, 68.2% against its band of 53 to 63%.
+
+Top supply
+----------
+
+The whole run of commit 9fcdb07 read 4.34% on VDD and 4.30% on VSS against
+the top's 2.0%, worst at the slices' supply pins. Two things lay behind it.
+The configuration gave no feed points, so the analysis fed each net over the
+whole length of its 21 M9 pins, which no chip connection gives. And the
+analysis puts a slice's whole current on its M6 pins at the slice's centre
+line, one point on each of the 34 pins of a net, where the M7 straps, on one
+pattern over the die, stood 1.3 um off the line in the west column and 5 um
+off in the east one at the 172.8 um slice. The current ran along the thin M6
+pins to the M7 straps, and M8 every 21.6 um carried it sideways to M9.
+
+The feed is now the chip's pad-layer grid: straps every 10.8 um, VSS and VDD
+alternating, joined to every M9 strap of their net (Integration notes,
+section Power). ``scripts/feed_points.py`` writes three points on each
+crossing into ``[power]`` from the routed DEF. With the old grid, measured on
+the layout of commit b3293c0 with this feed and the slices' power, the drop
+rose to 6.56% and 7.58%.
+
+The grid now puts a VSS and VDD pair of M7 and of M9 on each slice's centre
+line, with the M7 and M9 pitches (10.665 and 5.948 um) dividing the distance
+between the two lines. Over a slice M8 runs every 5.4 um just beyond each M6
+pin of its net, and M8 and M9 are 1.6 and 1.92 um wide. A first version took
+the M7 straps over each slice from a grid of the slice's own; they no longer
+lined up with the M7 straps in the strips and the channel, the crossing links
+lost their straight tracks, and global routing stopped with 150% of the
+tracks asked for near the south-east corner. One M7 pattern over the whole
+die cured that.
+
+That grid read 2.18% and 2.46% with the slices at their Liberty power only,
+at cells at the ends of rows beside the key table SRAMs: such a row end could
+lie 4 um from the nearest M5 strap, and a clock buffer there dropped 11 mV in
+its 0.018 um M1 rail. M2 rails beside the M1 rails, as in the slice, still
+left 20,313 router violations after four passes, when the run was stopped
+(run 21, that grid with M2 rails and without the pairs below); with the
+rails kept out of the strips the first pass left 82,585. They were dropped.
+An extra M5 pair over the last 0.4 um of each such row took the top's own
+cells to 0.76% and 0.73%.
+
+From the sign-off analysis of commit deefb60 (``signoff run
+signoff/hpr_top.toml --only power,ir -j 2``)::
+
+    PASS  power        4 of 4 items passed, 197 s
+    pass drop/VDD: 0.98643 % (at most 2), 6.9 mV at u_slice1 (395.682, 99.717)
+    pass drop/VSS: 0.976 % (at most 2), 6.83 mV at u_slice1 (395.688, 99.333)
+    figures: power_mw=606.61
+
+=====================================  ==================  ==================  ==========  ======  ======
+layout                                 feed                slices              power       VDD     VSS
+=====================================  ==================  ==================  ==========  ======  ======
+old grid, commit 9fcdb07 (run 20)      all 21 M9 pins      own run, 119.2 mW   605.2 mW    4.34%   4.30%
+old grid, commit b3293c0               chip grid           Liberty only        128.7 mW    2.35%   2.57%
+old grid, commit b3293c0               chip grid           own run, 119.5 mW   606.7 mW    6.56%   7.58%
+new grid, no row end pairs             chip grid           Liberty only        128.8 mW    2.18%   2.46%
+new grid, commit 85a384b               chip grid           Liberty only        128.6 mW    0.76%   0.73%
+new grid, commit deefb60 (run 22)      chip grid           own run, 119.5 mW   606.6 mW    0.99%   0.98%
+=====================================  ==================  ==================  ==========  ======  ======
+
+Each slice's power is the 119.5 mW of the slice's own workload run (``signoff
+run signoff/hpr_slice.toml --only power`` on the 172.8 um slice), given as
+``power.macro_mw``, on top of the 12.0 mW of its Liberty view. Only the power
+and ir checks were run on run 22. Routing, grid, DRC and LVS were not run on
+the new grid; its M8 and M9 straps are within the deck's 2 um width and the V6
+and V8 arrays keep the cut pitches that passed before. The slice's own drop
+on the new outline was not measured. Run 22's setup (-69.2 ps at SS) and hold
+(-18.0 ps at FF) misses lie on the links, as in run 20.
+
