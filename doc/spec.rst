@@ -630,8 +630,9 @@ M9     vertical    1.92 um   5.948 um            the whole die, a pair on each s
 
 Every crossing of two layers of one net carries a via array. V6 onto a
 slice's M6 pin is 4 x 7 cuts at a 0.078 um pitch (0.29 ohm), V7 7 x 21 cuts
-(0.056 ohm) and V8 14 x 17 cuts at a 0.114 um pitch (0.027 ohm). The cut
-pitches keep the V6 and V8 arrays within the deck's via spacing.
+(0.056 ohm) and V8 14 x 17 cuts at a 0.114 um pitch (0.027 ohm). The V6 cut
+pitch keeps the cuts at the deck's 45 nm spacing, and the V8 pitch keeps the
+arrays whole in the GDS.
 
 The static IR drop limit of 3% a rail is shared between the levels, whose
 drops add. The slice's grid is given 1.0%, from its M6 pins to every cell and

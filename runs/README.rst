@@ -316,10 +316,11 @@ new grid, commit deefb60 (run 22)      chip grid           own run, 119.5 mW   6
 
 Each slice's power is the 119.5 mW of the slice's own workload run (``signoff
 run signoff/hpr_slice.toml --only power`` on the 172.8 um slice), given as
-``power.macro_mw``, on top of the 12.0 mW of its Liberty view. Only the power
-and ir checks were run on run 22. Routing, grid, DRC and LVS were not run on
-the new grid; its M8 and M9 straps are within the deck's 2 um width and the V6
-and V8 arrays keep the cut pitches that passed before. The slice's own drop
+``power.macro_mw``, on top of the 12.0 mW of its Liberty view. On run 22 the
+grid and routing checks pass as well (``--only grid,routing``). A DRC run was
+stopped unfinished after 56 minutes, so DRC and LVS of the new grid are open;
+its M8 and M9 straps are within the deck's 2 um width and the V6 and V8 arrays
+keep the cut pitches that passed before. The slice's own drop
 on the new outline was not measured. Run 22's setup (-69.2 ps at SS) and hold
 (-18.0 ps at FF) misses lie on the links, as in run 20.
 
