@@ -30,13 +30,11 @@ set m9_pitch [expr {round($span / round($span / 6.0) * $dbu) / double($dbu)}]
 set m9_offset [expr {fmod($west_centre - ($m9_width + $m9_spacing) / 2, $m9_pitch)}]
 set m5_offset [expr {[top_strap_centre $die_width] - 0.156}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
-# the M1 rails carry M2 rails, as in the slice. a via stack from a bare M1
-# rail to M5 ends its M2 pad 5 nm past the first V1 cut, which the DRC deck
-# counts as no end-cap, and a pin via in the next row then sits within the
-# 30 nm corner spacing of V1.S.3 (102 markers in the sampled windows of the
-# whole run of commit 9fcdb07).
+# the rails are M1 alone. M2 rails, as in the slice, would end the via
+# stacks' M2 pads on a rail and clear rule V1.S.3 of the DRC deck (Runs,
+# record V1 corner spacing at the top), but with this grid the router left
+# 332 violations with them (build of commit d43a057).
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $top_strap_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $m7_pitch -offset $m7_offset
@@ -73,8 +71,7 @@ foreach x $row_ends {
 
 # the cut pitches keep the V6 cuts 45 nm apart, as the deck wants, and the V8
 # arrays clean in the GDS
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
