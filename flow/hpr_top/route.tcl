@@ -18,3 +18,6 @@ set route_hold_margin 0
 # +8.9 ps, commit 37812f1), so the routed repair keeps 10 ps of hold in hand
 set repair_setup_margin 5
 set repair_hold_margin 10
+
+# cells that keep 40 ps of setup slack at SS leave SLVT
+set vt_recover_slack 40
