@@ -148,7 +148,8 @@ The chip grid, not a bump map, is assumed because the analysis puts a slice's
 whole current, 188 mA a rail, on the slice's M6 pins at its centre line, and
 the drop in the M8 and M9 mesh grows in proportion to the distance between
 the feed rows of one net (Specification, section Power grid). At the 21.6 um
-above, the block reads 0.99%. A bump map on the M9 straps alone, with its
+above, the block read 0.99% on the layout of commit deefb60 and 1.11% on the
+final layout of commit b42e2e5. A bump map on the M9 straps alone, with its
 pads tens of microns apart, was not analysed.
 
 The sign-off analysis feeds the block at exactly these connections, at three

@@ -538,24 +538,24 @@ utilization in that outline                              57.8%
 =======================================================  ==================
 
 The outline keeps the height and the 1.728 um step, so that the four copies
-stay on the top's tracks. The top grows by twice the added width, to about
-482 x 389 um. The cell area will move a little with the room, since repair
-and hold buffers depend on it; the next floorplan takes this outline and
-reports its routed utilization.
+stay on the top's tracks. The top grows by twice the added width, to
+482.11 x 388.8 um. On this outline the routed slice has 11,321 um2 of cells,
+62.1% on the plan's basis (run 34): the stronger link output drivers, the
+hold buffers and the routed repair took the rest of the room.
 
 The top's height is a strip, a slice, the channel, a slice and a strip, 8.64 +
 181.44 + 8.64 + 181.44 + 8.64 = 388.8 um. Its width is a slice, the spine and a
-slice, 157.25 + 136.51 + 157.25 = 451.01 um. The spine's width follows from the
-replicas and the top's own cells. In each row it holds two replicas of two SRAM
-columns (67 um) with their halos. The top's own cells take 2,818 um2 at
-synthesis, and the port buffers in the strips a part of that, so area alone asks
-for far less than the rest of the spine. The spine keeps about 70 um beside the
-replicas for the allocator, the AHB slave, the hold buffers that the SRAM inputs
-need and the pin access along the slices' spine edges. The strips are rows of
-cells 8.64 um tall. The channel is 8.64 um tall, within the specification's
-10 um, and holds rows only in the spine and in the first 3.5 um at the west
-edge, for the AHB pins' buffers: over the slice columns it is left to the
-links' vias.
+slice, 172.8 + 136.51 + 172.8 = 482.11 um, rounded up to the 1.728 um step. The
+spine's width follows from the replicas and the top's own cells. In each row it
+holds two replicas of two SRAM columns (67 um) with their halos. The top's own
+cells take 2,818 um2 at synthesis, and the port buffers in the strips a part of
+that, so area alone asks for far less than the rest of the spine. The spine
+keeps about 70 um beside the replicas for the allocator, the AHB slave, the
+hold buffers that the SRAM inputs need and the pin access along the slices'
+spine edges. The strips are rows of cells 8.64 um tall. The channel is 8.64 um
+tall, within the specification's 10 um, and holds rows only in the spine and in
+the first 3.5 um at the west edge, for the AHB pins' buffers: over the slice
+columns it is left to the links' vias.
 
 Pins and channels:
 
@@ -571,8 +571,8 @@ slice north              buffer link                                     1,071  
 slice spine edge         lookup, learn, table, mgmt, clock, reset, scan  813              190 um on M4 and M6, 6,900 tracks
 =======================  ==============================================  ===============  =========================================
 
-An M7 crossing carries the 1,071 nets of one link over a slice 157 um wide,
-which has 2,457 M7 tracks, so it takes 44% of them. The rest carries the
+An M7 crossing carries the 1,071 nets of one link over a slice 172.8 um wide,
+which has 2,700 M7 tracks, so it takes 40% of them. The rest carries the
 straps that join the top's mesh to the slices' M6. The channel between the
 rows is 8.64 um wide, within the specification's limit for plain channels. It
 carries the AHB from the west edge to the middle column and the vias by which
@@ -701,7 +701,8 @@ The sign-off analysis of commit deefb60 reads 6.90 mV (0.99%) on VDD and
 strap on the line carries 86% of the slice's current, not 95%, and the sheet
 model of the first row, the least certain figure, overstates the spread
 between chip straps. The old grid of commit b3293c0 with the same feed read
-6.56% and 7.58% (Runs, record Top supply).
+6.56% and 7.58% (Runs, record Top supply). The whole run of the final top
+(run 41, commit b42e2e5) reads 7.78 mV, 1.11%.
 
 Budgets
 -------
@@ -713,7 +714,7 @@ Timing
 item                                              at freeze           after the ECO
 ================================================  ==================  ==================
 period                                            694.4 ps            666.7 ps
-setup uncertainty, 3% of the period               20.8 ps             20.0 ps
+setup uncertainty, the locked 3% of 694.4 ps      20.8 ps             20.8 ps
 hold uncertainty                                  8 ps                8 ps
 derates on cells and nets, early and late         5%                  5%
 derates on SRAMs and register files               10%                 10%
@@ -727,33 +728,78 @@ and every figure that rests on them is an estimate. The ECO raises the clock
 by 4.2% and may resize or swap at most 3% of the instances of a level and add
 at most 1%.
 
-Port budgets of the slice
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Link budgets
+~~~~~~~~~~~~
 
-Behind each top pin stand the top's port buffer and, for the port links of
-slices 2 and 3 and the buffer links of slices 0 and 1, an M7 wire across the
-other row's slice of about 205 um (slice height, channel and strip, about
-2.6 kohm and 30 fF). A BUFx12f driving that wire takes about 35 ps and the wire
-about 30 ps at the slow corner, 70 ps with the derate. The slice is one
-partition for four places, so each link takes the worst of them, and every
-link of the slice gives 75 ps to the top. Its outputs drive the 31 fF of the
-wire and the buffer.
+Every link between a top pin or a top register and a slice register is timed
+at the top on the slice's timing views. Port delays on both levels count from
+the mean clock arrival at the level's registers, and the top's registers are
+brought to the slices' mean arrival by delay buffers behind their clock taps,
+so that both levels count from the same time. The clock reaches a slice's pin
+at about 180 ps at SS and the slice's registers 222.5 ps later on average, so
+the top's registers stand at about 425 ps. The 5% derates then cost each
+boundary path about 21 ps on either side at SS (launch late, capture early)
+and about 13 ps at FF. That cost is part of the inside share of each link.
 
-===================================  ================  ======================  ======================
-slice ports                          outside share     at freeze               after the ECO
-===================================  ================  ======================  ======================
-``port_rx_*``, ``port_tx_*``         40% + 75 ps       352.8 ps (50.8%)        341.7 ps (51.3%)
-``buf_rx_*``, ``buf_tx_*``           50% + 75 ps       422.2 ps (60.8%)        408.3 ps (61.3%)
-inputs from the top                  40%               277.8 ps                266.7 ps
-outputs to the top                   60%               416.6 ps                400.0 ps
-===================================  ================  ======================  ======================
+The outside share at the top's pins is the specification's (40% for port
+links, 50% for buffer links). A slice is one partition for four places, and a
+link that crosses the other row's slice in one place runs to its own edge in
+another, so the slice's budgets take the worst place of each link:
 
-The links toward the top are register to register across the boundary. The
-launching side keeps 40% of the period for its clock to output and its wire to
-the pin, and the capturing side 60% for the channel, buffer trees and an SRAM
-setup (55 ps with the derate). The top's wire delays are estimates from the
-kit's Liberty tables and the platform's wire resistance and capacitance. The
-extracted delays of the routed top replace them.
+=============================  ========================  =============================================
+slice ports                    input -max, -min          output -max, load, slew
+=============================  ========================  =============================================
+``port_rx_*``, ``port_tx_*``   40% + 75 ps, 5%           40% + 75 ps, 56 fF, 90 ps
+``buf_rx_*``, ``buf_tx_*``     50% + 75 ps, 5%           50% + 75 ps, 56 fF, 90 ps
+``port_tx_ready``,             as their link + 40 ps     (inputs only)
+``buf_tx_ready``
+inputs from the top            40%, 0                    (inputs only)
+outputs to the top             (outputs only)            60%, 5 fF
+=============================  ========================  =============================================
+
+The 75 ps is the top's port buffer and wire. The least
+input delay of 5% (34.7 ps) is what the top guarantees ahead of a link input
+at FF: over a crossing its BUFx16f port buffer and about 200 um of M7 give it,
+and on a link to its own row the top adds hold buffers, which fit there since
+such a link spends no time on a crossing. Without this credit the slice padded
+every link input with hold buffers, 144 ps at SS, and the top missed by
+150 ps (runs 18 and 20). The 56 fF load is the routed crossing at the slice
+pin (52.5 fF measured, run 20), and the 90 ps edge keeps the far end of a
+crossing within the top's 320 ps slew limit; the flow sizes these drivers for
+50 ps. The two ready inputs fan out to every lane and get 40 ps less.
+
+Measured on the routed design (run 41, layout of commit b42e2e5, the top's
+final stage on the slice's views, SS setup and FF hold, worst of each class).
+Sign-off's own timing run on the same layout reads the top 13 ps worse in
+setup (-42.6 ps):
+
+======================  ===========  ===============================  ===========  ===========
+class                   outside      top's port buffer, wire and      setup        hold
+                                     hold buffers
+======================  ===========  ===============================  ===========  ===========
+port, own row, in       277.8 ps     92 ps (``port_tx_ready``)        +17.2 ps     +9.4 ps
+port, crossing, in      277.8 ps     72 ps (``port_tx_ready``)        +7.8 ps      +9.7 ps
+buffer, own row, in     347.2 ps     141 ps (hold buffers)            +4.5 ps      +2.6 ps
+buffer, crossing, in    347.2 ps     97 ps                            +16.4 ps     +10.9 ps
+port, own row, out      277.8 ps     20 ps                            +30.7 ps     +69.6 ps
+port, crossing, out     277.8 ps     81 ps                            -29.7 ps     +93.3 ps
+buffer, own row, out    347.2 ps     19 ps                            +39.2 ps     +37.1 ps
+buffer, crossing, out   347.2 ps     68 ps                            -11.7 ps     +73.1 ps
+replica, in             (register)   allocator to slice pin           +31.2 ps     +48.3 ps
+replica, out            (register)   slice pin to replica register    +13.2 ps     +14.3 ps
+======================  ===========  ===============================  ===========  ===========
+
+The crossing outputs are the class that the budget does not meet: their wire
+and the top's output buffer take up to 81 ps against the 75 ps that the slice
+leaves, and the 5% derates on the two clock trees take the rest.
+
+The links toward the top are register to register across the boundary: the
+launching side keeps 40% of the period for its clock to output and its wire
+to the pin, and the capturing side 60% for the spine's wires, buffer trees and
+an SRAM setup. The slice's views and flat timing across the hierarchy agree
+within 1 ps on input setup; on outputs the views read 14 to 24 ps worse,
+since flat timing credits common clock path against a slice register (Runs,
+record Views against flat timing).
 
 The state update path
 ~~~~~~~~~~~~~~~~~~~~~
@@ -764,10 +810,10 @@ file's read data through the bypass mux and the update to the write data:
 ==============================================================  ============  =============
 item                                                            at freeze     after the ECO
 ==============================================================  ============  =============
-period less setup uncertainty                                   673.6 ps      646.7 ps
+period less setup uncertainty                                   673.6 ps      645.9 ps
 register file read data, 218 ps typical with 10% derate         240 ps        240 ps
 register file write setup, 50 ps with 10% derate                55 ps         55 ps
-left for the bypass mux, a 32-bit increment beside a 16-bit     378.6 ps      351.7 ps
+left for the bypass mux, a 32-bit increment beside a 16-bit     378.6 ps      350.9 ps
 end-around-carry add, and the wires
 ==============================================================  ============  =============
 
@@ -780,9 +826,9 @@ Area, Vt and size
 ======================  =====================================================================
 item                    figure
 ======================  =====================================================================
-slice                   47,229 cells at synthesis (65,000 planned), 157.25 x 181.44 um at 59.5%
-                        by the plan's basis at placement
-top                     16,609 cells of its own at synthesis (30,000 planned), 451.01 x 380.16 um
+slice                   47,129 cells at synthesis (65,000 planned), 172.8 x 181.44 um at 62.1%
+                        by the plan's basis routed (run 34)
+top                     16,609 cells of its own at synthesis (30,000 planned), 482.11 x 388.8 um
 block                   about 290,000 cells and 64 SRAMs as placed
 SLVT                    at most 25% of the cells of every level, and at most 22% at netlist
                         freeze, so that the ECO's Vt swaps (at most 3% of instances) stay

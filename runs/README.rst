@@ -7,33 +7,51 @@ from the flow's own reports (placement-estimated parasitics before routing).
 Overflow and DRC count are blank where the run stopped before routing. Area is
 utilization by the plan's basis (standard cells over the core less macros).
 
-====  =========  =========  ========  =======  =======  =====  ========  =====  ======  ======================================
-run   level      commit     stage     WNS      TNS      hold   overflow  DRC    util    record
-====  =========  =========  ========  =======  =======  =====  ========  =====  ======  ======================================
-1     hpr_slice  aa0fce6    placed    -71      n/a      n/a                     57.6%   `Full adders in the slice`_
-2     hpr_slice  592cfe2    placed    +6.5     0        n/a                     59.6%   `Full adders in the slice`_
-3     hpr_top    aa0fce6    placed    -463     n/a      n/a                     n/a     `Port buffers of the top`_
-4     hpr_top    2788454    placed    +2.5     0        n/a                     n/a     `Port buffers of the top`_
-5     hpr_top    54e3e19    placed    -124     n/a      n/a                     17.7%   `Scan outputs across the top`_
-6     hpr_slice  6a91af5    placed    -4.2     -18.0    -11.1                   59.5%   `Placement of both levels`_
-7     hpr_top    6a91af5    placed    -14.2    -21.7    -8.3                    17.7%   `Placement of both levels`_
-8     hpr_slice  6a91af5    clock     -44.1    -1898    +6.1                    64.0%   `Clock gate enables`_
-9     hpr_slice  f716f1a    clock     +0.4     0        +6.0                    61.8%   `Clock gate enables`_
-10    hpr_slice  0743ac6    routed    +5.1     0        +2.9              0      68.4%   `First routed slice`_
-11    hpr_top    68a29e5*   routed    -172     n/a      n/a    178%       12,690 18.8%   `Top channel and strips`_
-12    hpr_slice  75dbcc1*   routed    -7.2     -69      +5.1              0      68.8%   `Top channel and strips`_
-13    hpr_top    75dbcc1*   routed    -493     n/a      -11.9  150%       2,186  18.8%   `Top channel and strips`_
-14    hpr_slice  2b37e4c*   routed    -4.7     -10      +1.3              0      67.1%   `Slice supply`_
-15    hpr_slice  2b37e4c*   clock     -10.1    -135     -60.7                   65.2%   `Link hold in the slice`_
-16    hpr_top    65ba68b*   routed    -230     n/a      -10.8  157%       25     17.1%   `Top channel and strips`_
-17    hpr_slice  05104c7*   routed    +3.3     0        -3.3              0      67.3%   `Repair margins`_
-18    hpr_slice  05104c7    routed    +0.1     0        -3.8              0      68.2%   `Repair margins`_
-19    hpr_top    05104c7    routed    n/a      n/a      n/a    n/a       574    n/a     `Top channel and strips`_
-20    hpr_top    9fcdb07    routed    -94.3    -33284   +3.8   171%       0      17.1%   `Top channel and strips`_
-21    hpr_top    3609adc    routed    -195.8   -50658   -1.4   161%       47     16.2%   `V1 corner spacing at the top`_
-22    hpr_top    85a384b*   routed    n/a      n/a      n/a    200%       20,313 n/a     `Top supply`_
-23    hpr_top    deefb60    routed    -69.2    -18696   -18.0  144%       0      17.7%   `Top supply`_
-====  =========  =========  ========  =======  =======  =====  ========  =====  ======  ======================================
+===  =========  ========  ======  ======  ======  =====  ========  ======  =====  ==========================================
+run  level      commit    stage   WNS     TNS     hold   overflow  DRC     util   record
+===  =========  ========  ======  ======  ======  =====  ========  ======  =====  ==========================================
+1    hpr_slice  aa0fce6   placed  -71     n/a     n/a                      57.6%  `Full adders in the slice`_
+2    hpr_slice  592cfe2   placed  +6.5    0       n/a                      59.6%  `Full adders in the slice`_
+3    hpr_top    aa0fce6   placed  -463    n/a     n/a                      n/a    `Port buffers of the top`_
+4    hpr_top    2788454   placed  +2.5    0       n/a                      n/a    `Port buffers of the top`_
+5    hpr_top    54e3e19   placed  -124    n/a     n/a                      17.7%  `Scan outputs across the top`_
+6    hpr_slice  6a91af5   placed  -4.2    -18.0   -11.1                    59.5%  `Placement of both levels`_
+7    hpr_top    6a91af5   placed  -14.2   -21.7   -8.3                     17.7%  `Placement of both levels`_
+8    hpr_slice  6a91af5   clock   -44.1   -1898   +6.1                     64.0%  `Clock gate enables`_
+9    hpr_slice  f716f1a   clock   +0.4    0       +6.0                     61.8%  `Clock gate enables`_
+10   hpr_slice  0743ac6   routed  +5.1    0       +2.9             0       68.4%  `First routed slice`_
+11   hpr_top    68a29e5*  routed  -172    n/a     n/a    178%      12,690  18.8%  `Top channel and strips`_
+12   hpr_slice  75dbcc1*  routed  -7.2    -69     +5.1             0       68.8%  `Top channel and strips`_
+13   hpr_top    75dbcc1*  routed  -493    n/a     -11.9  150%      2,186   18.8%  `Top channel and strips`_
+14   hpr_slice  2b37e4c*  routed  -4.7    -10     +1.3             0       67.1%  `Slice supply`_
+15   hpr_slice  2b37e4c*  clock   -10.1   -135    -60.7                    65.2%  `Link hold in the slice`_
+16   hpr_top    65ba68b*  routed  -230    n/a     -10.8  157%      25      17.1%  `Top channel and strips`_
+17   hpr_slice  05104c7*  routed  +3.3    0       -3.3             0       67.3%  `Repair margins`_
+18   hpr_slice  05104c7   routed  +0.1    0       -3.8             0       68.2%  `Repair margins`_
+19   hpr_top    05104c7   routed  n/a     n/a     n/a    n/a       574     n/a    `Top channel and strips`_
+20   hpr_top    9fcdb07   routed  -94.3   -33284  +3.8   171%      0       17.1%  `Top channel and strips`_
+21   hpr_top    3609adc   routed  -195.8  -50658  -1.4   161%      47      16.2%  `V1 corner spacing at the top`_
+22   hpr_top    85a384b*  routed  n/a     n/a     n/a    200%      20,313  n/a    `Top supply`_
+23   hpr_top    deefb60   routed  -69.2   -18696  -18.0  144%      0       17.7%  `Top supply`_
+24   hpr_slice  b3293c0   routed  +18.2   0       +4.0             0       57.1%  `The frozen outline and the link budgets`_
+25   hpr_top    b3293c0   routed  -167.8  -2726   -10.7  143%      0       17.8%  `The frozen outline and the link budgets`_
+26   hpr_slice  56194ac   routed  +17.0   0       +3.0             0       60.2%  `The frozen outline and the link budgets`_
+27   hpr_top    56194ac   routed  -61.5   -30259  -32.1  147%      0       17.5%  `The frozen outline and the link budgets`_
+28   hpr_top    77bc53e*  routed  -61.5   -30479  -34.8  157%      0       17.5%  `The frozen outline and the link budgets`_
+29   hpr_slice  f7fe1f6   routed  +22.1   0       +11.2            0       60.4%  `The frozen outline and the link budgets`_
+30   hpr_top    f7fe1f6   routed  -69.2   -11417  -5.0   157%      0       16.0%  `The frozen outline and the link budgets`_
+31   hpr_top    8301fea*  routed  -54.2   -1303   -6.4   157%      0       16.2%  `The frozen outline and the link budgets`_
+32   hpr_top    9820989   routed  +0.9    0       -19.6  157%      0       16.3%  `The frozen outline and the link budgets`_
+33   hpr_top    37812f1   routed  -42.6   -4697   +8.9   200%      0       19.6%  `The frozen outline and the link budgets`_
+34   hpr_slice  b515e62   routed  +15.1   0       +12.0            0       62.1%  `Clock balance and the last link misses`_
+35   hpr_top    b515e62   routed  -14.9   -50     +10.1  200%      0       18.3%  `Clock balance and the last link misses`_
+36   hpr_slice  fd223db   routed  -0.5    -0.5    +5.9             0       60.2%  `Clock balance and the last link misses`_
+37   hpr_top    fd223db   routed  -167.5  -33098  +0.5   157%      0       21.0%  `Clock balance and the last link misses`_
+38   hpr_top    db46711   routed  -24.0   -263    +5.6   200%      0       18.2%  `Clock balance and the last link misses`_
+39   hpr_top    d43a057   routed  -20.9   -630    +2.8   200%      332     17.8%  `Clock balance and the last link misses`_
+40   hpr_top    8788e0b   routed  -29.7   -229    +2.7   200%      0       18.7%  `The final layouts`_
+41   hpr_top    b42e2e5   routed  -29.7   -230    +2.6   200%      0       18.7%  `The final layouts`_
+===  =========  ========  ======  ======  ======  =====  ========  ======  =====  ==========================================
 
 A commit marked * is the nearest one: the run was made from a working tree
 one change short of it, which the record names. Top slack at global route
@@ -235,8 +253,8 @@ Whole sign-off runs of runs 18 and 20
 ``signoff run`` on the slice of run 18 (commit 05104c7, ``-j 4 --record``,
 about 37 minutes) and on the top of run 20 (commit 9fcdb07, with that slice,
 ``-j 8 --record``, about 31 minutes), both modes, corners SS, TT and FF. The
-console output of each is in ``runs/signoff/`` with its worst setup path;
-``runs/signoff.csv`` holds the recorded figures.
+console output of each was kept in ``runs/signoff/`` with its worst setup
+path until the runs of the final layouts replaced them.
 
 Slice: 21 checks passed. IR drop 0.61%, clocks and electrical passed (the
 macro clock leaves of commit 75dbcc1), DRC passed on the 61 of 304 windows
@@ -552,3 +570,160 @@ keep the cut pitches that passed before. The slice's own drop
 on the new outline was not measured. Run 22's setup (-69.2 ps at SS) and hold
 (-18.0 ps at FF) misses lie on the links, as in run 20.
 
+
+The frozen outline and the link budgets
+---------------------------------------
+
+The slice takes the outline fixed at RTL freeze, 172.8 x 181.44 um, and the
+top grows to 482.1 x 388.8 um. Routed, the slice reads +18.2 ps setup at SS
+and +4.0 ps hold at FF at 57.1% (runs 24 and 25, commit b3293c0). Its link inputs now
+count on the least delay that the top puts ahead of them at FF, 5% of the
+period, so the slice no longer pads them with hold buffers: the setup arc of
+the worst link input of run 20 fell from -6 to -77 ps in the slice's view,
+and the link inputs of the top went from -150.4 ps (run 20) to +92.6 ps on
+that path. The top then pads its own-row link inputs, which have the setup
+room that a crossing spends on its wire.
+
+The top's worst paths moved to the crossing outputs (-167.8 ps): a slice
+output drove 67 fF of crossing through a BUFx5, with 568 ps of slew and
+189 ps of wire delay at the far end. That wire had gone 54 um along the
+channel on M5 and M6 (6.4 kohm). The fixes were a 60 ps edge at the slice's
+link outputs (runs 26 and 27, commit 56194ac), a 205 um length rule on the crossing
+links in the router (run 28, crossing outputs -5.8 to +19.0 ps), and the
+top's registers balanced to the slices' mean register arrival, which the
+slice's views stage now writes, in place of the midpoint of the views'
+earliest and latest register.
+
+A timing run of sign-off on runs 26 and 27 read the top at -50.7 ps setup
+over 107 endpoints (1.87 ns in all) and -37.8 ps hold at FF on own-row link
+inputs, and the slice at +21.6 ps setup but -22.1 ps hold in shift mode over
+1,448 endpoints, where its link inputs still had no credit, and over its own
+60 ps slew limit at 126 link outputs. Runs 29 and 30 (commit f7fe1f6) gave shift mode
+the same credit, set the slew limit to 90 ps, and added the routed repair
+stage, a round of repair on extracted routes that routes only the nets it
+changes; at the top it took hold at FF from -35.9 to -5.0 ps.
+
+The top's clock-stage hold repair had stopped at its cap of 20% of the cells
+in buffers with 2,832 ends open. With a cap of 50%, 20 ps of setup margin at
+that stage and area priced low at the top, the replica links went from
+-69.2 to +0.3 ps and the top's total negative slack from -11.4 to -1.3 ns
+(run 31). The scan chains of the north slices run 250 um from the south edge;
+they are idle in functional mode and now keep 20% of the period outside
+there, against 40% in shift mode.
+
+Run 32 (commit 9820989) met setup at the top (+0.9 ps) but is void: the
+length rule, set on the crossing nets before the port buffers went in, kept
+the placer from buffering those 4,284 ports, so every crossing link was
+driven straight from its port or into it. The rule now waits for the
+buffers (commit d8f5d66). With the buffers back (run 33, commit 37812f1),
+sign-off's timing run read -46.5 ps setup over 96 endpoints (0.55 ns in
+all), hold met at +4.3 ps, and 62 slice input pins behind crossings over the
+0.32 ns slew limit (0.50 ns at worst).
+
+=========================  ==========  ==========  ==========  ==========
+figure (top, SS setup,     run 20      run 27      run 33      run 35
+FF hold, sign-off)
+=========================  ==========  ==========  ==========  ==========
+setup WNS                  -150.4 ps   -50.7 ps    -46.5 ps
+endpoints missing setup    1,159       107         96
+hold WNS                   +3.8 ps     -37.8 ps    +4.3 ps
+slew pins over the limit   311         59          62
+=========================  ==========  ==========  ==========  ==========
+
+Views against flat timing
+-------------------------
+
+The top is signed off on the slice's timing views, so each link class was
+read both ways on run 30: in the top's final stage on the views, and in the
+project's flat timing across the hierarchy with the slices' own netlists and
+parasitics (``own-flat-timing``, CHECK_FROM=routed). Worst slack by class,
+in ps:
+
+=====================  ===========  ===========  ==========  ==========
+class                  views, SS    flat, SS     views, FF   flat, FF
+                       setup        setup        hold        hold
+=====================  ===========  ===========  ==========  ==========
+port, own row, in      +30.5        +30.0        +5.9        +15.0
+port, crossing, in     +22.2        +21.4        -1.0        +8.2
+buffer, own row, in    -16.6        -17.3        +9.0        +18.0
+buffer, crossing, in   -5.4         -6.1         -5.0        +4.1
+port, own row, out     +61.4        +77.3        +54.7       +58.6
+port, crossing, out    +40.5        +64.2        +63.8       +63.2
+buffer, own row, out   +63.1        +85.8        +32.6       +31.1
+buffer, crossing, out  +27.0        +40.7        +54.4       +58.6
+replica, in            -51.8        -52.0        +50.8       +50.5
+replica, out           -69.2        -68.9        +20.3       +20.5
+=====================  ===========  ===========  ==========  ==========
+
+Setup on the inputs and on the replica links agrees within 1 ps. The slice's
+outputs read 14 to 24 ps better flat: flat timing takes a slice register as
+its mean-arrival reference, so a path from a slice register to a port gets
+up to 25 ps of common clock path back, which the views cannot give. Hold on
+the inputs reads 9 ps better flat. The views are the pessimistic side in
+both cases, and sign-off judges the top on them.
+
+Clock balance and the last link misses
+--------------------------------------
+
+On run 35 (commit b515e62) sign-off read the slice met in slack and electrical
+checks (+19.4 ps setup at SS, +10.3 ps hold at FF) and the top at -32.0 ps
+setup over 33 endpoints, -6.3 ps hold at FF over 197 crossing link inputs
+and 17 slice input pins over the slew limit behind crossings. An attempt to
+give the slice's ready inputs 40 ps less budget and to have the routed
+repair see crossing inputs 16 ps earlier for hold (runs 36 and 37, commit
+fd223db) made the top worse (-167.5 ps, 13,853 hold buffers at the tree) and
+was taken back. The cause of that swing was the clock balance: the delay
+buffers stood behind each tap, so the first one drove the whole tree and
+moved the gated tap's 3,844 registers by about 48 ps, which left them 20 to
+24 ps off the slices' mean arrival, early in one build and late in the next.
+Put ahead of the tap, both taps end within 10 ps below the target (commit
+db46711). On run 38 sign-off read -32.1 ps setup over 46 endpoints (replica
+outputs and crossing outputs), hold met (+0.7 ps), and 7 pins over the slew
+limit.
+
+The final layouts
+-----------------
+
+The new top grid (record Top supply) and the M2 rails that cure V1.S.3
+(record V1 corner spacing at the top) did not go together: with both, the
+router left 332 violations (run 39, commit d43a057). The rails are M1 alone
+under the new grid (run 40, commit 8788e0b), which routed clean after the
+routed repair, so V1.S.3 is expected back and stays on the pending list.
+
+On run 40 the project's Vt check read 29.6% of the top's cells on SLVT,
+over the 25% cap: the top's timing repairs, with area priced low, had taken
+SLVT freely. The routed repair stage now moves every SLVT cell whose outputs
+keep more than 40 ps of setup slack at SS to LVT (60 ps in a first pass), on
+the routes as they stand, which took the share to 5.8% with the worst setup
+and hold unchanged (run 41, commit b42e2e5). Put ahead of the routed repair
+the swap made that repair's legalization fail (DPL-0050, no fillers for
+SLVT).
+
+Whole sign-off runs: the slice of run 34 (commit b515e62's layout, run from a
+checkout of commit 8d27b43, ``-j 6 --record``, 27 minutes) printed SIGNOFF
+PASS with the locked limits compared: setup +19.4 ps at SS, hold +10.3 ps at
+FF, IR drop 0.44%, DRC clean on the 69 of its 342 windows that the deck
+drew, coverage 99.7% of lines and 99.1% of branches, every mutant caught.
+The top of run 41 (``-j 12 --record``, 26 minutes) printed SIGNOFF OPEN:
+26 checks passed and the three that failed are on the pending list. Setup
+misses by 42.6 ps at SS over 243 endpoints (1.84 ns in all), on
+``port_tx_ready`` behind a crossing and on the crossing outputs; hold is met
+(+3.5 ps). 71 slice input pins at the far end of crossings are over the
+0.32 ns slew limit (0.508 ns at worst). DRC found 163 markers of V1.S.3 in
+the 383 of 1,911 windows that the deck drew, as expected with M1 rails
+alone. IR drop is 1.11% at 606.8 mW fed at the chip grid's 4,374 points a
+net, the slice's verdict passes the levels check, and coverage (99.8% of
+lines, 98.9% of branches) and mutants (90%, control logic 100%) pass. The
+consoles and worst setup paths are in ``runs/signoff/``, the figures in
+``runs/signoff.csv``.
+
+The project's own checks on the same layouts, with sign-off's netlists and
+parasitics (``make -f scripts/checks.mk own-checks``): flat timing fails at
+SS in functional mode (-41.8 ps on the crossing inputs, total -11.85 ns) and
+passes at FF (+78.5 ps setup, +3.5 ps hold) and in shift mode; scan shift,
+the SLVT share (slice 8.6%, top 5.8%), both floorplan checks and the
+four-state reset simulation pass. The clock-path slew check fails as not
+run: the constraints set no clock-path slew limit for it to measure, and
+sign-off's clocks check judges the slew at the clock pins (27.3 ps at the
+top, 30.5 ps at the slice). The bench's ten runs pass on both routed
+netlists (``make sim-gates``, 10 of 10).

@@ -141,13 +141,15 @@ own-reset:
 	fi
 
 # clock-path slew
-# Measured only where the constraints limit it, and they set no such limit.
+# The constraints set no clock-path slew limit, so this check has nothing to
+# measure and fails as not run; sign-off's clocks check judges the slew at
+# the clock pins.
 own-clock-slew:
 	@if grep -n -e "-clock_path" constraints/*.sdc; then \
 		echo "CLOCK SLEW FAIL: the constraints limit the clock-path slew, and no own check measures it"; \
 		exit 1; \
 	fi
-	@echo "CLOCK SLEW: constraints/ sets no set_max_transition -clock_path, so there is nothing to measure"
+	@echo "CLOCK SLEW FAIL: not run, constraints/ sets no set_max_transition -clock_path to measure against"; exit 1
 
 # seen failures
 # Each plants one fault in a copy of a real input and passes only where the
