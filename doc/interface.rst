@@ -246,22 +246,22 @@ after a core reset, an access to them ends with ERROR and has no effect.
 While ``fabric_rst_n`` is low the slave takes no transfer, and
 ``ahb_hreadyout`` is high with an OKAY response.
 
-============================  ======  =======================================================
-offset                        access  content
-============================  ======  =======================================================
-0x000 ``ID``                  RO      32'h4B485052
-0x004 ``STATUS``              RO      bit 0 key table cleared after reset, bit 1 command busy
-0x008 ``KEY_CMD``             RW      bits 8:0 index, bits 17:16 operation: 1 read, 2 invalidate, 3 release
-0x00C ``LEARNED``             RO      contexts written
-0x010 ``LEARN_FULL``          RO      requests dropped with no unreserved way
-0x014 ``LEARN_DUP``           RO      requests dropped because a valid entry holds the key
-0x020 + 4k ``KEY_DATAk``      RO      bits 32k+31:32k of the entry that the last read command read, k from 0 to 7
-0x040 + 0x20s ``HOST_MAC_LO``  RW     slice s host MAC bits 31:0
-0x044 + 0x20s ``HOST_MAC_HI``  RW     bits 15:0 host MAC bits 47:32, bit 31 valid
-0x048 + 0x20s ``HOST_IPV4``    RW     slice s host IPv4 address
-0x04C + 0x20s ``HOST_IPV6k``   RW     host IPv6 bits 32k+31:32k, k from 0 to 3 (offsets 0x04C to 0x058)
-0x100 + 0x20s + 4k             RO     slice s counter k
-============================  ======  =======================================================
+=============================  ======  ===========================================================================
+offset                         access  content
+=============================  ======  ===========================================================================
+0x000 ``ID``                   RO      32'h4B485052
+0x004 ``STATUS``               RO      bit 0 key table cleared after reset, bit 1 command busy
+0x008 ``KEY_CMD``              RW      bits 8:0 index, bits 17:16 operation: 1 read, 2 invalidate, 3 release
+0x00C ``LEARNED``              RO      contexts written
+0x010 ``LEARN_FULL``           RO      requests dropped with no unreserved way
+0x014 ``LEARN_DUP``            RO      requests dropped because a valid entry holds the key
+0x020 + 4k ``KEY_DATAk``       RO      bits 32k+31:32k of the entry that the last read command read, k from 0 to 7
+0x040 + 0x20s ``HOST_MAC_LO``  RW      slice s host MAC bits 31:0
+0x044 + 0x20s ``HOST_MAC_HI``  RW      bits 15:0 host MAC bits 47:32, bit 31 valid
+0x048 + 0x20s ``HOST_IPV4``    RW      slice s host IPv4 address
+0x04C + 0x20s ``HOST_IPV6k``   RW      host IPv6 bits 32k+31:32k, k from 0 to 3 (offsets 0x04C to 0x058)
+0x100 + 0x20s + 4k             RO      slice s counter k
+=============================  ======  ===========================================================================
 
 Writing ``KEY_CMD`` starts the command and sets ``STATUS`` bit 1 until it ends.
 A command written while the key table is being cleared after a core reset

@@ -73,16 +73,18 @@ Rows marked trial were run on copies of the databases of runs 18 and 20,
 which are routed on the old slice outline, so they are not the ECO of the
 frozen design.
 
-=======  =========  =======  ======  =======  ====  =======  =============  ===========  =====  ======  ==================================
-round    level      commit   WNS     TNS      hold  resized  swapped        added        SLVT   router  sign-off
-=======  =========  =======  ======  =======  ====  =======  =============  ===========  =====  ======  ==================================
-0        hpr_slice  05104c7  -0.3    -0.3     +1.4  0        0              0            8.5%   0       whole run, open on setup (run 18)
-0        hpr_top    9fcdb07  -150.4  -48,230  +4.1  0        0              0            22.3%  0       whole run, open (run 20)
-1 trial  hpr_slice  c004027  +1.2    0        +6.5  0        224 (0.35%)    180 (0.28%)  9.0%   0       slack, frozen, equiv and rtl pass;
-                                                                                                        die area goal fails (old outline)
-1 trial  hpr_top    c004027  -143.7  -57,980  +4.1  0        1,276 (3.00%)  5 (0.01%)    25.0%  0       frozen, equiv and rtl pass;
-                                                                                                        slack fails
-=======  =========  =======  ======  =======  ====  =======  =============  ===========  =====  ======  ==================================
+=======  =========  =======  ======  =======  =====  =======  =============  ===========  =====  ======  ==================================
+round    level      commit   WNS     TNS      hold   resized  swapped        added        SLVT   router  sign-off
+=======  =========  =======  ======  =======  =====  =======  =============  ===========  =====  ======  ==================================
+0        hpr_slice  b515e62  +19.4   0        +10.3  0        0              0            8.6%   0       whole run, PASS (run 34)
+0        hpr_top    b42e2e5  -42.6   -1,837   +3.5   0        0              0            5.8%   0       whole run, open (run 41)
+0 trial  hpr_slice  05104c7  -0.3    -0.3     +1.4   0        0              0            8.5%   0       whole run, open on setup (run 18)
+0 trial  hpr_top    9fcdb07  -150.4  -48,230  +4.1   0        0              0            22.3%  0       whole run, open (run 20)
+1 trial  hpr_slice  c004027  +1.2    0        +6.5   0        224 (0.35%)    180 (0.28%)  9.0%   0       slack, frozen, equiv and rtl pass;
+                                                                                                         die area goal fails (old outline)
+1 trial  hpr_top    c004027  -143.7  -57,980  +4.1   0        1,276 (3.00%)  5 (0.01%)    25.0%  0       frozen, equiv and rtl pass;
+                                                                                                         slack fails
+=======  =========  =======  ======  =======  =====  =======  =============  ===========  =====  ======  ==================================
 
 Full adders in the slice
 ------------------------
@@ -346,7 +348,7 @@ cases and is not a proof. The proofs read the design with its own assertions
 left out, since the reader cannot take them, and the solver's counterexamples
 on the faulted copies could not be written back onto the flattened names, so
 those runs are judged by the engine's verdict.
-=======
+
 V1 corner spacing at the top
 ----------------------------
 
@@ -419,7 +421,7 @@ the trial's run covered 299 windows of the new one (17%) by the time of
 writing. The rest of its draw, any other seed at the top, a whole sign-off
 run with the new rails, and the trial's IR drop, LVS and sign-off timing were
 not run.
-=======
+
 First ECO round on the old outline
 ----------------------------------
 
@@ -500,7 +502,7 @@ cannot meet. The top's bench goals were not measured, since the bench did not
 run. Not run: the whole sign-off of either round, DRC, clocks and IR drop at
 both levels, electrical at the top, and the project's own checks on the ECO
 databases but the Vt share, which passed (slice 9.0%, top 25.0%).
-=======
+
 Top supply
 ----------
 
