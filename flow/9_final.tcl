@@ -1,7 +1,16 @@
 set ::clock_tree_built 1
 source flow/common.tcl
+source flow/$level/route.tcl
 load_stage 8_repair
 hook routed
+
+# M2 end-caps on the rail vias, where the level's rails are M1 alone, and
+# the router's mends of the wires that they crowd
+if {$rail_end_cap > 0} {
+    source flow/end_caps.tcl
+    add_rail_end_caps $rail_end_cap
+    detailed_route -output_drc $out/reports/9_final_route_drc.rpt -verbose 1
+}
 
 # final database
 # written before extraction, which drops the router's patches

@@ -68,7 +68,7 @@ $(BUILD_DIR)/%/8_repair.odb: $(BUILD_DIR)/%/8_route.odb flow/8_repair.tcl flow/%
 # final database, netlist and parasitics
 FINAL_SPEFS := $(foreach corner,$(VIEW_CORNERS),final_$(corner).spef)
 
-$(foreach file,final.odb final.def final.v $(FINAL_SPEFS),$(BUILD_DIR)/%/$(file)): $(BUILD_DIR)/%/8_repair.odb flow/9_final.tcl flow/figures.tcl flow/links.tcl $(LAYOUT_FILES)
+$(foreach file,final.odb final.def final.v $(FINAL_SPEFS),$(BUILD_DIR)/%/$(file)): $(BUILD_DIR)/%/8_repair.odb flow/9_final.tcl flow/end_caps.tcl flow/%/route.tcl flow/figures.tcl flow/links.tcl $(LAYOUT_FILES)
 	LEVEL=$* $(LAYOUT) -log $(@D)/logs/9_final.log flow/9_final.tcl
 
 # the routed level in one GDS, each cell as drawn and each block as its own GDS;

@@ -21,3 +21,6 @@ set repair_hold_margin 10
 # output ports, which left them at up to 112 ps and cost 11 ps of setup
 # (run 43)
 set repair_link_slew 90
+
+# no end-caps: the slice's M2 rails cap every rail via
+set rail_end_cap 0

@@ -27,3 +27,6 @@ set repair_scan_trees 1
 
 # cells that keep 40 ps of setup slack at SS leave SLVT
 set vt_recover_slack 40
+
+# M2 end-caps on the rail vias (flow/end_caps.tcl): 10 nm past the outer cuts
+set rail_end_cap 0.010
