@@ -58,9 +58,9 @@ set core [at_mean_arrival core_clk]
 # lumps each straight M7 run into one resistor, read such a wire about 27 ps
 # slower (76 ps for 49 on port_tx_ready). a link input therefore leaves the
 # top 110 ps and a link output 120 ps. the two ready inputs fan out to every
-# output register's enable and leave the top 90 ps, since it routes their
-# crossings at three times the width (at 120 ps the slice missed by 2.9 ps
-# at sign-off in run 44, and at 110 ps by 1.0 ps in the flow in run 45).
+# output register's enable and leave the top 90 ps (at 120 ps the slice
+# missed by 2.9 ps at sign-off in run 44, and at 110 ps by 1.0 ps in the
+# flow in run 45).
 set crossing_in 110
 set crossing_out 120
 set crossing_ready 90

@@ -778,8 +778,9 @@ extraction lumps each straight M7 run into one resistor with the coupling
 at the far end, which reads such a wire about 25 ps slower than the flow's
 own extraction (76 against 49 ps, run 41). The two ready inputs fan out to
 every output register's enable, so the slice cannot give them more than
-90 ps of its share, and the top routes their crossings at three times the
-width (51 ps at sign-off, run 50). The least input delay of 5% (34.7 ps) is
+90 ps of its share; their crossings (51 ps at sign-off, run 50) carry a
+wide rule on M7 that the router draws at the least width, since ASAP7's
+cuts must be as wide as their metal, so they are as wide as the others. The least input delay of 5% (34.7 ps) is
 what the top guarantees ahead of a link input at FF: over a crossing its
 BUFx16f port buffer and wire give it, and on a link to its own row the top
 adds hold buffers, which fit there since such a link spends no time on a

@@ -15,8 +15,11 @@ if {$register_file ne "NULL"} {
 }
 
 # wide links
-# block pins that the level names get wires of three times the width and
-# twice the spacing on M7, the layer of the crossings
+# block pins that the level names get a rule of three times the width and
+# twice the spacing on M7, the layer of the crossings. the router draws it
+# at the least width and without the spacing, since ASAP7's cuts must be as
+# wide as their metal (Runs, record End-caps and the extraction of
+# crossings); it stays, since the routed tops since run 50 were made with it
 set block [ord::get_db_block]
 if {[llength $wide_link_pins] && [$block findNonDefaultRule wide_link] eq "NULL"} {
     create_ndr -name wide_link -width {M1:M6 *1 M7 *3} -spacing {M1:M6 *1 M7 *2}
