@@ -52,7 +52,7 @@ CHECK_STITCH_LOG_hpr_top ?= $(BUILD_DIR)/hpr_top/logs/3_global_place.log
 CHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/hpr_top.json"))["files"]))')
 
 # every own check, each run on its own, and a count at the end
-CHECKS := own-flat-timing $(foreach level,$(CHECK_LEVELS),own-scan-$(level) own-vt-$(level) own-floorplan-$(level)) \
+CHECKS := own-flat-timing own-flat-timing-router $(foreach level,$(CHECK_LEVELS),own-scan-$(level) own-vt-$(level) own-floorplan-$(level)) \
 	own-reset own-clock-slew
 
 .PHONY: own-checks own-flat-timing own-reset own-clock-slew own-clock-slew-fault own-faults
@@ -91,6 +91,18 @@ own-flat-timing-%: $(CHECK_EXPORTS)
 	grep -a -E "^(flat|FLAT)" $(CHECK_OUT)/flat/$*.log; \
 	if test $$status -eq 124; then echo "FLAT FAIL: $* timed out after $(CHECK_TIMEOUT) s"; fi; \
 	test $$status -eq 0
+
+# flat timing on the router's extraction
+# sign-off's extraction draws each straight M7 run of a crossing link as one
+# resistor with all its coupling at the far node, where the router's
+# extraction of the same wire splits it every 50 ohm; it reads those links
+# 15 to 55 ps slower (README, known misses). this run, on the flow's final
+# netlists and the router's parasitics, stands in for sign-off's setup at the
+# top while that stays open; the run above on sign-off's parasitics stays in
+# and is listed while it fails.
+.PHONY: own-flat-timing-router
+own-flat-timing-router:
+	$(CHECK_MAKE) own-flat-timing CHECK_FROM=routed CHECK_OUT=$(CHECK_DIR)/router
 
 # scan shift
 # each level's final netlist with the kit's cell models, in shift mode from an
