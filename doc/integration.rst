@@ -9,8 +9,10 @@ integration sees only ``hpr_top``: its outline and pins, its abstract and
 timing views, its supply straps and the rules below. The signals at each pin
 are given in Interface, and the function and budgets behind them in the
 Specification. Figures measured on a layout name the run that made it, as
-listed in Runs. The final layouts are run 57 for the top and run 48 for the
-slice.
+listed in Runs. The final layouts are run 59 for the top and run 48 for the
+slice. Run 59 is run 57's routed top with M2 end-caps drawn on the grid's
+rail vias in the final stage; its placement, pins, clock tree and flow
+timing are run 57's, so figures below that name run 57 hold for it.
 
 Outline and placement
 ---------------------
@@ -250,12 +252,12 @@ grid, from the connections to the slices' pins and the top's own cells. At the
 0.7 V of the typical corner that is 7 mV and 14 mV. The drop of the chip grid,
 the bumps and the package is not part of the 3% and comes on top of it.
 
-==========  ======  ===============  =========================================
+==========  ======  ===============  ==================================================
 level       share   measured         run
-==========  ======  ===============  =========================================
+==========  ======  ===============  ==================================================
 slice       1.0%    0.69%            run 48
-top         2.0%    1.16% (8.09 mV)  run 57, at 606.2 mW, fed at the chip grid
-==========  ======  ===============  =========================================
+top         2.0%    1.16% (8.09 mV)  runs 57 and 59, at 606.2 mW, fed at the chip grid
+==========  ======  ===============  ==================================================
 
 The layout of commit deefb60 (run 23) read 0.99% at the top with the same
 feed. The currents behind the figures are given in Specification, section
@@ -370,16 +372,17 @@ estimates. Each item below is open.
 ================================  ==========================================================  ===========
 item                              figure                                                      run
 ================================  ==========================================================  ===========
-top setup at SS                   -8.1 ps over 10 of 19,326 endpoints (38.7 ps in all), on    run 57
-                                  crossing link inputs, ``buf0_tx_ready`` the worst
-top DRC                           157 markers of V1.S.3 in the 383 of 1,911 windows that the  run 57
-                                  deck drew
-DRC coverage                      the deck drew 69 of the slice's 342 windows, which were     runs 48, 57
-                                  clean, and 383 of the top's 1,911, and the rest is not
-                                  checked
-flat timing across the hierarchy  -14.9 ps setup at SS in functional mode on sign-off's       runs 48, 57
+top setup at SS                   -8.2 ps over 10 of 19,326 endpoints (38.8 ps in all), on    run 59
+                                  crossing link inputs, ``buf0_tx_ready`` the worst; a
+                                  'tool:' row, since sign-off's extraction puts a crossing's
+                                  coupling on the far end of one resistor, and flat timing
+                                  on the router's extraction passes (+5.2 ps)
+DRC coverage                      eight draws of the deck covered 217 of the slice's 342      runs 48, 59
+                                  windows, and one draw 383 of the top's 1,911, all clean
+                                  beyond the stock rules; the rest is not checked
+flat timing across the hierarchy  -13.7 ps setup at SS in functional mode on sign-off's       runs 48, 59
                                   netlists and parasitics, on crossing buffer link outputs;
-                                  +4.4 ps on the flow's
+                                  +5.2 ps on the flow's, where every mode and corner passes
 slice utilization                 62.2% on the plan's basis against the 58% target            run 48
 1.5 GHz ECO                       the top misses by 22.0 ps after round 1, and the slice's    ECO rounds
                                   view asks 669.0 ps; the ECO rounds write no link report

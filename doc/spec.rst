@@ -739,7 +739,7 @@ round  level      setup   hold   added  resized or       SLVT   sign-off
 =====  =========  ======  =====  =====  ===============  =====  =========================
 0      hpr_slice  +16.0   +10.7  0      0                13.4%  PASS (run 48)
 1      hpr_slice  +1.0    +9.8   0      0.01%            13.5%  PASS
-0      hpr_top    -8.1    +8.1   0      0                5.0%   open (run 57)
+0      hpr_top    -8.2    +8.1   0      0                5.0%   open (run 59)
 1      hpr_top    -22.0   +5.7   0      2.80%            7.8%   open
 =====  =========  ======  =====  =====  ===============  =====  =========================
 
@@ -811,8 +811,14 @@ replica, out            (register)   +5.8          +6.5          +15.5
 ======================  ===========  ============  ============  ===========
 
 Sign-off's own timing of the same layout reads the crossing inputs 11.5 ps
-worse than the flow, -8.1 ps at worst over 10 endpoints, the one class that
-the budget does not meet. The views and flat timing agree within 1.1 ps on
+worse than the flow, -8.1 ps at worst over 10 endpoints (-8.2 ps on run 59,
+the same top with the rail end-caps), the one class that the budget does
+not meet. Its extraction draws each straight M7 run of a crossing as one
+resistor with all the run's coupling on its far node, where the flow's
+splits it every 50 ohm; flat timing on sign-off's extraction reads the
+crossing buffer inputs at -8.6 ps and outputs at -13.7 ps (run 59), and on
+the flow's at +5.2 and +41.7 ps (Runs, record End-caps and the extraction
+of crossings). The views and flat timing agree within 1.1 ps on
 the inputs and the replica links. On the outputs the views read 10 to 20 ps
 worse, since flat timing credits common clock path against a slice
 register.
