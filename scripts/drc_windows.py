@@ -1,10 +1,12 @@
 """Count the DRC windows that sign-off's sampled draws covered.
 
 Sign-off's DRC of a large die checks a draw of its 10 um windows, and
---seed draws others. Each folder given holds one draw's window*.gds cuts;
-a window is keyed by the column and row of the centre of its cut's M2
-shapes (GDS layer 21 in the kit's map). Prints each draw's windows and the
-union so far, against the die's count.
+--seed draws others. Each folder given holds one draw's window*.gds cuts.
+A cut holds every shape near its window whole, so a window is placed by the
+centre of its cut's M2 shapes (GDS layer 21 in the kit's map), and two cuts
+whose centres lie within 4 um of each other are taken as the same window.
+Prints each draw's windows and the union so far, against the die's count
+of windows (the die's width and height over 10 um, rounded up).
 
     python3 scripts/drc_windows.py WIDTH HEIGHT FOLDER...
 """
@@ -15,15 +17,14 @@ import sys
 import klayout.db as db
 
 M2 = (21, 0)
+SAME_UM = 4.0
 
 
-def windows(folder, width, height):
-    columns, rows = math.ceil(width / 10 - 1e-9), math.ceil(height / 10 - 1e-9)
-    step_x, step_y = width / columns, height / rows
-    keys = set()
+def centres(folder):
     files = sorted(glob.glob(folder + "/window*.gds"))
     if not files:
         raise SystemExit(f"{folder}: no window cuts")
+    found = []
     for name in files:
         layout = db.Layout()
         layout.read(name)
@@ -31,17 +32,30 @@ def windows(folder, width, height):
         if shapes.is_empty():
             raise SystemExit(f"{name}: no M2 shapes to place the window by")
         centre = shapes.bbox().to_dtype(layout.dbu).center()
-        keys.add((int(centre.x // step_x), int(centre.y // step_y)))
-    return keys, columns * rows
+        found.append((centre.x, centre.y))
+    return found
+
+
+def add(union, centre):
+    """Adds a window to the union unless it is there already; True if new."""
+    for x, y in union:
+        if abs(x - centre[0]) < SAME_UM and abs(y - centre[1]) < SAME_UM:
+            return False
+    union.append(centre)
+    return True
 
 
 def main(argv):
     width, height = float(argv[1]), float(argv[2])
-    union = set()
+    total = math.ceil(width / 10 - 1e-9) * math.ceil(height / 10 - 1e-9)
+    union = []
     for folder in argv[3:]:
-        keys, total = windows(folder, width, height)
-        union |= keys
-        print(f"{folder}: {len(keys)} windows, {len(union)} of {total} in all")
+        draw = []
+        for centre in centres(folder):
+            add(draw, centre)
+        for centre in draw:
+            add(union, centre)
+        print(f"{folder}: {len(draw)} windows, {len(union)} of {total} in all")
 
 
 if __name__ == "__main__":
