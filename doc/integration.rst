@@ -332,7 +332,7 @@ the flow's netlists and parasitics at SS and FF, and compares the worst
 setup slack at SS and the worst hold slack at FF of each link class with the
 top's final report. A class fails where the views read more than
 ``HANDOFF_TOLERANCE`` (5 ps) better than flat timing, or where it is missing
-from either report. On runs 48 and 57 the check passes: the views read
+from either report. On runs 48 and 57, and again on 59, the check passes: the views read
 within 1.1 ps of flat timing on the link inputs in setup and are the
 pessimistic side everywhere else (Specification, section Link budgets).
 
