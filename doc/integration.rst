@@ -378,7 +378,7 @@ top setup at SS                   -8.2 ps over 10 of 19,326 endpoints (38.8 ps i
                                   coupling on the far end of one resistor, and flat timing
                                   on the router's extraction passes (+5.2 ps)
 DRC coverage                      eight draws of the deck covered at least 208 of the         runs 48, 59
-                                  slice's 342 windows, and three at least 653 of the top's
+                                  slice's 342 windows, and five at least 814 of the top's
                                   1,911, all clean beyond the stock rules; the rest is not
                                   checked
 flat timing across the hierarchy  -13.7 ps setup at SS in functional mode on sign-off's       runs 48, 59
