@@ -12,6 +12,25 @@ if {$rail_end_cap > 0} {
     detailed_route -output_drc $out/reports/9_final_route_drc.rpt -verbose 1
 }
 
+# cells swapped to another Vt of the same footprint and pins, so that no
+# wire moves: a clock branch made later than the tree built it, or a little
+# hold on a port
+foreach {name master} $final_swaps {
+    set inst [[ord::get_db_block] findInst $name]
+    set cell [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $cell eq "NULL"} {
+        error "final swap: no instance $name or no cell $master"
+    }
+    if {[[$inst getMaster] getWidth] != [$cell getWidth]} {
+        error "final swap: $master is not as wide as [[$inst getMaster] getName]"
+    }
+    puts "final swap: $name from [[$inst getMaster] getName] to $master"
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $cell
+    $inst setDoNotTouch $kept
+}
+
 # final database
 # written before extraction, which drops the router's patches
 write_db $out/final.odb

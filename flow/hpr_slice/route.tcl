@@ -24,3 +24,6 @@ set repair_link_slew 90
 
 # no end-caps: the slice's M2 rails cap every rail via
 set rail_end_cap 0
+
+# cells swapped after routing to another Vt of the same footprint
+set final_swaps {}

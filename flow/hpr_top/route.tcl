@@ -30,3 +30,23 @@ set vt_recover_slack 40
 
 # M2 end-caps on the rail vias (flow/end_caps.tcl): 10 nm past the outer cuts
 set rail_end_cap 0.010
+
+# cells swapped after routing to another Vt of the same footprint
+# row 0's clock (useful skew): the crossing links end in row 0, each input
+# from a north port crossing the other row's slice on 183 um of M7 that no
+# repeater can break. on sign-off's extraction, which draws such a run as one
+# resistor, ten of them missed setup at SS by up to 8.2 ps, while every
+# output of row 0 kept 31.8 ps and every input 8.9 ps of hold at FF (run 59).
+# the row 0 trunk buffer in RVT clocks both slices of the row 13.0 ps later
+# at SS and 5.7 ps later at FF: on sign-off's parasitics of run 59 that gave
+# +4.0 ps of setup at SS and +3.0 ps of hold at FF over all endpoints.
+# scan outputs: the later row moves the mean register arrival of flat timing,
+# to which the ports' budgets count, and flat timing on the router's
+# extraction then read hold at FF 0.5 ps short on scan_out[32] and 0.7 ps
+# over on scan_out[33] in functional and shift mode; their port buffers in
+# RVT add about 3 ps of hold there, with some 390 ps of setup left at SS.
+set final_swaps {
+    clock_trunk_row0 BUFx16f_ASAP7_75t_R
+    scan_out_buffer_32 BUFx2_ASAP7_75t_R
+    scan_out_buffer_33 BUFx2_ASAP7_75t_R
+}
