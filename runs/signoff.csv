@@ -44,11 +44,11 @@ hpr_top,core_area_um2,187445
 hpr_top,die_area_um2,187445
 hpr_top,excepted_endpoints,2952
 hpr_top,exceptions,22
-hpr_top,hold_slack_ns,0.008081
+hpr_top,hold_slack_ns,0.003024
 hpr_top,max_delays_ns,13.611
 hpr_top,period_ns,0.6944
-hpr_top,power_mw,606.166
-hpr_top,setup_slack_ns,-0.008156
+hpr_top,power_mw,606.164
+hpr_top,setup_slack_ns,0.004022
 hpr_top,synth_cells,16589
 hpr_top,timed_endpoints,47478
 hpr_top,wire_length_um,1.69442e+06
