@@ -9,10 +9,13 @@ integration sees only ``hpr_top``: its outline and pins, its abstract and
 timing views, its supply straps and the rules below. The signals at each pin
 are given in Interface, and the function and budgets behind them in the
 Specification. Figures measured on a layout name the run that made it, as
-listed in Runs. The final layouts are run 59 for the top and run 48 for the
-slice. Run 59 is run 57's routed top with M2 end-caps drawn on the grid's
-rail vias in the final stage; its placement, pins, clock tree and flow
-timing are run 57's, so figures below that name run 57 hold for it.
+listed in Runs. The final layouts are run 60 for the top and run 48 for the
+slice. Run 60 is run 57's routed top with M2 end-caps drawn on the grid's
+rail vias (run 59) and three cells swapped to RVT on their own footprint, all
+in the final stage: the trunk buffer of the south row of slices, which
+clocks that row later, and two scan-output port buffers. Its placement,
+pins and wires are run 57's, so figures below that name run 57 hold for it,
+except the clock latencies, which are run 60's.
 
 Outline and placement
 ---------------------
@@ -98,13 +101,13 @@ clock           pin                     frequency
 ``fabric_clk`` may have any phase and frequency relation to ``core_clk``. The
 top balances its registers to the slices' mean clock arrival, and the
 latency from each clock pin to the registers comes with the timing views. From
-the views of run 57's layout, for a rising edge with the smallest transition
+the views of run 60's layout, for a rising edge with the smallest transition
 of the views' tables at the pin:
 
 ==============  ===================  ===================  ===================
 clock           SS                   TT                   FF
 ==============  ===================  ===================  ===================
-``core_clk``    359.6 to 443.1 ps    273.5 to 343.5 ps    223.1 to 289.4 ps
+``core_clk``    359.6 to 456.7 ps    273.5 to 352.3 ps    223.1 to 295.0 ps
 ``fabric_clk``  134.6 to 142.2 ps    105.9 to 111.7 ps    89.4 to 94.2 ps
 ==============  ===================  ===================  ===================
 
@@ -256,7 +259,7 @@ the bumps and the package is not part of the 3% and comes on top of it.
 level       share   measured         run
 ==========  ======  ===============  ==================================================
 slice       1.0%    0.69%            run 48
-top         2.0%    1.16% (8.09 mV)  runs 57 and 59, at 606.2 mW, fed at the chip grid
+top         2.0%    1.16% (8.09 mV)  runs 57, 59 and 60, at 606.2 mW, fed at the chip grid
 ==========  ======  ===============  ==================================================
 
 The layout of commit deefb60 (run 23) read 0.99% at the top with the same
@@ -334,7 +337,12 @@ top's final report. A class fails where the views read more than
 ``HANDOFF_TOLERANCE`` (5 ps) better than flat timing, or where it is missing
 from either report. On runs 48 and 57, and again on 59, the check passes: the views read
 within 1.1 ps of flat timing on the link inputs in setup and are the
-pessimistic side everywhere else (Specification, section Link budgets).
+pessimistic side everywhere else (Specification, section Link budgets). On
+run 60 it passes too, with the views up to 3.5 ps better than flat timing
+on every class of link input in setup and 3.8 to 3.9 ps worse on the
+own-row outputs: the south row's later clock moved the register from which
+flat timing counts the port budgets by that much. In hold the views are at
+most 1.7 ps better.
 
 ECO
 ---
@@ -357,35 +365,35 @@ supply connection as they are. Rounds are listed with their slack and their
 changes in Runs, section ECO rounds. Round 1 of the slice swapped 7 cells to
 SLVT, and its whole run at 666.7 ps printed SIGNOFF PASS (+1.0 ps), but its
 timing view, which the flow's own timing writes, asks 669.0 ps of its clock
-pins. Round 1 of the top swapped 1,361 cells (2.80%)
-and still misses by 22.0 ps on the crossing link inputs, which no swap
-reaches. ``make handoff-eco`` gathers round ``ECO_ROUND`` (1 by default).
+pins. Round 1 of the top on run 60 swapped 1,391 cells (2.86%) and still
+misses by 20.9 ps on the allocator's table links into slice 3, the learn
+links back and the crossing link inputs, which no swap reaches. ``make handoff-eco`` gathers round ``ECO_ROUND`` (1 by default).
 
 Open items
 ----------
 
-The slice is signed off at 1.44 GHz (run 48, SIGNOFF PASS). The top is not:
-its whole sign-off run (run 57) printed SIGNOFF OPEN. Until one run
-passes at every level, the views serve floorplanning and chip timing as
-estimates. Each item below is open.
+Both levels are signed off at 1.44 GHz: the slice's whole run of run 48 and
+the top's of run 60 printed SIGNOFF PASS. The 1.5 GHz ECO of the top is not
+signed off, so its views serve chip timing as estimates. Each item below is
+open.
 
 ================================  ==========================================================  ===========
 item                              figure                                                      run
 ================================  ==========================================================  ===========
-top setup at SS                   -8.2 ps over 10 of 19,326 endpoints (38.8 ps in all), on    run 59
-                                  crossing link inputs, ``buf0_tx_ready`` the worst; a
-                                  'tool:' row, since sign-off's extraction puts a crossing's
-                                  coupling on the far end of one resistor, and flat timing
-                                  on the router's extraction passes (+5.2 ps)
-DRC coverage                      eight draws of the deck covered at least 208 of the         runs 48, 59
-                                  slice's 342 windows, and five at least 814 of the top's
-                                  1,911, all clean beyond the stock rules; the rest is not
-                                  checked
-flat timing across the hierarchy  -13.7 ps setup at SS in functional mode on sign-off's       runs 48, 59
+DRC coverage                      eight draws of the deck covered at least 208 of the         runs 48, 59, 60
+                                  slice's 342 windows; two on run 60 at least 547 of the
+                                  top's 1,911, and 873 with four on run 59, whose layout
+                                  differs in the Vt of three cells; all clean beyond the
+                                  stock rules; the rest is not checked
+flat timing across the hierarchy  -14.7 ps setup at SS in functional mode on sign-off's       runs 48, 60
                                   netlists and parasitics, on crossing buffer link outputs;
-                                  +5.2 ps on the flow's, where every mode and corner passes
+                                  +5.7 ps on the flow's, where every mode and corner passes.
+                                  Flat timing counts the port budgets from a slice register,
+                                  sign-off from a top register that stands later
+hold margin at the top            +3.0 ps at FF on ``port0_tx_ready`` into slice 0, after     run 60
+                                  the south row's later clock (+8.1 ps before it)
 slice utilization                 62.2% on the plan's basis against the 58% target            run 48
-1.5 GHz ECO                       the top misses by 22.0 ps after round 1, and the slice's    ECO rounds
+1.5 GHz ECO                       the top misses by 20.9 ps after round 1, and the slice's    ECO rounds
                                   view asks 669.0 ps; the ECO rounds write no link report
                                   for the views check
 SRAM and register file timing     typical views alone, so figures through them are estimates  all

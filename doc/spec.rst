@@ -366,7 +366,13 @@ branches to each slice's clock pin, which stands at the middle of the slice's
 spine edge, so the four branches are of one length. The top's own registers
 are balanced to the slices' latency from clock pin to register, read from the
 slice's timing views, so that paths between slice and top registers see little
-skew. ``fabric_clk`` enters on the west edge at the channel and serves only the
+skew. One skew is built in on purpose: the trunk buffer of the south row
+(slices 0 and 1) is the RVT cell of the others' footprint, swapped in after
+routing, which clocks that row 13.0 ps later at SS and about 5 ps later at
+FF. The crossing links from the north buffer ports end in that row, and on
+sign-off's reading they needed the time, which the row's outputs and input
+hold could give (section Link budgets; Runs, record A later clock for slice
+row 0). ``fabric_clk`` enters on the west edge at the channel and serves only the
 AHB slave and the fabric half of the crossing.
 
 The AHB crossing is a four-phase request and acknowledge handshake. The fabric
@@ -739,8 +745,8 @@ round  level      setup   hold   added  resized or       SLVT   sign-off
 =====  =========  ======  =====  =====  ===============  =====  =========================
 0      hpr_slice  +16.0   +10.7  0      0                13.4%  PASS (run 48)
 1      hpr_slice  +1.0    +9.8   0      0.01%            13.5%  PASS
-0      hpr_top    -8.2    +8.1   0      0                5.0%   open (run 59)
-1      hpr_top    -22.0   +5.7   0      2.80%            7.8%   open
+0      hpr_top    +4.0    +3.0   0      0                5.0%   PASS (run 60)
+1      hpr_top    -20.9   +4.0   0      2.86%            7.8%   open (on run 60)
 =====  =========  ======  =====  =====  ===============  =====  =========================
 
 Link budgets
@@ -812,8 +818,12 @@ replica, out            (register)   +5.8          +6.5          +15.5
 
 Sign-off's own timing of the same layout reads the crossing inputs 11.5 ps
 worse than the flow, -8.1 ps at worst over 10 endpoints (-8.2 ps on run 59,
-the same top with the rail end-caps), the one class that the budget does
-not meet. Its extraction draws each straight M7 run of a crossing as one
+the same top with the rail end-caps), the one class that the budget did
+not meet. All ten end in the south row (slices 0 and 1), whose outputs kept
+at least 31.8 ps and whose inputs 8.9 ps of hold at FF, so run 60 clocks
+that row 13.0 ps later at SS (its trunk buffer in RVT, section Clocks):
+sign-off then reads +4.0 ps of setup at SS over all endpoints, +17.8 ps on
+the outputs, and +3.0 ps of hold at FF, on ``port0_tx_ready`` into slice 0. Its extraction draws each straight M7 run of a crossing as one
 resistor with all the run's coupling on its far node, where the flow's
 splits it every 50 ohm; flat timing on sign-off's extraction reads the
 crossing buffer inputs at -8.6 ps and outputs at -13.7 ps (run 59), and on
