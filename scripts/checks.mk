@@ -96,10 +96,10 @@ own-flat-timing-%: $(CHECK_EXPORTS)
 # sign-off's extraction draws each straight M7 run of a crossing link as one
 # resistor with all its coupling at the far node, where the router's
 # extraction of the same wire splits it every 50 ohm; it reads those links
-# 15 to 55 ps slower (README, known misses). this run, on the flow's final
-# netlists and the router's parasitics, stands in for sign-off's setup at the
-# top while that stays open; the run above on sign-off's parasitics stays in
-# and is listed while it fails.
+# 15 to 55 ps slower. this run, on the flow's final netlists and the
+# router's parasitics, stood in for sign-off's setup at the top while that
+# was open (runs 48 and 59), and stays as a second reading of the links; the
+# run above on sign-off's parasitics stays in and is listed while it fails.
 .PHONY: own-flat-timing-router
 own-flat-timing-router:
 	$(CHECK_MAKE) own-flat-timing CHECK_FROM=routed CHECK_OUT=$(CHECK_DIR)/router
