@@ -823,12 +823,32 @@ not meet. All ten end in the south row (slices 0 and 1), whose outputs kept
 at least 31.8 ps and whose inputs 8.9 ps of hold at FF, so run 60 clocks
 that row 13.0 ps later at SS (its trunk buffer in RVT, section Clocks):
 sign-off then reads +4.0 ps of setup at SS over all endpoints, +17.8 ps on
-the outputs, and +3.0 ps of hold at FF, on ``port0_tx_ready`` into slice 0. Its extraction draws each straight M7 run of a crossing as one
+the outputs, and +3.0 ps of hold at FF, on ``port0_tx_ready`` into slice 0.
+On run 60 the flow's final stage and flat timing on the flow's parasitics
+read, worst of each class in ps (setup at SS, hold at FF):
+
+======================  ============  ============  ===========
+class                   setup, views  setup, flat   hold, views
+======================  ============  ============  ===========
+port, own row, in       +32.5         +29.1         +3.4
+port, crossing, in      +16.6         +13.1         +11.3
+buffer, own row, in     +9.2          +5.7          +11.7
+buffer, crossing, in    +15.9         +12.4         +5.1
+port, own row, out      +73.4         +77.3         +57.0
+port, crossing, out     +30.7         +30.9         +77.7
+buffer, own row, out    +89.2         +93.0         +27.3
+buffer, crossing, out   +9.5          +9.8          +70.0
+replica, in             +9.5          +9.3          +32.4
+replica, out            +5.8          +6.5          +15.4
+======================  ============  ============  ===========
+
+Sign-off's extraction draws each straight M7 run of a crossing as one
 resistor with all the run's coupling on its far node, where the flow's
 splits it every 50 ohm; flat timing on sign-off's extraction reads the
-crossing buffer inputs at -8.6 ps and outputs at -13.7 ps (run 59), and on
-the flow's at +5.2 and +41.7 ps (Runs, record End-caps and the extraction
-of crossings). The views and flat timing agree within 1.1 ps on
+crossing buffer inputs at -8.6 ps and outputs at -13.7 ps on run 59, and
+-3.8 and -14.7 ps on run 60, and on the flow's +5.2 and +41.7 ps on run 59
+(Runs, records End-caps and the extraction of crossings, and A later clock
+for slice row 0). On run 57 the views and flat timing agreed within 1.1 ps on
 the inputs and the replica links. On the outputs the views read 10 to 20 ps
 worse, since flat timing credits common clock path against a slice
 register.

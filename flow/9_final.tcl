@@ -25,6 +25,7 @@ foreach {name master} $final_swaps {
         error "final swap: $master is not as wide as [[$inst getMaster] getName]"
     }
     puts "final swap: $name from [[$inst getMaster] getName] to $master"
+    # the clock trunk's buffers are held against repair, and keep that hold
     set kept [$inst isDoNotTouch]
     $inst setDoNotTouch 0
     $inst swapMaster $cell
