@@ -746,7 +746,7 @@ round  level      setup   hold   added  resized or       SLVT   sign-off
 0      hpr_slice  +16.0   +10.7  0      0                13.4%  PASS (run 48)
 1      hpr_slice  +1.0    +9.8   0      0.01%            13.5%  PASS
 0      hpr_top    +4.0    +3.0   0      0                5.0%   PASS (run 60)
-1      hpr_top    -20.9   +4.0   0      2.86%            7.8%   open (on run 60)
+1      hpr_top    -20.9   +4.0   0      2.86%            7.8%   open (whole run on run 60)
 =====  =========  ======  =====  =====  ===============  =====  =========================
 
 Link budgets

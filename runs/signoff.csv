@@ -60,14 +60,14 @@ hpr_top_eco,cell_area_um2,6863.48
 hpr_top_eco,core_area_um2,187445
 hpr_top_eco,die_area_um2,187445
 hpr_top_eco,eco_added_share,0
-hpr_top_eco,eco_resized_share,0.0280109
+hpr_top_eco,eco_resized_share,0.0286073
 hpr_top_eco,excepted_endpoints,2952
 hpr_top_eco,exceptions,22
-hpr_top_eco,hold_slack_ns,0.00568
+hpr_top_eco,hold_slack_ns,0.003958
 hpr_top_eco,max_delays_ns,13.5667
 hpr_top_eco,period_ns,0.6667
 hpr_top_eco,power_mw,628.867
-hpr_top_eco,setup_slack_ns,-0.021965
+hpr_top_eco,setup_slack_ns,-0.020857
 hpr_top_eco,synth_cells,16589
 hpr_top_eco,timed_endpoints,47478
 hpr_top_eco,wire_length_um,1.69442e+06
