@@ -381,8 +381,8 @@ open.
 item                              figure                                                      run
 ================================  ==========================================================  ===========
 DRC coverage                      eight draws of the deck covered at least 208 of the         runs 48, 59, 60
-                                  slice's 342 windows; five on run 60 at least 848 of the
-                                  top's 1,911, and 1,038 with four on run 59, whose layout
+                                  slice's 342 windows; six on run 60 at least 901 of the
+                                  top's 1,911, and 1,064 with four on run 59, whose layout
                                   differs in the Vt of three cells; all clean beyond the
                                   stock rules; the rest is not checked
 flat timing across the hierarchy  -14.7 ps setup at SS in functional mode on sign-off's       runs 48, 60
