@@ -21,7 +21,8 @@ set eco_hold_margin 0
 set eco_swap_hold_margin 5
 set eco_swap_passes 3
 
-# a new size moves the cell and reroutes its nets. in the slice's full rows
-# beside its pins that cost the port paths up to 40 ps, so the swaps keep
-# each cell's size
-set eco_swap_sizes 0
+# a swap may also size a cell where no Vt flavour gains enough. the top's
+# misses at 666.7 ps are chains of buffers that stand on SLVT already (the
+# allocator's table links into slice 3, the learn links out of it), and its
+# strips and channel have room beside them for a larger cell
+set eco_swap_sizes 1
