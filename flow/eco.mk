@@ -27,9 +27,11 @@ eco_signoff_vars = $(if $(filter hpr_top,$(1)),-D slice=$(if $(filter 0,$(2)),$(
 
 # a round's start as sign-off reads it: its slack at 666.7 ps and its parasitics.
 # the start misses setup, which is why the round runs, so the run's verdict is
-# kept in its log and only missing parasitics stop make
+# kept in its log and only missing parasitics stop make. after round 0 the
+# top's run reads the slice's round views
 define eco_signoff_rule
-$(BUILD_DIR)/signoff/$(1)_eco$(2)/parasitics/SS.spef: $(call eco_folder,$(1),$(2))/final.def $(call eco_folder,$(1),$(2))/final.gds signoff/$(1)_eco.toml eco/$(1).func.sdc
+$(BUILD_DIR)/signoff/$(1)_eco$(2)/parasitics/SS.spef: $(call eco_folder,$(1),$(2))/final.def $(call eco_folder,$(1),$(2))/final.gds signoff/$(1)_eco.toml eco/$(1).func.sdc \
+		$(if $(filter 0,$(2)),,$(ECO_BLOCKS_$(1)))
 	$$(SIGNOFF) signoff/$(1)_eco.toml -D database=$(call eco_folder,$(1),$(2)) $(call eco_signoff_vars,$(1),$(2)) --only slack --out $(BUILD_DIR)/signoff/$(1)_eco$(2) \
 		> $(BUILD_DIR)/signoff/$(1)_eco$(2).log 2>&1; \
 	for corner in SS TT FF; do test -s $(BUILD_DIR)/signoff/$(1)_eco$(2)/parasitics/$$$$corner.spef || { tail -20 $(BUILD_DIR)/signoff/$(1)_eco$(2).log; exit 1; }; done
@@ -53,11 +55,13 @@ $(BUILD_DIR)/$(1)_eco$(2)/final.gds: $(BUILD_DIR)/$(1)_eco$(2)/final.def flow/gd
 		--gds $(CELL_GDS) $(ECO_BLOCK_GDS_$(1)) --allow-empty 'fake.*' \
 		--out $$@ > $(BUILD_DIR)/$(1)_eco$(2)/logs/gds.log 2>&1 || (cat $(BUILD_DIR)/$(1)_eco$(2)/logs/gds.log; exit 1)
 
-# views, one session a corner
+# views, one session a corner, on sign-off's parasitics of the round
 $(BUILD_DIR)/$(1)_eco$(2)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(1)_eco$(2)/$(1)_$(corner).lib) &: \
-		$(BUILD_DIR)/$(1)_eco$(2)/final.odb flow/eco_views.tcl flow/eco_common.tcl flow/$(1)/eco.tcl eco/$(1).func.sdc $(ECO_BLOCKS_$(1))
+		$(BUILD_DIR)/$(1)_eco$(2)/final.odb $(BUILD_DIR)/signoff/$(1)_eco$(2)/parasitics/SS.spef \
+		flow/eco_views.tcl flow/eco_common.tcl flow/$(1)/eco.tcl eco/$(1).func.sdc $(ECO_BLOCKS_$(1))
 	for corner in $(VIEW_CORNERS); do \
 		LEVEL=$(1) CORNERS=$$$$corner ECO_OUT=$(BUILD_DIR)/$(1)_eco$(2) ECO_BLOCK_VIEWS=$(ECO_SLICE) \
+		ECO_VIEW_PARASITICS=$(BUILD_DIR)/signoff/$(1)_eco$(2)/parasitics \
 		$(LAYOUT) -log $(BUILD_DIR)/$(1)_eco$(2)/logs/views_$$$$corner.log flow/eco_views.tcl || exit 1; \
 	done
 

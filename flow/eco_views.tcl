@@ -28,7 +28,11 @@ read_sdc $out/views/$top.sdc
 source $platform/setRC.tcl
 hooks
 
-read_spef $out/final_$corner.spef
+# the views carry the round's timing as sign-off reads it: from sign-off's
+# parasitics of the round, where the flow's own extraction read the slice's
+# register-file write path 3.4 ps slower and the view asked 669.0 ps of its
+# clock pins (min_period) while the slice's sign-off read +1.0 ps at 666.7
+read_spef $::env(ECO_VIEW_PARASITICS)/[dict get {slow SS typical TT fast FF} $corner].spef
 write_timing_model -corner $corner -library_name ${top}_$corner $out/${top}_$corner.lib
 
 # the abstract closes every layer that the block uses, so the top routes over it on M7 alone
