@@ -41,7 +41,7 @@ endef
 define eco_round_rule
 $(foreach file,final.odb final.def final.v,$(BUILD_DIR)/$(1)_eco$(2)/$(file)) &: $(call eco_folder,$(1),$(call eco_previous,$(2)))/final.odb \
 		$(call eco_parasitics,$(1),$(2))/SS.spef $(BUILD_DIR)/$(1)/final.def $(ECO_BLOCKS_$(1)) \
-		flow/eco.tcl flow/eco_common.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl eco/$(1).func.sdc constraints/$(1).func.sdc \
+		flow/eco.tcl flow/eco_common.tcl flow/output_delays.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl eco/$(1).func.sdc constraints/$(1).func.sdc \
 		$(wildcard $(FLOW_HOOKS)/*.tcl)
 	mkdir -p $(BUILD_DIR)/$(1)_eco$(2)/logs
 	LEVEL=$(1) ECO_START=$(call eco_folder,$(1),$(call eco_previous,$(2))) ECO_FROZEN=$(BUILD_DIR)/$(1) \

@@ -26,41 +26,7 @@ set_dont_use $dont_use_cells
 hooks
 
 # output delays as sign-off reads them
-# an output delay that counts from a reference register is timed for setup
-# against that register's late clock arrival in sign-off, and against its
-# early one by the router's timer, which put every output port some 54 ps
-# behind sign-off at SS (round 1 on run 60: -48.0 ps on buf1_tx_data[191],
-# which sign-off passed at +4.2). the late delays are set again against the
-# clock's edge, less the reference's late arrival at the slowest corner, so
-# that setup at SS reads as in sign-off; hold keeps the stricter reading.
-proc restate_output_delays {file} {
-    write_sdc $file
-    set chan [open $file]
-    set text [read $chan]
-    close $chan
-    set count 0
-    set ports [dict create]
-    foreach line [split $text \n] {
-        if {![string match set_output_delay* $line] || ![string match {* -max *} $line]
-                || ![string match {*-reference_pin*} $line]} {
-            continue
-        }
-        if {![regexp {^set_output_delay (\S+) -clock \[get_clocks \{(\S+)\}\] ((?:-rise |-fall )?)-max -add_delay -reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$} \
-                $line -> delay clock edge reference port]} {
-            error "an output delay that the round cannot read: $line"
-        }
-        dict lappend ports [list $delay $clock $edge $reference] $port
-        incr count
-    }
-    # one call a group of ports, since each call checks every port's delays
-    dict for {key group} $ports {
-        lassign $key delay clock edge reference
-        set late [get_property [get_pins $reference] arrival_max_rise]
-        unset_output_delay {*}$edge -max -clock $clock [get_ports $group]
-        set_output_delay {*}$edge -max -clock $clock -add_delay [expr {$delay - $late}] [get_ports $group]
-    }
-    puts "eco: $count output delays in [dict size $ports] groups timed against their reference's late arrival"
-}
+source flow/output_delays.tcl
 restate_output_delays $out/reports/eco_constraints.sdc
 
 proc report_slack {stage} {
