@@ -60,9 +60,9 @@ handoff-frozen handoff-eco:
 	exit $$status
 
 # views against flat timing
-# Flat timing reads the flow's own netlists and parasitics, as the top's final
-# stage did when it read the links on the slice's views, so that the two differ
-# only by the views. Its own verdict on slack belongs to own-checks; here only
+# Flat timing reads the flow's own netlists and parasitics, and the constraints
+# as given, as the top's final stage did when it read the links on the slice's
+# views, so that the two differ only by the views. Its own verdict on slack belongs to own-checks; here only
 # its link report is read, and a run that writes none fails the comparison.
 HANDOFF_VIEWS_LINKS = $(BUILD_DIR)/hpr_top/reports/9_final_links.txt
 
@@ -70,7 +70,7 @@ handoff-links:
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_CHECKS)
 	@for run in func_SS func_FF; do \
 		rm -f $(HANDOFF_CHECKS)/flat/$$run/links.txt; \
-		$(MAKE) --no-print-directory -f scripts/checks.mk own-flat-timing-$$run BUILD_DIR=$(BUILD_DIR) CHECK_FROM=routed \
+		FLAT_PORTS=as_given $(MAKE) --no-print-directory -f scripts/checks.mk own-flat-timing-$$run BUILD_DIR=$(BUILD_DIR) CHECK_FROM=routed \
 			CHECK_OUT=$(HANDOFF_CHECKS) > $(HANDOFF_CHECKS)/flat_$$run.txt 2>&1; \
 		grep -a -E "^(flat $${run%_*} |FLAT)" $(HANDOFF_CHECKS)/flat_$$run.txt; \
 	done

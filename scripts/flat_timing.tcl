@@ -121,6 +121,81 @@ foreach clock [all_clocks] {
 }
 puts "flat: read $sdc"
 
+# port delays from the top's own registers
+# the specification counts the top's port delays from the mean clock arrival
+# at the top's registers, and sign-off reads them so at the top, where the
+# slices are timing views. in the flat design the constraints' helper takes
+# the slices' registers into the mean too, and on runs 48 and 60 it chose a
+# register of slice 1, 8.2 ps later at SS than the top's own. every delay with
+# a reference register is set again from the top's register nearest the mean
+# of the top's registers, midway between early and late arrival, as the
+# helper chooses.
+proc top_reference {clock} {
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        set cell [$pin instance]
+        if {[string match u_slice*/* $name] || [get_property $cell is_macro]
+                || 1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} {
+            continue
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {$early eq "" || $late eq "" || $early eq "INF" || $late eq "-INF"} {
+            continue
+        }
+        lappend arrivals [list $name [expr {($early + $late) / 2}]]
+    }
+    if {![llength $arrivals]} {
+        fail "no top register on $clock to count the port delays from"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap pair $arrivals { lindex $pair 1 }]] / [llength $arrivals]}]
+    set ranked [lmap pair $arrivals { list [expr {abs([lindex $pair 1] - $mean)}] [lindex $pair 0] }]
+    lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1
+}
+proc rereference_port_delays {file} {
+    write_sdc $file
+    set chan [open $file]
+    set text [read $chan]
+    close $chan
+    set groups [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^set_(input|output)_delay } $line] || ![string match {*-reference_pin*} $line]} {
+            continue
+        }
+        if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] ((?:-rise |-fall )?)-(max|min) -add_delay -reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$} \
+                $line -> kind delay clock edge side reference port]} {
+            fail "a port delay that cannot be read: $line"
+        }
+        dict lappend groups [list $kind $delay $clock $edge $side] $port
+    }
+    set chosen [dict create]
+    dict for {key ports} $groups {
+        lassign $key kind delay clock edge side
+        if {![dict exists $chosen $clock]} {
+            dict set chosen $clock [top_reference $clock]
+            puts "flat: $clock port delays from [dict get $chosen $clock]"
+        }
+        unset_${kind}_delay {*}$edge -$side -clock $clock [get_ports $ports]
+        set_${kind}_delay {*}$edge -$side -clock $clock -add_delay -reference_pin [get_pins [dict get $chosen $clock]] $delay [get_ports $ports]
+    }
+}
+# the hand-off's comparison with the views (make handoff-links) reads the
+# constraints as given, as the top's final stage read the links on the views
+set signoff_ports [expr {![info exists ::env(FLAT_PORTS)] || $::env(FLAT_PORTS) ne "as_given"}]
+if {$signoff_ports} {
+    rereference_port_delays $out/constraints_flat.sdc
+}
+
+# output delays against their reference's late arrival, as sign-off times them
+# (flow/output_delays.tcl). the router's timer takes the early arrival, and
+# with it this check read the buffer links' crossing outputs 14.7 ps short at
+# SS on runs 48 and 60, where the late arrival is sign-off's reading
+source flow/output_delays.tcl
+if {$signoff_ports} {
+    restate_output_delays $out/constraints.sdc
+}
+
 # slack
 set setup [worst_slack -max]
 set hold [worst_slack -min]
