@@ -1,11 +1,14 @@
 ECO_LEVELS := hpr_slice hpr_top
 ECO_ROUNDS := 1 2 3
 
-# the last round that eco-LEVEL builds; the rounds before it come first
-ECO_ROUND ?= 1
+# the last round that eco-LEVEL builds, the rounds before it first: the
+# slice's round 1 met 666.7 ps, and the top's round 2 closed the table links
+# that round 1 left. ECO_ROUND on the command line sets both.
+ECO_ROUND_hpr_slice ?= $(or $(ECO_ROUND),1)
+ECO_ROUND_hpr_top ?= $(or $(ECO_ROUND),2)
 
 # the slice round whose database and views the top's rounds read
-ECO_SLICE_ROUND ?= $(ECO_ROUND)
+ECO_SLICE_ROUND ?= $(ECO_ROUND_hpr_slice)
 
 # sign-off's parasitics of each round's start: the frozen database (round 0)
 # or the round before, from a sign-off run of the level's ECO configuration
@@ -75,7 +78,7 @@ endef
 $(foreach level,$(ECO_LEVELS),$(foreach round,0 $(ECO_ROUNDS),$(eval $(call eco_signoff_rule,$(level),$(round)))))
 $(foreach level,$(ECO_LEVELS),$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round_rule,$(level),$(round)))))
 
-eco_products = $(foreach file,final.odb final.gds $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) eco_equivalence.log,$(BUILD_DIR)/$(1)_eco$(ECO_ROUND)/$(file))
+eco_products = $(foreach file,final.odb final.gds $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) eco_equivalence.log,$(BUILD_DIR)/$(1)_eco$(ECO_ROUND_$(1))/$(file))
 
 eco-hpr_slice: $(call eco_products,hpr_slice) ;
 eco-hpr_top: $(call eco_products,hpr_top) ;
@@ -83,6 +86,6 @@ eco: eco-hpr_slice eco-hpr_top ;
 
 # the sign-off run of a round
 eco-signoff-%:
-	$(SIGNOFF) signoff/$*_eco.toml -D database=$(BUILD_DIR)/$*_eco$(ECO_ROUND) $(call eco_signoff_vars,$*,$(ECO_ROUND)) --out $(BUILD_DIR)/signoff/$*_eco
+	$(SIGNOFF) signoff/$*_eco.toml -D database=$(BUILD_DIR)/$*_eco$(ECO_ROUND_$*) $(call eco_signoff_vars,$*,$(ECO_ROUND_$*)) --out $(BUILD_DIR)/signoff/$*_eco
 
 .PHONY: eco eco-hpr_slice eco-hpr_top

@@ -17,7 +17,7 @@ HANDOFF_FROZEN_hpr_top = $(call handoff_layout,$(BUILD_DIR)/hpr_top,hpr_top) $(c
 
 # the slice's round is the one whose views the top's round read
 HANDOFF_ECO_FOLDER_hpr_slice = $(BUILD_DIR)/hpr_slice_eco$(ECO_SLICE_ROUND)
-HANDOFF_ECO_FOLDER_hpr_top = $(BUILD_DIR)/hpr_top_eco$(ECO_ROUND)
+HANDOFF_ECO_FOLDER_hpr_top = $(BUILD_DIR)/hpr_top_eco$(ECO_ROUND_hpr_top)
 HANDOFF_ECO_hpr_slice = $(call handoff_layout,$(HANDOFF_ECO_FOLDER_hpr_slice),hpr_slice) $(call handoff_views,$(HANDOFF_ECO_FOLDER_hpr_slice),hpr_slice) \
 	eco/hpr_slice.func.sdc=eco/hpr_slice.func.sdc $(call handoff_sdc,hpr_slice)
 HANDOFF_ECO_hpr_top = $(call handoff_layout,$(HANDOFF_ECO_FOLDER_hpr_top),hpr_top) $(call handoff_views,$(HANDOFF_ECO_FOLDER_hpr_top),hpr_top) \
