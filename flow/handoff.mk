@@ -83,12 +83,46 @@ handoff-links:
 	done; \
 	exit $$status
 
+# the ECO round's views against flat timing, as above at 666.7 ps: the top's
+# round read on the slice round's views against both rounds' netlists and
+# the flow's parasitics of each round, on the ECO's constraints. both sides
+# read the ports as sign-off does, from the top's own registers
+HANDOFF_ECO_TOP = $(BUILD_DIR)/hpr_top_eco$(ECO_ROUND_hpr_top)
+HANDOFF_ECO_LINKS = $(HANDOFF_ECO_TOP)/reports/eco_links.txt
+flat_corner_spef = $(1)/final_$(if $(filter SS,$(2)),slow,fast).spef
+
+$(HANDOFF_ECO_LINKS): $(HANDOFF_ECO_TOP)/final.odb $(ECO_BLOCKS_hpr_top) flow/eco_links.tcl flow/links.tcl flow/eco_common.tcl flow/output_delays.tcl \
+		flow/hpr_top/eco.tcl eco/hpr_top.func.sdc constraints/hpr_top.func.sdc
+	LEVEL=hpr_top ECO_OUT=$(HANDOFF_ECO_TOP) ECO_BLOCK_VIEWS=$(ECO_SLICE) \
+		$(LAYOUT) -log $(HANDOFF_ECO_TOP)/logs/eco_links.log flow/eco_links.tcl
+
+handoff-links-eco: $(HANDOFF_ECO_LINKS)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_CHECKS)/eco
+	@for run in func_SS func_FF; do \
+		rm -f $(HANDOFF_CHECKS)/eco/flat/$$run/links.txt; \
+		FLAT_SDC=eco/hpr_top.func.sdc $(MAKE) --no-print-directory -f scripts/checks.mk own-flat-timing-$$run \
+			BUILD_DIR=$(BUILD_DIR) CHECK_FROM=routed CHECK_OUT=$(HANDOFF_CHECKS)/eco \
+			CHECK_NETLIST_hpr_top=$(HANDOFF_ECO_TOP)/final.v CHECK_NETLIST_hpr_slice=$(ECO_SLICE)/final.v \
+			CHECK_SPEF_hpr_top_$${run#*_}=$(call flat_corner_spef,$(HANDOFF_ECO_TOP),$${run#*_}) \
+			CHECK_SPEF_hpr_slice_$${run#*_}=$(call flat_corner_spef,$(ECO_SLICE),$${run#*_}) \
+			> $(HANDOFF_CHECKS)/eco/flat_$$run.txt 2>&1; \
+		grep -a -E "^(flat $${run%_*} |FLAT)" $(HANDOFF_CHECKS)/eco/flat_$$run.txt; \
+	done
+	@status=0; \
+	for pair in setup:func_SS hold:func_FF; do \
+		python3 scripts/compare_links.py $${pair%%:*} --views $(HANDOFF_ECO_LINKS) \
+			--flat $(HANDOFF_CHECKS)/eco/flat/$${pair#*:}/links.txt --tolerance $(HANDOFF_TOLERANCE) \
+			> $(HANDOFF_DIR)/links_eco_$${pair%%:*}.txt || status=1; \
+		cat $(HANDOFF_DIR)/links_eco_$${pair%%:*}.txt; \
+	done; \
+	exit $$status
+
 # each step runs, and the target fails at the end if one failed
 handoff:
 	@status=0; \
-	for step in handoff-frozen handoff-eco handoff-links; do \
+	for step in handoff-frozen handoff-eco handoff-links handoff-links-eco; do \
 		$(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-links
+.PHONY: handoff handoff-frozen handoff-eco handoff-links handoff-links-eco

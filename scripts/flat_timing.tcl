@@ -3,6 +3,10 @@ set corner $::env(FLAT_CORNER)
 set platform $::env(PLATFORM_DIR)
 set out $::env(FLAT_DIR)
 set sdc constraints/hpr_top.$mode.sdc
+# the hand-off reads an ECO round on the ECO's constraints
+if {[info exists ::env(FLAT_SDC)]} {
+    set sdc $::env(FLAT_SDC)
+}
 set files [list $sdc $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_SLICE_NETLIST) $::env(FLAT_SLICE_SPEF)]
 
 proc fail {text} {
