@@ -276,18 +276,22 @@ builds none, so that what it hands off is what sign-off judged. A missing
 product fails the level and names the target that makes it. The routed
 databases come from ``make signoff`` or ``make routed-LEVEL``, the top's
 abstract and timing views from ``make views-hpr_top``, and the ECO products
-from ``make eco ECO_ROUND=N``. Both view rules write their views from the
-routed database, one session a corner.
+from ``make eco`` (the slice's round 1 and the top's round 2 by default;
+``ECO_ROUND=N`` sets both). Both view rules write their views from the
+routed database, one session a corner; the frozen views read the flow's
+parasitics, an ECO round's views sign-off's parasitics of that round.
 
 ==============================  =====================================  ==========================================
 folder                          source                                 made by
 ==============================  =====================================  ==========================================
 ``frozen/LEVEL/``               ``BUILD_DIR/LEVEL/``                   ``make handoff-frozen``
 ``eco/LEVEL/``                  ``BUILD_DIR/LEVEL_ecoN/``, round       ``make handoff-eco``
-                                ``ECO_ROUND`` (the slice's round is
-                                ``ECO_SLICE_ROUND``)
+                                ``ECO_ROUND_hpr_top`` (the slice's
+                                round is ``ECO_SLICE_ROUND``)
 ``links_setup.txt``,            the top's link report and flat timing  ``make handoff-links``
 ``links_hold.txt``
+``links_eco_setup.txt``,        the top round's link report and flat   ``make handoff-links-eco``
+``links_eco_hold.txt``          timing at 666.7 ps
 ==============================  =====================================  ==========================================
 
 Each level's folder holds:
@@ -342,7 +346,16 @@ run 60 it passes too, with the views up to 3.5 ps better than flat timing
 on every class of link input in setup and 3.8 to 3.9 ps worse on the
 own-row outputs: the south row's later clock moved the register from which
 flat timing counts the port budgets by that much. In hold the views are at
-most 1.7 ps better.
+most 1.7 ps better. This comparison reads the constraints as given on both
+sides, as the top's final stage did.
+
+``make handoff-links-eco`` compares the top ECO round in the same way at
+666.7 ps: the round's link report on the slice round's views against flat
+timing across both rounds' netlists, on the flow's parasitics of each round
+and the ECO's constraints. Both sides read the ports as sign-off does, from
+the top's register nearest its registers' mean arrival, and outputs from
+that register's late arrival. On the top's round 2 with the slice's round
+1 it passes, the views at most 4.2 ps better in setup and 1.5 ps in hold.
 
 ECO
 ---
@@ -362,12 +375,18 @@ the ports, logic, clock tree, pins, pin order and outline.
 For integration, a round therefore changes the GDS, the netlist, the
 parasitics and the timing models, and leaves the abstract's pins and the
 supply connection as they are. Rounds are listed with their slack and their
-changes in Runs, section ECO rounds. Round 1 of the slice swapped 7 cells to
-SLVT, and its whole run at 666.7 ps printed SIGNOFF PASS (+1.0 ps), but its
-timing view, which the flow's own timing writes, asks 669.0 ps of its clock
-pins. Round 1 of the top on run 60 swapped 1,391 cells (2.86%) and still
-misses by 20.9 ps on the allocator's table links into slice 3, the learn
-links back and the crossing link inputs, which no swap reaches. ``make handoff-eco`` gathers round ``ECO_ROUND`` (1 by default).
+changes in Runs, section ECO rounds. Each round times the ports as sign-off
+does (Runs, record ECO timed as sign-off reads it). Round 1 of the slice
+swapped 6 cells to SLVT (0.01%), and its whole run at 666.7 ps printed
+SIGNOFF PASS (+1.0 ps); its timing view, written from sign-off's parasitics
+of the round, asks 665.7 ps of its clock pins. Rounds 1 and 2 of the top on
+run 60 resized 185 cells and swapped 229 (0.85% of the 3%), added none, and
+leave the top 11.9 ps short at SS on six crossing link inputs, three of
+them the ready inputs, which no swap or size reaches: the port buffer is in
+SLVT already, and the wire runs about 200 um over the other row's slice,
+where no buffer can stand. ``make handoff-eco`` gathers the top's round
+``ECO_ROUND_hpr_top`` (2 by default) and the slice's round
+``ECO_SLICE_ROUND`` (1).
 
 Open items
 ----------
@@ -385,17 +404,18 @@ DRC coverage                      eight draws of the deck covered at least 208 o
                                   top's 1,911, and 1,064 with four on run 59, whose layout
                                   differs in the Vt of three cells; all clean beyond the
                                   stock rules; the rest is not checked
-flat timing across the hierarchy  -14.7 ps setup at SS in functional mode on sign-off's       runs 48, 60
-                                  netlists and parasitics, on crossing buffer link outputs;
-                                  +5.7 ps on the flow's, where every mode and corner passes.
-                                  Flat timing counts the port budgets from a slice register,
-                                  sign-off from a top register that stands later
+flat timing across the hierarchy  passes on sign-off's netlists and parasitics (+1.3 ps       runs 48, 60
+                                  setup at SS) since it reads the ports as sign-off does;
+                                  read with the router's own conventions (ports from a
+                                  slice register, outputs from its early arrival) it
+                                  misses by 14.7 ps
 hold margin at the top            +3.0 ps at FF on ``port0_tx_ready`` into slice 0, after     run 60
                                   the south row's later clock (+8.1 ps before it)
 slice utilization                 62.2% on the plan's basis against the 58% target            run 48
-1.5 GHz ECO                       the top misses by 20.9 ps after round 1, and the slice's    ECO rounds
-                                  view asks 669.0 ps; the ECO rounds write no link report
-                                  for the views check
+1.5 GHz ECO                       the top misses by 11.9 ps at SS after round 2, on six       ECO rounds
+                                  crossing link inputs (the ready inputs into slices 2, 0
+                                  and 1, and three buffer-link data inputs); its views
+                                  are estimates for chip timing at 666.7 ps
 SRAM and register file timing     typical views alone, so figures through them are estimates  all
 supply from a bump map            not analysed                                                none
 ================================  ==========================================================  ===========

@@ -735,9 +735,11 @@ by 4.2% and may resize or swap at most 3% of the instances of a level and add
 at most 1%.
 
 The rounds on the final layouts, with sign-off's setup slack at SS and hold
-slack at FF in ps (round 0 at 694.4 ps, round 1 at 666.7 ps), and the changed
-cells as a share of the frozen level's standard cells (Runs, section ECO
-rounds):
+slack at FF in ps (round 0 at 694.4 ps, the later rounds at 666.7 ps), and
+the changed cells as a share of the frozen level's standard cells (Runs,
+section ECO rounds). Each round times the ports as sign-off does (Runs,
+record ECO timed as sign-off reads it); the top's round 1 of the table
+before that fix had swapped 1,391 cells (2.86%) for -20.9 ps.
 
 =====  =========  ======  =====  =====  ===============  =====  =========================
 round  level      setup   hold   added  resized or       SLVT   sign-off
@@ -746,8 +748,19 @@ round  level      setup   hold   added  resized or       SLVT   sign-off
 0      hpr_slice  +16.0   +10.7  0      0                13.4%  PASS (run 48)
 1      hpr_slice  +1.0    +9.8   0      0.01%            13.5%  PASS
 0      hpr_top    +4.0    +3.0   0      0                5.0%   PASS (run 60)
-1      hpr_top    -20.9   +4.0   0      2.86%            7.8%   open (whole run on run 60)
+1      hpr_top    -11.9   +4.3   0      0.81%            5.5%   slack check only
+2      hpr_top    -11.9   +3.6   0      0.85%            5.5%   open (whole run)
 =====  =========  ======  =====  =====  ===============  =====  =========================
+
+The top's round 2 leaves six crossing link inputs short, three of them the
+ready inputs (-11.9 ps on ``port2_tx_ready`` into slice 2). The slice's
+budget for a ready input leaves the top 90 ps (section Link budgets). In
+flat timing on sign-off's parasitics of run 60 the top's port buffer and
+crossing wire take 74 ps of it, and the wire's 157 ps of slew at the slice
+pin slows the slice's own input buffer from the 20.6 ps that the slice
+reads with a sharp edge at its pin to 41.5 ps, which the slice's budget
+does not count. The ECO cannot win that back at the top: the port buffer is
+already the fastest that gains, and no buffer can stand on the wire.
 
 Link budgets
 ~~~~~~~~~~~~
