@@ -400,10 +400,10 @@ open.
 item                              figure                                                      run
 ================================  ==========================================================  ===========
 DRC coverage                      ten draws of the deck covered at least 221 of the           runs 48, 59, 60
-                                  slice's 342 windows; ten on run 60 at least 1,075 of the
-                                  top's 1,911, and 1,186 with four on run 59, whose layout
-                                  differs in the Vt of three cells; all clean beyond the
-                                  stock rules; the rest is not checked
+                                  slice's 342 windows; twelve on run 60 at least 1,137 of
+                                  the top's 1,911, and 1,227 with four on run 59, whose
+                                  layout differs in the Vt of three cells; all clean
+                                  beyond the stock rules; the rest is not checked
 flat timing across the hierarchy  passes on sign-off's netlists and parasitics (+1.3 ps       runs 48, 60
                                   setup at SS) since it reads the ports as sign-off does;
                                   read with the router's own conventions (ports from a
