@@ -2,9 +2,11 @@ ECO_LEVELS := hpr_slice hpr_top
 ECO_ROUNDS := 1 2 3
 
 # the last round that eco-LEVEL builds, the rounds before it first: the
-# slice's round 1 met 666.7 ps, and the top's round 2 closed the table links
-# that round 1 left. ECO_ROUND on the command line sets both.
-ECO_ROUND_hpr_slice ?= $(or $(ECO_ROUND),1)
+# slice's round 1 met 666.7 ps and its round 2 shortened the crossing link
+# inputs that the top missed (eco/hpr_slice.targets.tcl), and the top's
+# round 2 closed the table links that round 1 left. ECO_ROUND on the command
+# line sets both.
+ECO_ROUND_hpr_slice ?= $(or $(ECO_ROUND),2)
 ECO_ROUND_hpr_top ?= $(or $(ECO_ROUND),2)
 
 # the slice round whose database and views the top's rounds read
@@ -21,6 +23,33 @@ eco_parasitics = $(if $(filter 1,$(2)),$(ECO_PARASITICS_$(1)),$(BUILD_DIR)/signo
 ECO_SLICE := $(BUILD_DIR)/hpr_slice_eco$(ECO_SLICE_ROUND)
 ECO_BLOCKS_hpr_top := $(ECO_SLICE)/hpr_slice.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_SLICE)/hpr_slice_$(corner).lib)
 ECO_BLOCK_GDS_hpr_top := $(ECO_SLICE)/final.gds
+
+# the slice's link targets for its rounds from the second on, from the
+# top's round ECO_TARGETS_TOP on the views of the slice's round
+# ECO_TARGETS_SLICE, and that slice round, each on its sign-off parasitics.
+# the file is committed: run make eco-targets where both rounds stand built,
+# then commit eco/hpr_slice.targets.tcl with the rounds named in the message.
+# each session reads slack as a first round reads its start, with none of a
+# later round's settings (ECO_FROZEN is the start)
+ECO_TARGETS_SLICE ?= 1
+ECO_TARGETS_TOP ?= 2
+ECO_TARGETS_DIR = $(BUILD_DIR)/eco_targets
+eco-targets:
+	mkdir -p $(ECO_TARGETS_DIR)/logs
+	LEVEL=hpr_top CORNERS=slow ECO_START=$(BUILD_DIR)/hpr_top_eco$(ECO_TARGETS_TOP) ECO_FROZEN=$(BUILD_DIR)/hpr_top_eco$(ECO_TARGETS_TOP) \
+	ECO_PARASITICS=$(BUILD_DIR)/signoff/hpr_top_eco$(ECO_TARGETS_TOP)/parasitics ECO_OUT=$(ECO_TARGETS_DIR) \
+	ECO_BLOCK_VIEWS=$(BUILD_DIR)/hpr_slice_eco$(ECO_TARGETS_SLICE) ECO_TARGETS_OUT=$(ECO_TARGETS_DIR)/top.tsv \
+		$(LAYOUT) -log $(ECO_TARGETS_DIR)/logs/top.log flow/eco_targets.tcl
+	LEVEL=hpr_slice CORNERS=slow ECO_START=$(BUILD_DIR)/hpr_slice_eco$(ECO_TARGETS_SLICE) ECO_FROZEN=$(BUILD_DIR)/hpr_slice_eco$(ECO_TARGETS_SLICE) \
+	ECO_PARASITICS=$(BUILD_DIR)/signoff/hpr_slice_eco$(ECO_TARGETS_SLICE)/parasitics ECO_OUT=$(ECO_TARGETS_DIR) \
+	ECO_BLOCK_VIEWS=$(BUILD_DIR)/hpr_slice_eco$(ECO_TARGETS_SLICE) ECO_TARGETS_OUT=$(ECO_TARGETS_DIR)/slice.tsv \
+		$(LAYOUT) -log $(ECO_TARGETS_DIR)/logs/slice.log flow/eco_targets.tcl
+	python3 scripts/eco_targets.py --top $(ECO_TARGETS_DIR)/top.tsv --slice $(ECO_TARGETS_DIR)/slice.tsv --margin 5 \
+		--source "the top's round $(ECO_TARGETS_TOP) on the slice's round $(ECO_TARGETS_SLICE)" \
+		--source "the slice's round $(ECO_TARGETS_SLICE), each on its sign-off parasitics at SS" \
+		--out eco/hpr_slice.targets.tcl
+
+.PHONY: eco-targets
 
 .PRECIOUS: $(foreach level,$(ECO_LEVELS),$(foreach round,$(ECO_ROUNDS),$(BUILD_DIR)/$(level)_eco$(round)/final.odb $(BUILD_DIR)/$(level)_eco$(round)/final.gds))
 
@@ -45,6 +74,7 @@ define eco_round_rule
 $(foreach file,final.odb final.def final.v,$(BUILD_DIR)/$(1)_eco$(2)/$(file)) &: $(call eco_folder,$(1),$(call eco_previous,$(2)))/final.odb \
 		$(call eco_parasitics,$(1),$(2))/SS.spef $(BUILD_DIR)/$(1)/final.def $(ECO_BLOCKS_$(1)) \
 		flow/eco.tcl flow/eco_common.tcl flow/output_delays.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl eco/$(1).func.sdc constraints/$(1).func.sdc \
+		$(if $(filter 1,$(2)),,$(wildcard eco/$(1).targets.tcl)) \
 		$(wildcard $(FLOW_HOOKS)/*.tcl)
 	mkdir -p $(BUILD_DIR)/$(1)_eco$(2)/logs
 	LEVEL=$(1) ECO_START=$(call eco_folder,$(1),$(call eco_previous,$(2))) ECO_FROZEN=$(BUILD_DIR)/$(1) \

@@ -29,6 +29,14 @@ hooks
 source flow/output_delays.tcl
 restate_output_delays $out/reports/eco_constraints.sdc
 
+# link targets
+# a level's round may ask more of some input ports than its constraints do,
+# for links that miss at the level above (flow/LEVEL/eco.tcl); sign-off keeps
+# the constraints as they are
+if {[dict size $eco_input_targets]} {
+    raise_input_delays $out/reports/eco_targets.sdc $eco_input_targets
+}
+
 proc report_slack {stage} {
     global out corners
     set report [open $out/reports/eco_$stage.txt w]

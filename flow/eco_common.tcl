@@ -5,6 +5,7 @@ file mkdir $out/reports
 set_thread_count $::env(THREADS)
 
 source flow/$level/setup.tcl
+set eco_input_targets {}
 source flow/$level/eco.tcl
 
 # corners

@@ -35,3 +35,43 @@ proc restate_output_delays {file} {
     }
     puts "output delays: $count in [dict size $ports] groups timed against their reference's late arrival"
 }
+
+# input delays raised for a round's link targets
+# TARGETS is a dict of input ports and the picoseconds by which each one's late
+# input delay rises; the delay keeps its clock, edge and reference register.
+# FILE receives the constraints as they stood. a port without a late input
+# delay, or one that cannot be read, stops the round.
+proc raise_input_delays {file targets} {
+    write_sdc $file
+    set chan [open $file]
+    set text [read $chan]
+    close $chan
+    set found [dict create]
+    foreach line [split $text \n] {
+        if {![string match set_input_delay* $line] || ![string match {* -max *} $line]} {
+            continue
+        }
+        if {![regexp {^set_input_delay (\S+) -clock \[get_clocks \{(\S+)\}\] ((?:-rise |-fall )?)-max -add_delay (?:-reference_pin \[get_pins \{(.+)\}\] )?\[get_ports \{(.+)\}\]$} \
+                $line -> delay clock edge reference port]} {
+            error "an input delay that cannot be read: $line"
+        }
+        if {[dict exists $targets $port]} {
+            dict lappend found $port [list $delay $clock $edge $reference]
+        }
+    }
+    dict for {port extra} $targets {
+        if {![dict exists $found $port]} {
+            error "link target on $port, which has no late input delay"
+        }
+        # set again with its clock, edge and reference, a delay replaces the old one
+        foreach entry [dict get $found $port] {
+            lassign $entry delay clock edge reference
+            set options [list {*}$edge -max -clock $clock -add_delay]
+            if {$reference ne ""} {
+                lappend options -reference_pin [get_pins $reference]
+            }
+            set_input_delay {*}$options [expr {$delay + $extra}] [get_ports $port]
+        }
+    }
+    puts "input delays: [dict size $targets] ports raised for their link targets"
+}

@@ -27,3 +27,14 @@ set eco_swap_passes 3
 # output registers, whose cells are all on SLVT already (-2.8 ps after 7
 # swaps), so from the second round the swaps may size cells too
 set eco_swap_sizes [expr {[info exists ::env(ECO_START)] && $::env(ECO_START) ne $::env(ECO_FROZEN)}]
+
+# link targets
+# from the second round on, the link inputs that the top's round misses or
+# meets by less than the setup margin ask the slice for what the top lacks:
+# each one's input delay rises by the slice's own slack less the top's
+# (eco/hpr_slice.targets.tcl, written by make eco-targets), so that the
+# round's repairs shorten those paths inside the slice, where cells can be
+# sized, by what the crossing wire over the other row leaves short
+if {[info exists ::env(ECO_START)] && $::env(ECO_START) ne $::env(ECO_FROZEN)} {
+    source eco/hpr_slice.targets.tcl
+}
