@@ -29,6 +29,9 @@ ECO_BLOCK_GDS_hpr_top := $(ECO_SLICE)/final.gds
 # ECO_TARGETS_SLICE, and that slice round, each on its sign-off parasitics.
 # the file is committed: run make eco-targets where both rounds stand built,
 # then commit eco/hpr_slice.targets.tcl with the rounds named in the message.
+# the committed targets came from the top's round 2 on the slice's round 1,
+# which make eco-hpr_top ECO_ROUND_hpr_slice=1 builds again into the top's
+# round folders.
 # each session reads slack as a first round reads its start, with none of a
 # later round's settings (ECO_FROZEN is the start)
 ECO_TARGETS_SLICE ?= 1
