@@ -276,7 +276,7 @@ builds none, so that what it hands off is what sign-off judged. A missing
 product fails the level and names the target that makes it. The routed
 databases come from ``make signoff`` or ``make routed-LEVEL``, the top's
 abstract and timing views from ``make views-hpr_top``, and the ECO products
-from ``make eco`` (the slice's round 1 and the top's round 2 by default;
+from ``make eco`` (the slice's round 2 and the top's round 2 by default;
 ``ECO_ROUND=N`` sets both). Both view rules write their views from the
 routed database, one session a corner; the frozen views read the flow's
 parasitics, an ECO round's views sign-off's parasitics of that round.
@@ -378,15 +378,19 @@ supply connection as they are. Rounds are listed with their slack and their
 changes in Runs, section ECO rounds. Each round times the ports as sign-off
 does (Runs, record ECO timed as sign-off reads it). Round 1 of the slice
 swapped 6 cells to SLVT (0.01%), and its whole run at 666.7 ps printed
-SIGNOFF PASS (+1.0 ps); its timing view, written from sign-off's parasitics
-of the round, asks 665.7 ps of its clock pins. Rounds 1 and 2 of the top on
-run 60 resized 185 cells and swapped 229 (0.85% of the 3%), added none, and
-leave the top 11.9 ps short at SS on six crossing link inputs, three of
-them the ready inputs, which no swap or size reaches: the port buffer is in
-SLVT already, and the wire runs about 200 um over the other row's slice,
-where no buffer can stand. ``make handoff-eco`` gathers the top's round
-``ECO_ROUND_hpr_top`` (2 by default) and the slice's round
-``ECO_SLICE_ROUND`` (1).
+SIGNOFF PASS (+1.0 ps). Round 2 of the slice shortened the crossing link
+inputs that the top missed (66 cells changed in all, 0.09%), and its whole
+run printed SIGNOFF PASS (+1.0 ps, hold +9.8 ps); its timing view, written from sign-off's
+parasitics of the round, asks 666.0 ps of its clock pins.
+Rounds 1 and 2 of the top on run 60, on the slice's round 2, resized 180
+cells and swapped 226 (0.83% of the 3%), added none, and leave the top
+8.9 ps short at SS on three crossing ready inputs (``buf0_tx_ready`` into
+slice 0, ``buf1_tx_ready`` into slice 1, ``port2_tx_ready`` into slice 2),
+which no swap or size reaches: the port buffer is in SLVT already, the wire
+runs about 200 um over the other row's slice, where no buffer can stand,
+and the slice's tree behind ``buf_tx_ready`` gained 0.4 ps. ``make
+handoff-eco`` gathers the top's round ``ECO_ROUND_hpr_top`` (2 by default)
+and the slice's round ``ECO_SLICE_ROUND`` (2).
 
 Open items
 ----------
@@ -412,10 +416,9 @@ flat timing across the hierarchy  passes on sign-off's netlists and parasitics (
 hold margin at the top            +3.0 ps at FF on ``port0_tx_ready`` into slice 0, after     run 60
                                   the south row's later clock (+8.1 ps before it)
 slice utilization                 62.2% on the plan's basis against the 58% target            run 48
-1.5 GHz ECO                       the top misses by 11.9 ps at SS after round 2, on six       ECO rounds
-                                  crossing link inputs (the ready inputs into slices 2, 0
-                                  and 1, and three buffer-link data inputs); its views
-                                  are estimates for chip timing at 666.7 ps
+1.5 GHz ECO                       the top misses by 8.9 ps at SS after round 2, on three      ECO rounds
+                                  crossing ready inputs (into slices 0, 1 and 2); its
+                                  views are estimates for chip timing at 666.7 ps
 SRAM and register file timing     typical views alone, so figures through them are estimates  all
 supply from a bump map            not analysed                                                none
 ================================  ==========================================================  ===========

@@ -747,20 +747,30 @@ round  level      setup   hold   added  resized or       SLVT   sign-off
 =====  =========  ======  =====  =====  ===============  =====  =========================
 0      hpr_slice  +16.0   +10.7  0      0                13.4%  PASS (run 48)
 1      hpr_slice  +1.0    +9.8   0      0.01%            13.5%  PASS
+2      hpr_slice  +1.0    +9.8   0      0.09%            13.5%  PASS
 0      hpr_top    +4.0    +3.0   0      0                5.0%   PASS (run 60)
-1      hpr_top    -11.9   +4.3   0      0.81%            5.5%   slack check only
-2      hpr_top    -11.9   +3.6   0      0.85%            5.5%   open (whole run)
+1      hpr_top    -8.9    +3.8   0      0.80%            5.5%   slack check only
+2      hpr_top    -8.9    +4.1   0      0.83%            5.5%   open (whole run)
 =====  =========  ======  =====  =====  ===============  =====  =========================
 
-The top's round 2 leaves six crossing link inputs short, three of them the
-ready inputs (-11.9 ps on ``port2_tx_ready`` into slice 2). The slice's
-budget for a ready input leaves the top 90 ps (section Link budgets). In
-flat timing on sign-off's parasitics of run 60 the top's port buffer and
-crossing wire take 74 ps of it, and the wire's 157 ps of slew at the slice
-pin slows the slice's own input buffer from the 20.6 ps that the slice
-reads with a sharp edge at its pin to 41.5 ps, which the slice's budget
-does not count. The ECO cannot win that back at the top: the port buffer is
-already the fastest that gains, and no buffer can stand on the wire.
+The top's rounds on the slice's round 1 left six crossing link inputs
+short, three of them the ready inputs (-11.9 ps on ``port2_tx_ready`` into
+slice 2). The slice's budget for a ready input leaves the top 90 ps
+(section Link budgets). In flat timing on sign-off's parasitics of run 60
+the top's port buffer and crossing wire take 74 ps of it, and the wire's
+157 ps of slew at the slice pin slows the slice's own input buffer from the
+20.6 ps that the slice reads with a sharp edge at its pin to 41.5 ps, which
+the slice's budget does not count. The ECO cannot win that back at the top:
+the port buffer is already the fastest that gains, and no buffer can stand
+on the wire. The slice's round 2 therefore takes link targets from the
+top's misses: each crossing input that the top missed or met by less than
+the 5 ps setup margin asks the slice's repairs for the top's shortfall, as
+a raised input delay in the round alone (Runs, record Link targets for the
+slice's second round). It brought ``port2_tx_ready`` to -3.9 ps and the
+buffer-link data inputs to +1.0 ps and better, but the ready input of the
+buffer links, whose tree of SLVT inverters and buffers reaches some 500
+output registers, gained 0.4 ps, and the top's round 2 on it misses by
+8.9 ps over three ready inputs (``buf0_tx_ready`` into slice 0).
 
 Link budgets
 ~~~~~~~~~~~~

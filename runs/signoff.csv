@@ -20,21 +20,21 @@ hpr_slice_eco,bench_cycles,5020
 hpr_slice_eco,bench_egress_latency_cycles,8
 hpr_slice_eco,bench_headers_per_kcycle,1000
 hpr_slice_eco,bench_ingress_latency_cycles,13
-hpr_slice_eco,cell_area_um2,11128.9
+hpr_slice_eco,cell_area_um2,11130.6
 hpr_slice_eco,core_area_um2,30592.3
 hpr_slice_eco,die_area_um2,31352.8
 hpr_slice_eco,eco_added_share,0
-hpr_slice_eco,eco_resized_share,8.55432e-05
+hpr_slice_eco,eco_resized_share,0.000940975
 hpr_slice_eco,excepted_endpoints,1526
 hpr_slice_eco,exceptions,12
-hpr_slice_eco,hold_slack_ns,0.009825
+hpr_slice_eco,hold_slack_ns,0.009824
 hpr_slice_eco,max_delays_ns,11.0667
 hpr_slice_eco,period_ns,0.6667
-hpr_slice_eco,power_mw,124.383
-hpr_slice_eco,setup_slack_ns,0.001015
+hpr_slice_eco,power_mw,124.386
+hpr_slice_eco,setup_slack_ns,0.001023
 hpr_slice_eco,synth_cells,47091
 hpr_slice_eco,timed_endpoints,75609
-hpr_slice_eco,wire_length_um,643012
+hpr_slice_eco,wire_length_um,643045
 hpr_top,bench_cycles,5020
 hpr_top,bench_egress_latency_cycles,8
 hpr_top,bench_headers_per_kcycle,1000
@@ -56,18 +56,18 @@ hpr_top_eco,bench_cycles,5020
 hpr_top_eco,bench_egress_latency_cycles,8
 hpr_top_eco,bench_headers_per_kcycle,1000
 hpr_top_eco,bench_ingress_latency_cycles,13
-hpr_top_eco,cell_area_um2,6889.3
+hpr_top_eco,cell_area_um2,6889.04
 hpr_top_eco,core_area_um2,187445
 hpr_top_eco,die_area_um2,187445
 hpr_top_eco,eco_added_share,0
-hpr_top_eco,eco_resized_share,0.00851431
+hpr_top_eco,eco_resized_share,0.00834979
 hpr_top_eco,excepted_endpoints,2952
 hpr_top_eco,exceptions,22
-hpr_top_eco,hold_slack_ns,0.003574
+hpr_top_eco,hold_slack_ns,0.00414
 hpr_top_eco,max_delays_ns,13.5667
 hpr_top_eco,period_ns,0.6667
-hpr_top_eco,power_mw,628.788
-hpr_top_eco,setup_slack_ns,-0.011902
+hpr_top_eco,power_mw,628.801
+hpr_top_eco,setup_slack_ns,-0.008944
 hpr_top_eco,synth_cells,16589
 hpr_top_eco,timed_endpoints,47478
-hpr_top_eco,wire_length_um,1.69424e+06
+hpr_top_eco,wire_length_um,1.69427e+06
