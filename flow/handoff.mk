@@ -41,7 +41,7 @@ define handoff_gather
 	done
 	@{ echo "commit $$(git rev-parse HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo ', with changes not committed')"; \
 		echo "products $(3)"; \
-		cd $(1) && sha256sum $(foreach product,$(2),$(lastword $(subst =, ,$(product)))); } > $(1)/MANIFEST.new && mv $(1)/MANIFEST.new $(1)/MANIFEST
+		(cd $(1) && sha256sum $(foreach product,$(2),$(lastword $(subst =, ,$(product))))); } > $(1)/MANIFEST.new && mv $(1)/MANIFEST.new $(1)/MANIFEST
 	@echo "HANDOFF PASS: $(1), $(words $(2)) files"
 endef
 
