@@ -404,8 +404,8 @@ open.
 item                              figure                                                      run
 ================================  ==========================================================  ===========
 DRC coverage                      ten draws of the deck covered at least 221 of the           runs 48, 59, 60
-                                  slice's 342 windows; twelve on run 60 at least 1,137 of
-                                  the top's 1,911, and 1,227 with four on run 59, whose
+                                  slice's 342 windows; fifteen on run 60 at least 1,207 of
+                                  the top's 1,911, and 1,273 with four on run 59, whose
                                   layout differs in the Vt of three cells; all clean
                                   beyond the stock rules; the rest is not checked
 flat timing across the hierarchy  passes on sign-off's netlists and parasitics (+1.3 ps       runs 48, 60
@@ -423,5 +423,5 @@ SRAM and register file timing     typical views alone, so figures through them a
 supply from a bump map            not analysed                                                none
 ================================  ==========================================================  ===========
 
-The figures of the delivered database come with the sign-off run of the
-release.
+The figures of the delivered database come with the sign-off runs of
+release 1.0, commit bc0ecb7 (README, section Release 1.0).
