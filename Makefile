@@ -92,10 +92,15 @@ own-checks:
 signoff:
 	@status=0; \
 	for step in signoff-hpr_slice signoff-hpr_top own-checks check \
-			eco-hpr_slice eco-signoff-hpr_slice eco-hpr_top eco-signoff-hpr_top; do \
+			eco-hpr_slice eco-signoff-hpr_slice eco-drc-hpr_slice eco-hpr_top eco-signoff-hpr_top eco-drc-hpr_top; do \
 		$(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
+
+# the ECO round's GDS over the whole die, as own-drc-LEVEL checks the frozen level's
+eco-drc-%:
+	$(MAKE) --no-print-directory -f scripts/checks.mk own-drc-$* CHECK_GDS_$*=$(BUILD_DIR)/$*_eco$(ECO_ROUND_$*)/final.gds \
+		CHECK_OUT=$(BUILD_DIR)/checks/eco BUILD_DIR=$(BUILD_DIR)
 
 # the models and the bench come from their own make files
 ifeq ($(wildcard murphi/model.mk),)

@@ -53,7 +53,7 @@ CHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 # every own check, each run on its own, and a count at the end
 CHECKS := own-flat-timing own-flat-timing-router $(foreach level,$(CHECK_LEVELS),own-scan-$(level) own-vt-$(level) own-floorplan-$(level)) \
-	own-reset own-clock-slew
+	own-reset own-clock-slew $(foreach level,$(CHECK_LEVELS),own-drc-$(level))
 
 .PHONY: own-checks own-flat-timing own-reset own-clock-slew own-clock-slew-fault own-faults
 
@@ -197,11 +197,32 @@ own-clock-slew-%: $(CHECK_EXPORTS)
 	fi; \
 	test $$status -eq 0
 
+# DRC over the whole die
+# sign-off's DRC checks a weighted draw of a fifth of each die's 10 um
+# windows, and its later draws return to the wired ones, so part of each
+# die stays unchecked. This runs the flow's deck on every tile of the final
+# GDS and holds the markers to the rules that sign-off's draws counted as
+# broken by stock blocks too (scripts/drc_tiles.py). DRC_REGION keeps the
+# tiles that touch a box, for the planted fault.
+DRC_DECK ?= $(CHECK_PLATFORM)/drc/asap7.lydrc
+DRC_JOBS ?= 12
+DRC_REGION ?=
+DRC_MACROS := $(sort $(foreach level,$(CHECK_LEVELS),$(shell sed -n 's/^set macros {\(.*\)}$$/\1/p' flow/$(level)/setup.tcl)))
+CHECK_GDS_hpr_slice ?= $(BUILD_DIR)/hpr_slice/final.gds
+CHECK_GDS_hpr_top ?= $(BUILD_DIR)/hpr_top/final.gds
+
+own-drc-%:
+	@mkdir -p $(CHECK_OUT)/drc
+	python3 scripts/drc_tiles.py run $(CHECK_GDS_$*) --deck $(DRC_DECK) --stock scripts/drc_stock_rules.txt \
+		$(foreach macro,$(DRC_MACROS),--lef $(CHECK_PLATFORM)/lef/$(macro).lef) --jobs $(DRC_JOBS) \
+		--out $(CHECK_OUT)/drc/$* $(if $(DRC_REGION),--region $(DRC_REGION)) > $(CHECK_OUT)/drc/$*.log 2>&1; \
+	status=$$?; cat $(CHECK_OUT)/drc/$*.log; test $$status -eq 0
+
 # seen failures
 # Each plants one fault in a copy of a real input and passes only where the
 # check fails on it with the expected words. The floorplan, Vt and scan
 # judging scripts fail on small bad inputs in tests/.
-FAULTS := own-fault-flat own-fault-scan own-fault-reset own-clock-slew-fault
+FAULTS := own-fault-flat own-fault-scan own-fault-reset own-clock-slew-fault own-fault-drc
 FAULT_DIR = $(CHECK_OUT)/faults
 
 own-faults:
@@ -238,3 +259,9 @@ own-fault-reset:
 own-clock-slew-fault: $(CHECK_EXPORTS)
 	@mkdir -p $(FAULT_DIR)
 	@$(call check_fails,own-clock-slew,CLOCK_SLEW_LIMIT=40,CLOCK SLEW FAIL: .*pins over the limit of 40.0 ps,$(FAULT_DIR)/clock_slew.log,clock_slew)
+
+# a 20 nm square on M7, which the slice leaves empty, in a copy of its GDS;
+# only the tile that holds it is checked
+own-fault-drc:
+	python3 scripts/plant_fault.py drc-shape $(CHECK_GDS_hpr_slice) $(FAULT_DIR)/drc/hpr_slice.gds --at 100 30 --layer 70/0 --size 0.02
+	@$(call check_fails,own-drc-hpr_slice,CHECK_GDS_hpr_slice=$(FAULT_DIR)/drc/hpr_slice.gds DRC_REGION="99 29 101 31",failed: [0-9]* markers of M7.W.1,$(FAULT_DIR)/drc.log,drc)

@@ -42,15 +42,37 @@ def drop_line(text, line):
     return text[:match.start()] + text[match.end():], f"the first '{line}' is gone"
 
 
+def drc_shape(source, copy, at, layer, size):
+    # a square of the given side on a layer, in the top cell of a copy of a GDS
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(source)
+    number, datatype = (int(word) for word in layer.split("/"))
+    x, y = at
+    layout.top_cell().shapes(layout.layer(number, datatype)).insert(db.DBox(x, y, x + size, y + size))
+    Path(copy).parent.mkdir(parents=True, exist_ok=True)
+    layout.write(copy)
+    return f"a {size * 1000:.0f} nm square on layer {layer} at ({x}, {y}) um"
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Writes a copy of a file with one planted fault, to see an own check fail.")
-    parser.add_argument("fault", choices=["cut-chain", "drop-net", "drop-line"])
+    parser.add_argument("fault", choices=["cut-chain", "drop-net", "drop-line", "drc-shape"])
     parser.add_argument("source")
     parser.add_argument("copy")
     parser.add_argument("--net", help="for drop-net; default the first net that a gate drives")
     parser.add_argument("--line", help="for drop-line")
+    parser.add_argument("--at", type=float, nargs=2, help="for drc-shape: the square's lower left corner in um")
+    parser.add_argument("--layer", default="70/0", help="for drc-shape: GDS layer/datatype")
+    parser.add_argument("--size", type=float, default=0.02, help="for drc-shape: the square's side in um")
     args = parser.parse_args(argv)
     try:
+        if args.fault == "drc-shape":
+            if not args.at:
+                raise Failure("drc-shape needs --at")
+            what = drc_shape(args.source, args.copy, args.at, args.layer, args.size)
+            print(f"fault: {args.copy}: {what}")
+            return 0
         text = Path(args.source).read_text()
         if args.fault == "cut-chain":
             text, what = cut_chain(text)
