@@ -3,8 +3,12 @@
 Sign-off's DRC of a large die checks a draw of its 10 um windows, and
 --seed draws others. Each folder given holds one draw's window*.gds cuts.
 A cut holds every shape near its window whole, so a window is placed by the
-centre of its cut's M2 shapes (GDS layer 21 in the kit's map), and two cuts
+centre of its cut's V1 shapes (GDS layer 21 in the kit's map), and two cuts
 whose centres lie within 4 um of each other are taken as the same window.
+A cut with no V1 (over a macro) can't be placed this way and stops the
+count. Earlier versions placed such a cut by the shapes of its first layer
+instead, and read V1 as M2, so the draw counts that they printed (runs/,
+record DRC draws on the final layouts) are approximate.
 Prints each draw's windows and the union so far, against the die's count
 of windows (the die's width and height over 10 um, rounded up).
 
@@ -16,7 +20,7 @@ import sys
 
 import klayout.db as db
 
-M2 = (21, 0)
+V1 = (21, 0)
 SAME_UM = 4.0
 
 
@@ -28,9 +32,12 @@ def centres(folder):
     for name in files:
         layout = db.Layout()
         layout.read(name)
-        shapes = db.Region(layout.top_cell().begin_shapes_rec(layout.find_layer(*M2)))
+        layer = layout.find_layer(*V1)
+        if layer is None:
+            raise SystemExit(f"{name}: no V1 layer to place the window by")
+        shapes = db.Region(layout.top_cell().begin_shapes_rec(layer))
         if shapes.is_empty():
-            raise SystemExit(f"{name}: no M2 shapes to place the window by")
+            raise SystemExit(f"{name}: no V1 shapes to place the window by")
         centre = shapes.bbox().to_dtype(layout.dbu).center()
         found.append((centre.x, centre.y))
     return found
