@@ -20,6 +20,10 @@ the tile and its border whole, and the deck runs flat on the cut in a
 session of its own. A marker counts in the tile that holds the centre of
 its box, so that the border's cut edges add nothing and no marker counts
 twice. --region keeps only the tiles that touch a box (for a planted fault).
+The latch-up rule reaches 30 um, past the border: a tile where it marks is
+checked again with the layers that it reads cut 12 um wide, then 31 um if
+it still marks, and the rule's count is the last cut's. A finished tile of an earlier run on the same GDS,
+deck and tiling is taken as it is (--resume).
 
 A macro that has no layout in the GDS (an empty cell) is a black box: its
 footprint comes from the SIZE in its LEF (--lef), and a marker whose box
@@ -47,6 +51,17 @@ import time
 
 SETTINGS = ("tiles", "tile_borders", "deep", "threads", "verbose")
 TILE_TIMEOUT_S = 3600
+
+# The deck's one rule that reaches beyond the border: latch-up grows each
+# device's active by 30 um and looks for a tap inside. A cut smaller than
+# that can only mark more, never less, since a tap outside it is missed. A
+# tile where the rule marks is checked again with the layers that the rule
+# reads (n-well, gate, active and both selects) cut wider, first 12 um
+# (past the 25 um pitch of the taps in a row), then 31 um (past the rule's
+# reach) if it still marks, and the rule's count is the last cut's.
+WIDE_RULE = "ACTIVE.LUP.1"
+WIDE_BORDERS_UM = (12.0, 31.0)
+WIDE_LAYERS = ((1, 0), (7, 0), (11, 0), (12, 0), (13, 0))
 
 
 def flat_deck(source, target):
@@ -184,14 +199,16 @@ def _load(gds):
     _top = _layout.top_cell()
 
 
-def cut(path, box):
-    """Writes the flat cut of every shape that touches box (in um) whole."""
+def cut(path, box, wide=None):
+    """Writes the flat cut of every shape that touches box (in um) whole; the
+    latch-up rule's layers from the box wide instead, if given."""
     import klayout.db as db
     out = db.Layout()
     out.dbu = _layout.dbu
     cell = out.create_cell(_top.name)
-    search = db.DBox(*box)
     for index in _layout.layer_indexes():
+        info = _layout.get_info(index)
+        search = db.DBox(*(wide if wide and (info.layer, info.datatype) in WIDE_LAYERS else box))
         shapes = db.Region(_top.begin_shapes_rec_touching(index, search))
         if not shapes.is_empty():
             cell.shapes(out.layer(_layout.get_info(index))).insert(shapes)
@@ -237,42 +254,71 @@ def count_markers(report, tile, last_column, last_row, footprints=()):
     return counts, examples, boxed, None
 
 
-def run_tile(args):
-    tile, deck, out, border, last_column, last_row, footprints = args
-    column, row, x0, y0, x1, y1 = tile
-    name = f"tile_{column:02d}_{row:02d}"
-    summary = {"tile": name, "box": [x0, y0, x1, y1]}
+def check_cut(name, out, deck, box, wide, tile, last_column, last_row, footprints):
+    """(counts, examples, boxed, error) of the deck on one cut."""
     gds = os.path.join(out, name + ".gds")
     report = os.path.join(out, name + ".lyrdb")
     log = os.path.join(out, name + ".log")
-    start = time.monotonic()
     try:
-        cut(gds, (x0 - border, y0 - border, x1 + border, y1 + border))
+        cut(gds, box, wide)
         with open(log, "w") as file:
             status = subprocess.run(["klayout", "-b", "-r", deck, "-rd", f"in_gds={gds}", "-rd", f"report_file={report}"],
                                     stdout=file, stderr=subprocess.STDOUT, timeout=TILE_TIMEOUT_S).returncode
         if status != 0:
-            summary["error"] = f"the deck's session ended with status {status}, see {log}"
-            return summary
+            return None, None, None, f"the deck's session ended with status {status}, see {log}"
         if not os.path.isfile(report):
-            summary["error"] = f"the deck's session wrote no report, see {log}"
-            return summary
-        counts, examples, boxed, error = count_markers(report, tile, last_column == column, last_row == row, footprints)
-        if error:
-            summary["error"] = error
-            return summary
-        summary["counts"] = counts
-        summary["examples"] = examples
-        summary["boxed"] = boxed
+            return None, None, None, f"the deck's session wrote no report, see {log}"
+        return count_markers(report, tile, last_column, last_row, footprints)
     except subprocess.TimeoutExpired:
-        summary["error"] = f"the deck's session timed out after {TILE_TIMEOUT_S} s"
-    except Exception as error:  # a tile that can't be judged fails
-        summary["error"] = f"{error!r}"
+        return None, None, None, f"the deck's session timed out after {TILE_TIMEOUT_S} s"
     finally:
         if os.path.exists(gds):
             os.remove(gds)
-        summary["seconds"] = round(time.monotonic() - start, 1)
+
+
+def run_tile(args):
+    tile, deck, out, border, last_column, last_row, footprints, stamp = args
+    column, row, x0, y0, x1, y1 = tile
+    name = f"tile_{column:02d}_{row:02d}"
+    summary = {"tile": name, "box": [x0, y0, x1, y1], "stamp": stamp}
+    start = time.monotonic()
+    flags = (last_column == column, last_row == row)
+    try:
+        counts, examples, boxed, error = check_cut(name, out, deck, (x0 - border, y0 - border, x1 + border, y1 + border),
+                                                   None, tile, *flags, footprints)
+        for reach in WIDE_BORDERS_UM:
+            if error or not counts.get(WIDE_RULE):
+                break
+            wide = (x0 - reach, y0 - reach, x1 + reach, y1 + reach)
+            more, more_examples, _, error = check_cut(f"{name}_wide{reach:.0f}", out, deck,
+                                                      (x0 - border, y0 - border, x1 + border, y1 + border),
+                                                      wide, tile, *flags, footprints)
+            if not error:
+                summary.setdefault("narrower", {})[f"{reach:.0f}"] = counts.pop(WIDE_RULE)
+                examples.pop(WIDE_RULE, None)
+                if more.get(WIDE_RULE):
+                    counts[WIDE_RULE] = more[WIDE_RULE]
+                    examples[WIDE_RULE] = more_examples[WIDE_RULE]
+        if error:
+            summary["error"] = error
+        else:
+            summary.update({"counts": counts, "examples": examples, "boxed": boxed})
+    except Exception as error:  # a tile that can't be judged fails
+        summary["error"] = f"{error!r}"
+    summary["seconds"] = round(time.monotonic() - start, 1)
     return summary
+
+
+def stamp_of(gds, deck, options):
+    """What a finished tile must share with this run to be taken as it is."""
+    import hashlib
+    digest = hashlib.sha256()
+    for path in (gds, deck):
+        with open(path, "rb") as file:
+            for block in iter(lambda: file.read(1 << 20), b""):
+                digest.update(block)
+    digest.update(f"{options.tile} {options.border} {WIDE_RULE} {WIDE_BORDERS_UM}".encode())
+    return digest.hexdigest()
 
 
 def black_boxes(layout, sizes):
@@ -318,17 +364,36 @@ def run(options):
           f"{len(found)} tiles of {options.tile} um with {options.border} um borders, {options.jobs} at a time, "
           f"{len(footprints)} black boxes", flush=True)
     start = time.monotonic()
-    summaries = []
+    stamp = stamp_of(options.gds, deck, options)
+    done = {}
+    for tile in found:
+        path = os.path.join(options.out, f"tile_{tile[0]:02d}_{tile[1]:02d}.json")
+        if options.resume and os.path.isfile(path):
+            with open(path) as file:
+                summary = json.load(file)
+            if summary.get("stamp") == stamp and not summary.get("error"):
+                done[tile] = summary
+        elif os.path.isfile(path):
+            os.remove(path)
+    if done:
+        print(f"drc tiles: {len(done)} tiles taken from an earlier run on the same GDS, deck and tiling", flush=True)
     jobs = [(tile, deck, options.out, options.border, last_column, last_row,
-             [f for f in footprints if touches((tile[2] - options.border, tile[3] - options.border,
-                                                   tile[4] + options.border, tile[5] + options.border), [f])])
-            for tile in found]
+              [f for f in footprints if touches((tile[2] - options.border, tile[3] - options.border,
+                                                   tile[4] + options.border, tile[5] + options.border), [f])], stamp)
+            for tile in found if tile not in done]
     with concurrent.futures.ProcessPoolExecutor(options.jobs, initializer=_load, initargs=(options.gds,)) as pool:
         for summary in pool.map(run_tile, jobs):
-            summaries.append(summary)
             with open(os.path.join(options.out, summary["tile"] + ".json"), "w") as file:
                 json.dump(summary, file)
+    summaries = []
+    for tile in found:
+        with open(os.path.join(options.out, f"tile_{tile[0]:02d}_{tile[1]:02d}.json")) as file:
+            summaries.append(json.load(file))
     passed, lines = judge(summaries, stock)
+    for reach in WIDE_BORDERS_UM:
+        again = [summary["tile"] for summary in summaries if f"{reach:.0f}" in summary.get("narrower", {})]
+        lines.insert(0, f"{len(again)} tiles checked again for {WIDE_RULE} with its layers cut {reach:.0f} um wide"
+                     + (f": {', '.join(again)}" if again else ""))
     with open(os.path.join(options.out, "summary.json"), "w") as file:
         json.dump({"gds": options.gds, "top": top_name, "die": die, "tile_um": options.tile, "border_um": options.border,
                    "tiles": len(found), "region": options.region, "passed": passed, "lines": lines}, file, indent=1)
@@ -360,7 +425,22 @@ def rejudge(options):
         if not os.path.isfile(report):
             summary["error"] = f"no report {report}"
         else:
-            counts, examples, boxed, error = count_markers(report, tile, last_column == tile[0], last_row == tile[1], footprints)
+            flags = (last_column == tile[0], last_row == tile[1])
+            counts, examples, boxed, error = count_markers(report, tile, *flags, footprints)
+            for reach in WIDE_BORDERS_UM:
+                if error or not counts.get(WIDE_RULE):
+                    break
+                wide = os.path.join(options.out, f"{name}_wide{reach:.0f}.lyrdb")
+                if not os.path.isfile(wide):
+                    error = f"{WIDE_RULE} marks the tile and its {reach:.0f} um cut has no report {wide}"
+                    break
+                more, more_examples, _, error = count_markers(wide, tile, *flags, footprints)
+                if not error:
+                    counts.pop(WIDE_RULE)
+                    examples.pop(WIDE_RULE, None)
+                    if more.get(WIDE_RULE):
+                        counts[WIDE_RULE] = more[WIDE_RULE]
+                        examples[WIDE_RULE] = more_examples[WIDE_RULE]
             summary.update({"counts": counts, "examples": examples, "boxed": boxed})
             if error:
                 summary["error"] = error
@@ -386,6 +466,7 @@ def main(argv):
     command.add_argument("--jobs", type=int, default=12)
     command.add_argument("--region", type=float, nargs=4)
     command.add_argument("--lef", action="append", default=[])
+    command.add_argument("--resume", action="store_true")
     again = sub.add_parser("judge")
     again.add_argument("out")
     again.add_argument("--stock", required=True)
