@@ -333,6 +333,16 @@ figure on a path through them is an estimate. The MANIFEST names the commit of
 the checkout that gathered the files. The commit of each layout is the one
 that the table of runs gives for its run.
 
+The GDS holds no layout for the SRAMs (``fakeram_256x128``) and register
+files (``fakeregfile_128x64``): their cells are empty, and chip integration
+places the real macros' layouts there. DRC at the block level judges
+nothing that touches them. Chip-level DRC with the real layouts has to
+clear their edges, in particular M4 at each SRAM's output pins: the top's
+wires end on those pins 37 nm from the pads of the grid's VSS vias over the
+SRAM, which land on the SRAM's own VSS pins, 24 nm from the output pins in
+the SRAM's LEF, against a 40 nm rule in the kit's deck (Runs, record DRC
+over every tile of the die).
+
 ``make handoff-links`` checks that the top's link paths read on the slice's
 views agree with flat timing across the hierarchy. It runs flat timing on
 the flow's netlists and parasitics at SS and FF, and compares the worst
@@ -403,11 +413,14 @@ open.
 ================================  ==========================================================  ===========
 item                              figure                                                      run
 ================================  ==========================================================  ===========
-DRC coverage                      ten draws of the deck covered at least 221 of the           runs 48, 59, 60
-                                  slice's 342 windows; fifteen on run 60 at least 1,207 of
-                                  the top's 1,911, and 1,273 with four on run 59, whose
-                                  layout differs in the Vt of three cells; all clean
-                                  beyond the stock rules; the rest is not checked
+DRC coverage                      sign-off's weighted draws reach about 221 of the slice's    runs 48, 60,
+                                  342 windows and two thirds of the top's 1,911 (a            ECO rounds
+                                  ``tool:`` row for each level); the project's check runs
+                                  the flow's deck on every 20 um tile of both levels and
+                                  both ECO rounds and finds nothing beyond the stock
+                                  rules; markers at the SRAMs' and register files' edges,
+                                  which have no layout in the GDS, are not judged and
+                                  belong to chip-level DRC with the real macros
 flat timing across the hierarchy  passes on sign-off's netlists and parasitics (+1.3 ps       runs 48, 60
                                   setup at SS) since it reads the ports as sign-off does;
                                   read with the router's own conventions (ports from a
