@@ -342,6 +342,9 @@ def black_boxes(layout, sizes):
 
 def run(options):
     import klayout.db as db
+    # the deck resolves a relative path from its own folder, so every path is made absolute
+    options.out = os.path.abspath(options.out)
+    options.gds = os.path.abspath(options.gds)
     os.makedirs(options.out, exist_ok=True)
     deck = os.path.join(options.out, "deck.drc")
     flat_deck(options.deck, deck)
