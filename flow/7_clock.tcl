@@ -145,7 +145,20 @@ hook clock
 set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {[hold_repaired clock]} {
+    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+} else {
+    repair_timing -setup -setup_margin $setup_margin
+    # the ports' paths still have their hold repaired here, where the repair
+    # weighs it against their setup: in a trial that repaired hold on the
+    # routed slice alone, a table link input took four hold buffers, 63 ps
+    # more at SS than on the slice of run 48, and the setup that its view
+    # asks of the top rose by 40 ps
+    set registers [list -from [all_registers -clock_pins] -to [all_registers -data_pins]]
+    set_false_path -hold {*}$registers
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    unset_path_exceptions -hold {*}$registers
+}
 detailed_placement
 check_placement -verbose
 

@@ -42,7 +42,11 @@ if {$route_repair} {
     # repaired on their real wires like any other net
     unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_design
-    repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $route_hold_margin
+    if {[hold_repaired route]} {
+        repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $route_hold_margin
+    } else {
+        repair_timing -setup -setup_margin $route_setup_margin
+    }
     detailed_placement
     global_route -end_incremental -congestion_report_file $out/reports/8_route_congestion.rpt
     estimate_parasitics -global_routing

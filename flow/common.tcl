@@ -74,6 +74,15 @@ proc settings {} {
     hook settings
 }
 
+# the stages that repair hold: after the tree (clock), on global routes
+# (route) and on the routed design (repair, always). a level may leave the
+# first two out (hold_stages), where their estimates buffer paths that the
+# routed design does not need
+proc hold_repaired {stage} {
+    global hold_stages
+    expr {![info exists hold_stages] || $stage in $hold_stages}
+}
+
 # a macro's corner on the grid where sites and M1 to M5 tracks repeat
 proc on_grid {x y} {
     list [expr {round($x / 0.432) * 0.432}] [expr {round($y / 2.16) * 2.16}]

@@ -8,8 +8,27 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# a link between registers under different clock gates has the derate of
+# both clock branches below the root in its hold check, and took hold
+# buffers where a link under one gate took none: on the routed slice of
+# run 48, 9,813 of the 17,422 links crossed gates and carried 7,276 of the
+# 7,473 hold buffers on scan links. where scan_domains is set, each band
+# therefore runs out and back through the registers of one gate (or of the
+# ungated clock) after another, so that a chain crosses gates only between
+# these runs.
+proc clock_domain {unit} {
+    [[[lindex $unit 0] findITerm CLK] getNet] getName
+}
+
+proc out_and_back {entries} {
+    set middle [expr {([llength $entries] - 1) / 2}]
+    set out [lsort -integer -index 1 [lrange $entries 0 $middle]]
+    set back [lsort -integer -decreasing -index 1 [lrange $entries [expr {$middle + 1}] end]]
+    concat {*}[lmap entry [concat $out $back] { lindex $entry 2 }]
+}
+
 proc chains {units count} {
-    global scan_side
+    global scan_side scan_domains
     set die [[ord::get_db_block] getDieArea]
     set keyed {}
     foreach unit $units {
@@ -26,10 +45,20 @@ proc chains {units count} {
     for {set c 0} {$c < $count} {incr c} {
         set first [expr {$c * [llength $keyed] / $count}]
         set last [expr {($c + 1) * [llength $keyed] / $count - 1}]
-        set middle [expr {($first + $last) / 2}]
-        set out [lsort -integer -index 1 [lrange $keyed $first $middle]]
-        set back [lsort -integer -decreasing -index 1 [lrange $keyed [expr {$middle + 1}] $last]]
-        lappend runs [concat {*}[lmap entry [concat $out $back] { lindex $entry 2 }]]
+        set band [lrange $keyed $first $last]
+        if {![info exists scan_domains] || !$scan_domains} {
+            lappend runs [out_and_back $band]
+            continue
+        }
+        set domains [dict create]
+        foreach entry $band {
+            dict lappend domains [clock_domain [lindex $entry 2]] $entry
+        }
+        set run {}
+        foreach domain [lsort [dict keys $domains]] {
+            lappend run {*}[out_and_back [dict get $domains $domain]]
+        }
+        lappend runs $run
     }
     return $runs
 }

@@ -16,3 +16,12 @@ set signal_layers {}
 # the flow sizes the link outputs' drivers for a 50 ps edge, under the
 # constraints' limit of 90
 set link_slew 50
+# each scan chain runs through one clock gate's registers after another
+set scan_domains 1
+# hold is repaired on the routed design alone. on the slice of run 48 the
+# repairs after the tree and on global routes put in 5,119 and 2,997 hold
+# buffers and the routed repair 1,898 more, each on the paths that its own
+# estimate read short; on a trial build with the chains by gate, paths into
+# registers that the earlier repairs had buffered read 17 to 35 ps of hold on
+# the routed wires, against the 10 ps that the repairs aim at
+set hold_stages {repair}
