@@ -95,7 +95,15 @@ set_output_delay {*}$core -min 0 $buffer_out
 set top_in [get_ports {lookup_* learn_* table_* mgmt_rd_* mgmt_drain_*} -filter "direction == input"]
 set top_out [get_ports {lookup_* learn_* table_* mgmt_rd_* mgmt_drain_*} -filter "direction == output"]
 set_input_delay {*}$core -max [expr {0.40 * $core_period}] $top_in
-set_input_delay {*}$core -min 0 $top_in
+# the top drives each of these inputs from a register through its own
+# buffers: on the top of run 60, with sign-off's parasitics at FF, every
+# such input of the four slices kept at least 31.4 ps of hold at the top
+# (table_wr_data into slice 0; lookup 34.0, management 51.2, learn 77.9 ps).
+# the slice counts 3% of the period (20.8 ps) of that as the least input
+# delay. with none, the slice padded a table input with four hold buffers
+# and the setup that its view asks of the top rose by 40 ps
+set top_min [expr {0.03 * $core_period}]
+set_input_delay {*}$core -min $top_min $top_in
 set_output_delay {*}$core -max [expr {0.60 * $core_period}] $top_out
 set_output_delay {*}$core -min 0 $top_out
 

@@ -49,6 +49,9 @@ set_input_delay {*}$core -min 0 $link_in
 # this mode too, so these inputs keep the credit of functional mode
 set link_min 34.7
 set_input_delay {*}$core -min $link_min [get_ports {port_* buf_*} -filter "direction == input"]
+# and the links from the top's registers keep theirs (20.8 ps)
+set top_min 20.8
+set_input_delay {*}$core -min $top_min [get_ports {lookup_* learn_* table_* mgmt_rd_* mgmt_drain_*} -filter "direction == input"]
 set_output_delay {*}$core -max [expr {0.40 * $shift_period}] $link_out
 set_output_delay {*}$core -min 0 $link_out
 

@@ -18,7 +18,8 @@ sdc = ["constraints/hpr_slice.shift.sdc"]
 # crossing 110 ps (the ready inputs 90 ps) and each link output 120 ps; the links to
 # the top split the period between launch and capture. the top puts at least 5% of the
 # period ahead of every port and buffer link input at FF (its port buffer and wire, or hold
-# buffers on a link to its own row), so the slice's hold counts from there.
+# buffers on a link to its own row), and 3% ahead of every link from its registers (their
+# clock to output and buffers), so the slice's hold counts from there.
 [[timing.port]]
 name = ["port_*"]
 modes = ["func"]
@@ -34,7 +35,7 @@ output_pct = [0, 67.2]
 [[timing.port]]
 name = ["lookup_*", "learn_*", "table_*", "mgmt_rd_*", "mgmt_drain_*"]
 modes = ["func"]
-input_pct = [0, 40]
+input_pct = [3, 40]
 output_pct = [0, 60]
 
 # in shift mode the port and buffer links keep the top's least delay ahead of them (35 ps)
@@ -42,6 +43,14 @@ output_pct = [0, 60]
 name = ["port_*", "buf_*"]
 modes = ["shift"]
 input_pct = [0.35, 40]
+output_pct = [0, 40]
+
+# the links from the top's registers keep the least delay that the top puts ahead of
+# them (20.8 ps, 3% of the functional period) in shift mode too
+[[timing.port]]
+name = ["lookup_*", "learn_*", "table_*", "mgmt_rd_*", "mgmt_drain_*"]
+modes = ["shift"]
+input_pct = [0.208, 40]
 output_pct = [0, 40]
 
 # scan ports keep the tester's 40% in every mode, and in shift mode so does every other port
