@@ -1,4 +1,5 @@
 set ::clock_tree_built 1
+set built_views 1
 source flow/common.tcl
 source flow/$level/route.tcl
 load_stage 8_repair

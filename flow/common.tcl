@@ -6,6 +6,23 @@ set_thread_count $::env(THREADS)
 
 source flow/$level/setup.tcl
 
+# a block's timing views: those of its build, or where the level is placed
+# and routed on views of its own (block_views, a folder for each block),
+# those; the routed repair and the final stage (built_views) and the
+# sessions that write the level's own views (BUILT_VIEWS) read the blocks as
+# built
+proc block_view {block name} {
+    global block_views built_views
+    if {[info exists block_views] && [dict exists $block_views $block] && ![info exists built_views] && ![info exists ::env(BUILT_VIEWS)]} {
+        set file [dict get $block_views $block]/$name
+        if {![file exists $file]} {
+            set file $file.gz
+        }
+        return $file
+    }
+    return $::env(BUILD_DIR)/$block/$name
+}
+
 # corners
 # the cells come first, since the first library sets the units (ps, fF)
 set corners {slow fast}
@@ -26,7 +43,7 @@ foreach corner $corners {
         read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
     }
     foreach block $blocks {
-        read_liberty -corner $corner $::env(BUILD_DIR)/$block/${block}_$corner.lib
+        read_liberty -corner $corner [block_view $block ${block}_$corner.lib]
     }
 }
 

@@ -36,7 +36,7 @@ $(BUILD_DIR)/%/final_equivalence.log: $(BUILD_DIR)/%/final.v $(BUILD_DIR)/%/synt
 	cp $(@D)/logs/final_equivalence.log $@
 
 # layout stages, each from the database of the one before
-LAYOUT_FILES = flow/common.tcl flow/$$*/setup.tcl constraints/$$*.func.sdc $(LAYOUT_HOOKS)
+LAYOUT_FILES = flow/common.tcl flow/$$*/setup.tcl constraints/$$*.func.sdc $(LAYOUT_HOOKS) $$(wildcard flow/$$*/slice_views/*)
 
 $(BUILD_DIR)/%/1_floorplan.odb: $(BUILD_DIR)/%/synth.v flow/1_floorplan.tcl flow/%/floorplan.tcl $$(wildcard flow/$$*/grid.tcl) $(LAYOUT_FILES)
 	LEVEL=$* $(LAYOUT) -log $(@D)/logs/1_floorplan.log flow/1_floorplan.tcl
@@ -99,7 +99,7 @@ level_views = $(BUILD_DIR)/$(1)/$(1).lef $(BUILD_DIR)/$(1)/$(1)_clock.txt $(fore
 define views_rule
 $(call level_views,$(1)) &: $(BUILD_DIR)/$(1)/final.odb flow/views.tcl flow/common.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc
 	for corner in $(VIEW_CORNERS); do \
-		LEVEL=$(1) CORNERS=$$$$corner $(LAYOUT) -log $(BUILD_DIR)/$(1)/logs/views_$$$$corner.log flow/views.tcl || exit 1; \
+		LEVEL=$(1) CORNERS=$$$$corner BUILT_VIEWS=1 $(LAYOUT) -log $(BUILD_DIR)/$(1)/logs/views_$$$$corner.log flow/views.tcl || exit 1; \
 	done
 endef
 $(foreach level,hpr_slice hpr_top,$(eval $(call views_rule,$(level))))

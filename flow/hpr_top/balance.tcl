@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set file [open $::env(BUILD_DIR)/hpr_slice/hpr_slice_clock.txt]
+set file [open [block_view hpr_slice hpr_slice_clock.txt]]
 set inside [string trim [read $file]]
 close $file
 

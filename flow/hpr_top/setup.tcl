@@ -2,6 +2,12 @@ set top hpr_top
 set sdc constraints/hpr_top.func.sdc
 set macros {fakeram_256x128}
 set blocks {hpr_slice}
+# the top is placed and routed on the slice's timing views of run 48
+# (slice_views), on which its layout was closed, so that a change inside the
+# slice that keeps its pins does not move the top's placement, tree and
+# routes; its routed repair and final stage, sign-off, flat timing, the top's
+# own views, the hand-off and the ECO read the slice as built
+set block_views {hpr_slice flow/hpr_top/slice_views}
 set top_layer M7
 set scan_chains 4
 set first_scan_chain 32
