@@ -131,6 +131,46 @@ proc spread_links {sets} {
 }
 spread_links {port_* 0 buf_* 1}
 
+# frozen pins
+# the top is placed and routed on the slice's abstract of run 48, so every
+# signal pin then stands where that abstract has it (pins.txt, made from it
+# by scripts/frozen_pins.py). pin placement follows the netlist, which
+# follows the constraints through synthesis: a slice synthesized on other
+# port budgets put learn_valid 10.8 um lower on its east edge, and the top's
+# routes no longer reached it
+set block [ord::get_db_block]
+set shapes 0
+set file [open flow/hpr_slice/pins.txt]
+set lines [split [read $file] \n]
+close $file
+set frozen [dict create]
+foreach line $lines {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign $line name layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "frozen pins: the netlist has no port $name"
+    }
+    if {![dict exists $frozen $name]} {
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        dict set frozen $name 1
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus PLACED
+    incr shapes
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {SIGNAL CLOCK} && ![dict exists $frozen [$bterm getName]]} {
+        error "frozen pins: no shape for port [$bterm getName]"
+    }
+}
+puts "frozen pins: $shapes shapes of [dict size $frozen] ports"
+
 # taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x 1.0 -halo_width_y 1.0
