@@ -64,15 +64,6 @@ set core [at_mean_arrival core_clk]
 set crossing_in 110
 set crossing_out 120
 set crossing_ready 90
-# the valid inputs of the port and buffer links enable as many registers as
-# the ready inputs, and their crossings are as long: on the top laid out on
-# run 48's views and repaired on this slice's, sign-off read the crossing of
-# buf1_rx_valid into slice 1 at 95.5 ps with 289 ps of slew at the pin (44
-# fF of coupling on neighbours along its whole length), where the slice's
-# path from the pin had kept 36.4 ps of the 110 ps share, and setup missed
-# by 13.6 ps. the valid inputs leave the top 160 ps, so that the slice
-# shortens that path
-set crossing_valid 160
 
 # the least delay that the top puts ahead of a link input at FF: its port
 # buffer and wire, at least 80 ps over a crossing, and on a link to its own
@@ -84,7 +75,6 @@ set port_in [get_ports {port_rx_* port_tx_*} -filter "direction == input"]
 set port_out [get_ports {port_rx_* port_tx_*} -filter "direction == output"]
 set_input_delay {*}$core -max [expr {0.40 * $core_period + $crossing_in}] $port_in
 set_input_delay {*}$core -max [expr {0.40 * $core_period + $crossing_ready}] [get_ports port_tx_ready]
-set_input_delay {*}$core -max [expr {0.40 * $core_period + $crossing_valid}] [get_ports port_rx_valid]
 set_input_delay {*}$core -min $link_min $port_in
 set_output_delay {*}$core -max [expr {0.40 * $core_period + $crossing_out}] $port_out
 set_output_delay {*}$core -min 0 $port_out
@@ -93,7 +83,6 @@ set buffer_in [get_ports {buf_rx_* buf_tx_*} -filter "direction == input"]
 set buffer_out [get_ports {buf_rx_* buf_tx_*} -filter "direction == output"]
 set_input_delay {*}$core -max [expr {0.50 * $core_period + $crossing_in}] $buffer_in
 set_input_delay {*}$core -max [expr {0.50 * $core_period + $crossing_ready}] [get_ports buf_tx_ready]
-set_input_delay {*}$core -max [expr {0.50 * $core_period + $crossing_valid}] [get_ports buf_rx_valid]
 set_input_delay {*}$core -min $link_min $buffer_in
 set_output_delay {*}$core -max [expr {0.50 * $core_period + $crossing_out}] $buffer_out
 set_output_delay {*}$core -min 0 $buffer_out
