@@ -143,7 +143,7 @@ hook clock
 # constraints again, now against the built tree, so that port delays count
 # from the registers' mean arrival
 set ::clock_tree_built 1
-read_sdc $sdc
+read_constraints
 estimate_parasitics -placement
 if {[hold_repaired clock]} {
     repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

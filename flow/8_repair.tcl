@@ -13,11 +13,12 @@ source flow/$level/route.tcl
 file delete $out/reports/8_repair_drc.rpt
 if {[info exists repair_link_slew]} {
     set link_slew $repair_link_slew
-    read_sdc $sdc
+    read_constraints
 }
 if {[info exists repair_scan_trees] && $repair_scan_trees} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
 }
+swap_cells $repair_swaps
 hook repair
 if {![file exists $out/reports/8_repair_drc.rpt]} {
     file copy $out/reports/8_route_drc.rpt $out/reports/8_repair_drc.rpt

@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 set built_views 1
+set final_stage 1
 source flow/common.tcl
 source flow/$level/route.tcl
 load_stage 8_repair
@@ -13,25 +14,9 @@ if {$rail_end_cap > 0} {
     detailed_route -output_drc $out/reports/9_final_route_drc.rpt -verbose 1
 }
 
-# cells swapped to another Vt of the same footprint and pins, so that no
-# wire moves: a clock branch made later than the tree built it, or a little
-# hold on a port
-foreach {name master} $final_swaps {
-    set inst [[ord::get_db_block] findInst $name]
-    set cell [[ord::get_db] findMaster $master]
-    if {$inst eq "NULL" || $cell eq "NULL"} {
-        error "final swap: no instance $name or no cell $master"
-    }
-    if {[[$inst getMaster] getWidth] != [$cell getWidth]} {
-        error "final swap: $master is not as wide as [[$inst getMaster] getName]"
-    }
-    puts "final swap: $name from [[$inst getMaster] getName] to $master"
-    # the clock trunk's buffers are held against repair, and keep that hold
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $inst swapMaster $cell
-    $inst setDoNotTouch $kept
-}
+# cells swapped to another Vt of the same footprint and pins after the
+# routed repair (final_swaps), so that no wire moves: a little hold on a port
+swap_cells $final_swaps
 
 # final database
 # written before extraction, which drops the router's patches

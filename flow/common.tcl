@@ -78,9 +78,34 @@ proc save_stage {name} {
     write_def $out/$name.def
 }
 
+# the constraints, with the level's own link targets (input_targets: port
+# patterns and the ps by which the layout's repairs raise the late input
+# delay of each input that they match, a later pattern over an earlier one,
+# so that the repairs shorten those paths); the final stage, sign-off and the
+# views read the constraints as they are
+source flow/output_delays.tcl
+proc read_constraints {} {
+    global sdc input_targets out final_stage
+    read_sdc $sdc
+    if {![info exists input_targets] || ![llength $input_targets] || [info exists final_stage]} {
+        return
+    }
+    set targets [dict create]
+    foreach {pattern extra} $input_targets {
+        set ports [get_ports -quiet $pattern -filter "direction == input"]
+        if {![llength $ports]} {
+            error "link target $pattern matches no input"
+        }
+        foreach port $ports {
+            dict set targets [get_full_name $port] $extra
+        }
+    }
+    raise_input_delays $out/reports/input_targets.sdc $targets
+}
+
 proc settings {} {
     global sdc platform signal_layers
-    read_sdc $sdc
+    read_constraints
     source $platform/setRC.tcl
     if {[llength $signal_layers]} {
         set_wire_rc -signal -layers $signal_layers
@@ -98,6 +123,29 @@ proc settings {} {
 proc hold_repaired {stage} {
     global hold_stages
     expr {![info exists hold_stages] || $stage in $hold_stages}
+}
+
+# cells swapped to another Vt of the same footprint and pins, so that no wire
+# moves: a clock branch made later than the tree built it, or a little hold
+# on a port. the routed repair makes a level's repair_swaps first and times
+# the design with them; the final stage makes its final_swaps
+proc swap_cells {swaps} {
+    foreach {name master} $swaps {
+        set inst [[ord::get_db_block] findInst $name]
+        set cell [[ord::get_db] findMaster $master]
+        if {$inst eq "NULL" || $cell eq "NULL"} {
+            error "swap: no instance $name or no cell $master"
+        }
+        if {[[$inst getMaster] getWidth] != [$cell getWidth]} {
+            error "swap: $master is not as wide as [[$inst getMaster] getName]"
+        }
+        puts "swap: $name from [[$inst getMaster] getName] to $master"
+        # the clock trunk's buffers are held against repair, and keep that hold
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $cell
+        $inst setDoNotTouch $kept
+    }
 }
 
 # a macro's corner on the grid where sites and M1 to M5 tracks repeat

@@ -25,5 +25,14 @@ set repair_link_slew 90
 # no end-caps: the slice's M2 rails cap every rail via
 set rail_end_cap 0
 
+# cells swapped to another Vt of the same footprint before the routed repair
+set repair_swaps {}
+
 # cells swapped after routing to another Vt of the same footprint
-set final_swaps {}
+# input484 drives the skid register of buf_rx_data[74], whose hold sign-off
+# read 0.3 ps short at SS in both modes, where the flow read +18.6 ps: the
+# two count the input's least delay from different registers near the mean
+# arrival (sign-off's at 210.6 ps, early). in LVT it adds about 3 ps there
+set final_swaps {
+    input484 BUFx2_ASAP7_75t_L
+}

@@ -25,3 +25,17 @@ set scan_domains 1
 # registers that the earlier repairs had buffered read 17 to 35 ps of hold on
 # the routed wires, against the 10 ps that the repairs aim at
 set hold_stages {repair}
+# link targets: the top reads its crossings slower than the slice's 110 ps
+# share. on the top placed and routed on run 48's views and repaired on this
+# slice's, sign-off read the port buffer and crossing of buf1_rx_valid into
+# slice 1 at 117 ps with 289 ps of slew at the pin (44 fF of coupling to
+# neighbours along its whole length), and the slice's view asks more setup at
+# such an edge; the slice's paths from its link inputs kept 31 to 79 ps of
+# slack at its own shares, and the top missed by up to 13.6 ps, on one input
+# or another as the slice's cells changed. the layout's repairs take every
+# port and buffer link input 60 ps later and the two ready inputs, whose
+# trees reach some 500 registers, 40 ps later, so that they shorten those
+# paths; synthesis and sign-off keep the shares (as a share in the
+# constraints, a later valid input changed the synthesized netlist, which
+# padded other inputs with hold buffers)
+set input_targets {port_rx_* 40 buf_rx_* 40}

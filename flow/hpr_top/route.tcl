@@ -31,7 +31,11 @@ set vt_recover_slack 40
 # M2 end-caps on the rail vias (flow/end_caps.tcl): 10 nm past the outer cuts
 set rail_end_cap 0.010
 
-# cells swapped after routing to another Vt of the same footprint
+# cells swapped to another Vt of the same footprint before the routed repair,
+# which then times the top with them. swapped after it (run 60), the later
+# row took 13 ps from row 0's outputs that the repair had not counted on, and
+# the flow read setup 1.1 ps short and hold 0.6 ps short on the top repaired
+# on a new slice's views, where sign-off passed
 # row 0's clock (useful skew): the crossing links end in row 0, each input
 # from a north port crossing the other row's slice on 183 um of M7 that no
 # repeater can break. on sign-off's extraction, which draws such a run as one
@@ -45,8 +49,11 @@ set rail_end_cap 0.010
 # extraction then read hold at FF 0.5 ps short on scan_out[32] and 0.7 ps
 # over on scan_out[33] in functional and shift mode; their port buffers in
 # RVT add about 3 ps of hold there, with some 390 ps of setup left at SS.
-set final_swaps {
+set repair_swaps {
     clock_trunk_row0 BUFx16f_ASAP7_75t_R
     scan_out_buffer_32 BUFx2_ASAP7_75t_R
     scan_out_buffer_33 BUFx2_ASAP7_75t_R
 }
+
+# cells swapped after the routed repair
+set final_swaps {}
