@@ -33,9 +33,10 @@ set hold_stages {repair}
 # such an edge; the slice's paths from its link inputs kept 31 to 79 ps of
 # slack at its own shares, and the top missed by up to 13.6 ps, on one input
 # or another as the slice's cells changed. the layout's repairs take every
-# port and buffer link input 60 ps later and the two ready inputs, whose
-# trees reach some 500 registers, 40 ps later, so that they shorten those
-# paths; synthesis and sign-off keep the shares (as a share in the
+# port and buffer link input 40 ps later, so that they shorten those paths;
+# synthesis, the final stage and sign-off keep the shares. as a share in the
 # constraints, a later valid input changed the synthesized netlist, which
-# padded other inputs with hold buffers)
+# padded other inputs with hold buffers; 60 ps on every input left the
+# slice's own output buf_rx_ready 5.5 ps short, and 30 ps (20 on the ready
+# inputs) left buf1_rx_valid 12.6 ps short at the top
 set input_targets {port_rx_* 40 buf_rx_* 40}
