@@ -15,7 +15,9 @@ class ParseError(Exception):
 
 LEVELS = {
     "hpr_slice": {
-        "utilization": (58.0, 5.0),
+        # the outline was fixed at RTL freeze for 58% on the routed design, and
+        # the placed design reads two points less: 53% to 58%
+        "utilization": (55.5, 2.5),
         "max_layer": "M6",
         "supply_layer": "M6",
         "pins": [("port_*", "S"), ("buf_*", "N"), ("*", "E")],

@@ -10,6 +10,7 @@ CASES = ROOT / "tests" / "cases" / "floorplan"
 # every case is a small level without its full set of SRAMs, so the macro count always fails
 EXPECTED = {
     "utilization": {"keepout", "macros", "orientation"},
+    "crowded": {"utilization", "keepout", "macros", "orientation"},
     "halo": {"utilization", "keepout", "macros"},
     "pins": {"utilization", "pins", "macros"},
     "orientation": {"utilization", "macros", "orientation"},

@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN hpr_slice ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 5000 3000 ) ;
-ROW ROW_0 asap7sc7p5t 540 540 N DO 70 BY 6 STEP 54 270 ;
+ROW ROW_0 asap7sc7p5t 540 540 N DO 72 BY 6 STEP 54 270 ;
 COMPONENTS 11 ;
     - u_scan_enable_buffer BUFx2_ASAP7_75t_R + PLACED ( 540 540 ) N ;
     - u_ingress/stage_0_reg SDFHx1_ASAP7_75t_R + PLACED ( 540 810 ) N ;
