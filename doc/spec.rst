@@ -547,7 +547,13 @@ The outline keeps the height and the 1.728 um step, so that the four copies
 stay on the top's tracks. The top grows by twice the added width, to
 482.11 x 388.8 um. On this outline the routed slice has 11,321 um2 of cells,
 62.1% on the plan's basis (run 34): the stronger link output drivers, the
-hold buffers and the routed repair took the rest of the room.
+hold buffers and the routed repair took the rest of the room. Most of the
+hold buffers stood on scan links between registers under different clock
+gates and on paths that the repairs before routing read short and the
+routed wires did not: with the chains run through one gate's registers
+after another and hold repaired on the routed design (the ports' paths
+after the tree), the routed slice of run 65 has 10,491 um2 of cells, 57.5%
+on the plan's basis (Runs, record Slice utilization at the frozen outline).
 
 The top's height is a strip, a slice, the channel, a slice and a strip, 8.64 +
 181.44 + 8.64 + 181.44 + 8.64 = 388.8 um. Its width is a slice, the spine and a
@@ -797,7 +803,7 @@ slice ports                    input -max, -min          output -max, load, slew
 ``buf_rx_*``, ``buf_tx_*``     50% + 110 ps, 5%          50% + 120 ps, 56 fF, 90 ps
 ``port_tx_ready``,             their link's share with   (inputs only)
 ``buf_tx_ready``               90 ps in place of 110
-inputs from the top            40%, 0                    (inputs only)
+inputs from the top            40%, 3%                   (inputs only)
 outputs to the top             (outputs only)            60%, 5 fF
 =============================  ========================  =============================================
 
@@ -818,6 +824,21 @@ buffers, 144 ps at SS, and the top missed by 150 ps (runs 18 and 20). The
 56 fF load is the routed crossing at the slice pin (52.5 fF measured, run
 20), and the 90 ps edge keeps the far end of a crossing within the top's
 320 ps slew limit; the flow sizes these drivers for 50 ps.
+
+The links from the top's registers (inputs from the top) take 3% of the
+period (20.8 ps) as their least input delay, in both modes: the top drives
+each from a register through its own buffers, and on run 60 every such
+input kept at least 31.4 ps of hold at the top at FF. Without it the slice
+padded a table input with four hold buffers once its hold was repaired on
+the routed design, and its view asked the top 40 ps more setup there.
+
+Sign-off reads a crossing slower than the share above: on the top of run 60's
+routes it read the port buffer and crossing of ``buf1_rx_valid`` at 117 ps
+with 289 ps of slew at the slice pin, and the slice's view asks more setup
+at such an edge. The slice's layout therefore repairs every port and buffer
+link input as if it came 40 ps later than its share (link targets, set in
+``flow/hpr_slice/setup.tcl``); synthesis, the views and sign-off keep the
+shares above (Runs, record Slice utilization at the frozen outline).
 
 Measured on the routed design (run 57, commit abf6cec, with the slice of run
 48), worst of each class, in ps: the top's final stage on the slice's views

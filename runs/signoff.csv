@@ -3,19 +3,19 @@ hpr_slice,bench_cycles,5020
 hpr_slice,bench_egress_latency_cycles,8
 hpr_slice,bench_headers_per_kcycle,1000
 hpr_slice,bench_ingress_latency_cycles,13
-hpr_slice,cell_area_um2,11128.9
+hpr_slice,cell_area_um2,10287.2
 hpr_slice,core_area_um2,30592.3
 hpr_slice,die_area_um2,31352.8
 hpr_slice,excepted_endpoints,1526
 hpr_slice,exceptions,12
-hpr_slice,hold_slack_ns,0.010674
+hpr_slice,hold_slack_ns,0.000557
 hpr_slice,max_delays_ns,11.111
 hpr_slice,period_ns,0.6944
-hpr_slice,power_mw,121.051
-hpr_slice,setup_slack_ns,0.016038
+hpr_slice,power_mw,119.912
+hpr_slice,setup_slack_ns,0.009456
 hpr_slice,synth_cells,47091
 hpr_slice,timed_endpoints,75609
-hpr_slice,wire_length_um,643029
+hpr_slice,wire_length_um,610895
 hpr_slice_eco,bench_cycles,5020
 hpr_slice_eco,bench_egress_latency_cycles,8
 hpr_slice_eco,bench_headers_per_kcycle,1000
@@ -39,19 +39,19 @@ hpr_top,bench_cycles,5020
 hpr_top,bench_egress_latency_cycles,8
 hpr_top,bench_headers_per_kcycle,1000
 hpr_top,bench_ingress_latency_cycles,13
-hpr_top,cell_area_um2,6863.48
+hpr_top,cell_area_um2,6998.76
 hpr_top,core_area_um2,187445
 hpr_top,die_area_um2,187445
 hpr_top,excepted_endpoints,2952
 hpr_top,exceptions,22
-hpr_top,hold_slack_ns,0.003024
+hpr_top,hold_slack_ns,0.002609
 hpr_top,max_delays_ns,13.611
 hpr_top,period_ns,0.6944
-hpr_top,power_mw,606.164
-hpr_top,setup_slack_ns,0.004022
+hpr_top,power_mw,606.442
+hpr_top,setup_slack_ns,0.000928
 hpr_top,synth_cells,16589
 hpr_top,timed_endpoints,47478
-hpr_top,wire_length_um,1.69442e+06
+hpr_top,wire_length_um,1.6974e+06
 hpr_top_eco,bench_cycles,5020
 hpr_top_eco,bench_egress_latency_cycles,8
 hpr_top_eco,bench_headers_per_kcycle,1000
