@@ -9,13 +9,18 @@ integration sees only ``hpr_top``: its outline and pins, its abstract and
 timing views, its supply straps and the rules below. The signals at each pin
 are given in Interface, and the function and budgets behind them in the
 Specification. Figures measured on a layout name the run that made it, as
-listed in Runs. The final layouts are run 60 for the top and run 48 for the
-slice. Run 60 is run 57's routed top with M2 end-caps drawn on the grid's
-rail vias (run 59) and three cells swapped to RVT on their own footprint, all
-in the final stage: the trunk buffer of the south row of slices, which
-clocks that row later, and two scan-output port buffers. Its placement,
-pins and wires are run 57's, so figures below that name run 57 hold for it,
-except the clock latencies, which are run 60's.
+listed in Runs. The final layouts are run 66 for the top and run 65 for the
+slice (commit 81af970). The slice of run 65 keeps run 48's netlist and
+abstract byte for byte, with its cells placed and repaired anew (Runs,
+record Slice utilization at the frozen outline). The top of run 66 is
+placed, given its tree and routed on the slice's views of run 48, so its
+placement, tree and routes before the routed repair are run 60's; the
+repair and the final stage, with the south row's later clock and two
+scan-output buffers in RVT (record A later clock for slice row 0), read
+the slice of run 65. Run 60 is run 57's routed top with M2 end-caps drawn
+on the grid's rail vias (run 59), so figures below that name runs 57 or 60
+were measured on that placement and those routes; timing figures that
+name them, and the hand-off views, were not taken again on run 66.
 
 Outline and placement
 ---------------------
@@ -113,7 +118,8 @@ clock           SS                   TT                   FF
 
 The mean arrival at the top's registers is 394.2 ps at SS (run 57), and inside
 a slice the registers' mean arrival is 209.4 ps from the slice's clock pin at
-SS, within 190.3 to 252.5 ps (run 48).
+SS, within 190.3 to 252.5 ps (run 48); in the slice of run 65 it is 204.7 ps,
+and the top's registers stay balanced to run 48's 209.4 ps.
 
 The port budgets give the logic outside the block a share of the period,
 counted from the mean clock arrival at the block's registers. They assume an
@@ -258,8 +264,8 @@ the bumps and the package is not part of the 3% and comes on top of it.
 ==========  ======  ===============  ==================================================
 level       share   measured         run
 ==========  ======  ===============  ==================================================
-slice       1.0%    0.69%            run 48
-top         2.0%    1.16% (8.09 mV)  runs 57, 59 and 60, at 606.2 mW, fed at the chip grid
+slice       1.0%    0.62%            run 65 (0.69% in run 48)
+top         2.0%    1.15% (8.08 mV)  run 66, at 606.4 mW, fed at the chip grid (1.16% in runs 57 to 60)
 ==========  ======  ===============  ==================================================
 
 The layout of commit deefb60 (run 23) read 0.99% at the top with the same
@@ -405,36 +411,38 @@ and the slice's round ``ECO_SLICE_ROUND`` (2).
 Open items
 ----------
 
-Both levels are signed off at 1.44 GHz: the slice's whole run of run 48 and
-the top's of run 60 printed SIGNOFF PASS. The 1.5 GHz ECO of the top is not
-signed off, so its views serve chip timing as estimates. Each item below is
-open.
+Both levels are signed off at 1.44 GHz: the slice's whole run of run 65 and
+the top's of run 66 printed SIGNOFF PASS. The 1.5 GHz ECO was last run on
+runs 48 and 60, where the top's round is not signed off, so its views serve
+chip timing as estimates; it was not run again on runs 65 and 66. Each item
+below is open.
 
 ================================  ==========================================================  ===========
 item                              figure                                                      run
 ================================  ==========================================================  ===========
-DRC coverage                      sign-off's weighted draws reach about 221 of the slice's    runs 48, 60,
-                                  342 windows and two thirds of the top's 1,911 (a            ECO rounds
-                                  ``tool:`` row for each level); the project's check runs
-                                  the flow's deck on every 20 um tile of both levels and
-                                  both ECO rounds and finds nothing beyond the stock
-                                  rules; markers at the SRAMs' and register files' edges,
-                                  which have no layout in the GDS, are not judged and
-                                  belong to chip-level DRC with the real macros
-flat timing across the hierarchy  passes on sign-off's netlists and parasitics (+1.3 ps       runs 48, 60
-                                  setup at SS) since it reads the ports as sign-off does;
-                                  read with the router's own conventions (ports from a
-                                  slice register, outputs from its early arrival) it
-                                  misses by 14.7 ps
-hold margin at the top            +3.0 ps at FF on ``port0_tx_ready`` into slice 0, after     run 60
-                                  the south row's later clock (+8.1 ps before it)
-slice utilization                 62.2% on the plan's basis against the 58% target            run 48
-1.5 GHz ECO                       the top misses by 8.9 ps at SS after round 2, on three      ECO rounds
-                                  crossing ready inputs (into slices 0, 1 and 2); its
-                                  views are estimates for chip timing at 666.7 ps
+DRC coverage                      sign-off's weighted draws reach about 221 of the slice's    runs 65,
+                                  342 windows and two thirds of the top's 1,911 (a            66, 48, 60,
+                                  ``tool:`` row for each level); the project's check runs     ECO rounds
+                                  the flow's deck on every 20 um tile of the final GDS
+                                  and finds nothing beyond the stock rules on runs 65 and
+                                  66 and the ECO rounds of runs 48 and 60; markers at the
+                                  SRAMs' and register files' edges, which have no layout
+                                  in the GDS, are not judged and belong to chip-level DRC
+                                  with the real macros
+flat timing across the hierarchy  fails hold at FF by 7.9 ps on eight host address links      runs 65, 66
+                                  from the top's registers into slices 0 and 2, which the
+                                  slice declares static (no hold requirement, no hold check
+                                  in its views); passes at SS (+0.5 ps setup)
+timing margins                    sign-off's setup +0.9 ps at SS at the top and hold +0.6     runs 65, 66
+                                  ps at SS in the slice (on a link input, after a Vt swap)
+1.5 GHz ECO                       on runs 48 and 60 the top misses by 8.9 ps at SS after      ECO rounds
+                                  round 2, on three crossing ready inputs (into slices 0,
+                                  1 and 2); its views are estimates for chip timing at
+                                  666.7 ps; the rounds were not run on runs 65 and 66
 SRAM and register file timing     typical views alone, so figures through them are estimates  all
 supply from a bump map            not analysed                                                none
 ================================  ==========================================================  ===========
 
-The figures of the delivered database come with the sign-off runs of
-release 1.0, commit bc0ecb7 (README, section Release 1.0).
+The 1.44 GHz figures of the delivered database come with the sign-off runs
+of runs 65 and 66 (commit 81af970); those of the ECO rounds with release
+1.0, commit bc0ecb7 (README, section Release 1.0).
