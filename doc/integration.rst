@@ -412,10 +412,10 @@ Open items
 ----------
 
 Both levels are signed off at 1.44 GHz: the slice's whole run of run 65 and
-the top's of run 66 printed SIGNOFF PASS. The 1.5 GHz ECO was last run on
-runs 48 and 60, where the top's round is not signed off, so its views serve
-chip timing as estimates; it was not run again on runs 65 and 66. Each item
-below is open.
+the top's of run 66 printed SIGNOFF PASS. The 1.5 GHz ECO was signed off
+for the slice on run 48 and not for the top on run 60, whose views serve
+chip timing as estimates; on the slice of run 65 its round does not close
+(below). Each item below is open.
 
 ================================  ==========================================================  ===========
 item                              figure                                                      run
@@ -435,10 +435,13 @@ flat timing across the hierarchy  fails hold at FF by 7.9 ps on eight host addre
                                   in its views); passes at SS (+0.5 ps setup)
 timing margins                    sign-off's setup +0.9 ps at SS at the top and hold +0.6     runs 65, 66
                                   ps at SS in the slice (on a link input, after a Vt swap)
-1.5 GHz ECO                       on runs 48 and 60 the top misses by 8.9 ps at SS after      ECO rounds
-                                  round 2, on three crossing ready inputs (into slices 0,
+1.5 GHz ECO                       on runs 48 and 60 the top misses by 8.9 ps at SS after      ECO rounds,
+                                  round 2, on three crossing ready inputs (into slices 0,     run 65
                                   1 and 2); its views are estimates for chip timing at
-                                  666.7 ps; the rounds were not run on runs 65 and 66
+                                  666.7 ps. On the slice of run 65 the round does not
+                                  close: -18.2 ps at round 0 on the state register files'
+                                  file-to-file paths, and round 1 stops at the 1% of added
+                                  cells; the top's rounds were not run on run 66
 SRAM and register file timing     typical views alone, so figures through them are estimates  all
 supply from a bump map            not analysed                                                none
 ================================  ==========================================================  ===========
