@@ -65,6 +65,7 @@ RESP_ERROR = 1
 
 ENTRY_VALID_BIT = 235
 ENTRY_RESERVED_BIT = 236
+KEY_SLICE_SHIFT = 189
 
 
 def mask_bits(width):
@@ -628,4 +629,12 @@ class Block:
         else:
             k = (offset - HOST_IPV6) // 4
             host.ipv6 = (host.ipv6 & ~(mask_bits(32) << (32 * k))) | (value << (32 * k))
+        self.invalidate_slice(slice_number)
         return RESP_OKAY
+
+    def invalidate_slice(self, slice_number):
+        # a template holds its slice's host addresses, so a host write ends every context
+        # of that slice; the ways stay reserved until software releases them
+        for entry in self.entries:
+            if entry.valid and entry.key >> KEY_SLICE_SHIFT == slice_number:
+                entry.valid = False

@@ -17,7 +17,6 @@ module hpr_tb;
   localparam int EGRESS_LIMIT = 10;
   localparam int AHB_TIMEOUT = 400;
   localparam int STALL_TIMEOUT = 20000;
-  localparam int ERROR_LIMIT = 30;
   localparam real RESET_NS = 20.0;
 
   // the synchronized reset reaches the registers at the third edge, and a registered ready
@@ -40,6 +39,7 @@ module hpr_tb;
   localparam int OP_MEASURE = 13;
   localparam int OP_GARBAGE = 14;
   localparam int OP_FIGURES = 15;
+  localparam int OP_AHB_CUT = 16;
 
   localparam int EXPECT_OKAY = 0;
   localparam int EXPECT_ERROR = 1;
@@ -52,8 +52,13 @@ module hpr_tb;
   localparam int ACTION_RESTORED = 0;
   localparam int ACTION_STRIPPED = 1;
   localparam int ACTION_ERROR = 2;
+  localparam int DOMAIN_CORE = 1;
+  localparam int DOMAIN_FABRIC = 2;
+  localparam int MASTER_AT_ONCE = 0;
+  localparam int MASTER_SYNCHRONIZED = 1;
 
   localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_KEY_CMD = 12'h008;
   localparam logic [11:0] REG_LEARNED = 12'h00C;
   localparam logic [11:0] REG_LEARN_FULL = 12'h010;
   localparam logic [11:0] REG_LEARN_DUP = 12'h014;
@@ -279,6 +284,7 @@ module hpr_tb;
 
   // bench state
   int errors = 0;
+  int error_limit = 30;
   longint cycle = 0;
   logic [31:0] random_state = 32'h2545F491;
   logic running = 1'b0;
@@ -382,10 +388,10 @@ module hpr_tb;
 
   task automatic fail(string message);
     errors++;
-    if (errors <= ERROR_LIMIT) begin
+    if (errors <= error_limit) begin
       $error("%s: cycle %0d: %s", test_name, cycle, message);
     end
-    if (errors == ERROR_LIMIT) begin
+    if (errors == error_limit) begin
       $display("BENCH FAIL: %0d errors, stopping", errors);
       $finish;
     end
@@ -1118,6 +1124,193 @@ module hpr_tb;
     end
   endtask
 
+  // Two writes, the second pipelined behind the first, and a fabric reset that falls a given
+  // number of eighths of a fabric cycle after the edge that starts the first address phase or
+  // after the slave raises hreadyout to end the first write. The master drops the bus at the fall, or
+  // two edges later when its reset passes a synchronizer like the slave's, and then leaves
+  // another value on HWDATA.
+  task automatic command_ahb_cut(logic [255:0] command);
+    logic [31:0] flags;
+    int position;
+    int kind;
+    logic from_second;
+    logic [11:0] address [2];
+    logic [31:0] old_value [2];
+    logic [31:0] new_value [2];
+    logic [31:0] mask [2];
+    logic [31:0] current [2];
+    logic [31:0] other_value;
+    logic [31:0] data;
+    logic response;
+    logic okay [2];
+    logic master_reset;
+    logic queued;
+    logic released;
+    logic ready;
+    logic error;
+    logic aborted;
+    int waits;
+    logic stage_first;
+    logic stage_second;
+    int stage;
+    int edges;
+    string master;
+    string origin;
+    string either;
+
+    flags = argument(command, 0);
+    position = flags[7:0];
+    kind = flags[8];
+    from_second = flags[9];
+    address[0] = argument(command, 1) & 32'hFFF;
+    address[1] = argument(command, 1) >> 16;
+    old_value[0] = argument(command, 2);
+    new_value[0] = argument(command, 3);
+    old_value[1] = argument(command, 4);
+    new_value[1] = argument(command, 5);
+    other_value = argument(command, 6);
+    master = "at once";
+    if (kind == MASTER_SYNCHRONIZED) begin
+      master = "synchronized";
+    end
+    origin = "the first address phase";
+    if (from_second) begin
+      origin = "the first response";
+    end
+    for (int i = 0; i < 2; i++) begin
+      mask[i] = address[i] == REG_KEY_CMD ? 32'h301FF : 32'hFFFFFFFF;
+      okay[i] = 1'b0;
+    end
+    master_reset = 1'b0;
+    stage_first = 1'b1;
+    stage_second = 1'b1;
+
+    // the reset and the master's reaction to it run beside the master
+    queued = 1'b0;
+    released = 1'b0;
+    fork
+      if (kind == MASTER_AT_ONCE) begin
+        @(negedge fabric_rst_n);
+        master_reset = 1'b1;
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+        ahb_hwdata = other_value;
+      end
+      begin
+        wait (queued);
+        if (from_second) begin
+          @(posedge ahb_hreadyout);
+        end
+        #(position * 2.5 / 8.0 + 0.1);
+        pulse(DOMAIN_FABRIC, RESET_NS, RESET_NS, 0.0);
+        settle(DOMAIN_FABRIC);
+        released = 1'b1;
+      end
+    join_none
+
+    // The master reads hreadyout and hresp half a cycle before each edge and drives the bus
+    // just after it, so that the slave never sees an input change at its own edge.
+    @(posedge fabric_clk);
+    queued = 1'b1;
+    #0.05;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address[0];
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    stage = 0;
+    edges = 0;
+    while (stage < 3) begin
+      @(negedge fabric_clk);
+      ready = ahb_hreadyout;
+      error = ahb_hresp;
+      @(posedge fabric_clk);
+      if (kind == MASTER_SYNCHRONIZED) begin
+        master_reset |= !stage_second;
+        stage_second = stage_first;
+        stage_first = fabric_rst_n;
+      end
+      #0.05;
+      if (master_reset) begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+        ahb_hwdata = other_value;
+        break;
+      end
+      edges++;
+      if (edges > AHB_TIMEOUT) begin
+        fail($sformatf("AHB 0x%03h: no response to a pipelined write", address[stage == 0 ? 0 : stage - 1]));
+        break;
+      end
+      if (ready === 1'b1) begin
+        if (stage == 0) begin
+          ahb_hwdata = new_value[0];
+          ahb_haddr = address[1];
+        end else if (stage == 1) begin
+          okay[0] = error === 1'b0;
+          ahb_hwdata = new_value[1];
+          ahb_hsel = 1'b0;
+          ahb_htrans = 2'b00;
+        end else begin
+          okay[1] = error === 1'b0;
+        end
+        stage++;
+      end
+    end
+    wait (released);
+
+    // each register holds its old or its written value, the written one after an OKAY; the
+    // first read also waits for the crossing to come back
+    for (int i = 0; i < 2; i++) begin
+      for (int j = 0; j < 100; j++) begin
+        ahb_read(address[i], data, response);
+        if (response === 1'b0) begin
+          break;
+        end
+      end
+      either = $sformatf("%h or ", old_value[i] & mask[i]);
+      if (response !== 1'b0) begin
+        fail("AHB: the crossing does not come back after a reset");
+      end else if ((data & mask[i]) !== (new_value[i] & mask[i])
+                   && (okay[i] || (data & mask[i]) !== (old_value[i] & mask[i]))) begin
+        fail($sformatf("AHB 0x%03h after a fabric reset %0d/8 cycles from %s, master %s: %h, expected %s%h",
+                       address[i], position, origin, master, data & mask[i], okay[i] ? "" : either,
+                       new_value[i] & mask[i]));
+      end
+      current[i] = data;
+    end
+
+    // the old values again, each command ended before the next write
+    for (int i = 0; i < 2; i++) begin
+      if ((current[i] & mask[i]) !== (old_value[i] & mask[i])) begin
+        if (address[i] == REG_KEY_CMD) begin
+          command_idle();
+        end
+        ahb_transfer(2'b10, 1'b1, 3'd2, address[i], old_value[i], data, response, waits, aborted);
+        if (response !== 1'b0) begin
+          fail($sformatf("AHB 0x%03h: restoring write refused", address[i]));
+        end
+        if (address[i] == REG_KEY_CMD) begin
+          command_idle();
+        end
+      end
+    end
+  endtask
+
+  task automatic command_idle();
+    logic [31:0] data;
+    logic response;
+    for (int i = 0; i < AHB_TIMEOUT; i++) begin
+      ahb_read(REG_STATUS, data, response);
+      if (response === 1'b0 && data[1] == 1'b0) begin
+        return;
+      end
+    end
+    fail("STATUS: a key command does not end");
+  endtask
+
   task automatic command_measure(logic [255:0] command);
     int lowest;
     int rate;
@@ -1164,6 +1357,7 @@ module hpr_tb;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("error_limit=%d", error_limit));
     block_id = seed == 2 ? ~BLOCK_ID : BLOCK_ID;
     random_state = 32'h2545F491 ^ (seed * 32'h9E3779B9);
     stem = $sformatf("tests/cases/%s_s%0d", test_name, seed);
@@ -1265,6 +1459,9 @@ module hpr_tb;
         end
         OP_GARBAGE: begin
           command_garbage(command);
+        end
+        OP_AHB_CUT: begin
+          command_ahb_cut(command);
         end
         OP_FIGURES: begin
           $display("FIGURE headers_per_kcycle %0d", headers_per_kcycle);

@@ -50,6 +50,7 @@ OP_COUNTER = 12
 OP_MEASURE = 13
 OP_GARBAGE = 14
 OP_FIGURES = 15
+OP_AHB_CUT = 16
 
 EXPECT_OKAY = 0
 EXPECT_ERROR = 1
@@ -76,6 +77,12 @@ RESET_RELEASE = 2
 TRANS_IDLE = 0
 TRANS_BUSY = 1
 TRANS_NONSEQ = 2
+MASTER_AT_ONCE = 0
+MASTER_SYNCHRONIZED = 1
+
+# core cycles that a phase waits after a host register write, more than the at most 1,300
+# of the key table sweep that the write starts
+SWEEP_CYCLES = 1500
 
 
 def pack(fields, values):
@@ -244,6 +251,7 @@ class Case:
         self.full_drops = 0
         self.dup_unknown = False
         self.duplicate_bursts = 0
+        self.sweep_pending = False
 
     # commands
 
@@ -269,6 +277,13 @@ class Case:
         response = self.block.write(address, data, size)
         self.ahb(address, data, write=True, size=size,
                  expect=EXPECT_ERROR if response else EXPECT_OKAY, **options)
+        if response == hpr.RESP_OKAY and hpr.REG_HOST <= address < hpr.REG_COUNTERS:
+            self.sweep_pending = True
+
+    def sweep_wait(self):
+        if self.sweep_pending:
+            self.wait(SWEEP_CYCLES)
+            self.sweep_pending = False
 
     def read(self, address, size=2, mask=0xFFFFFFFF, **options):
         response, data = self.block.read(address, size)
@@ -312,6 +327,7 @@ class Case:
                 self.write(base + hpr.HOST_IPV6 + 4 * k, (host.ipv6 >> (32 * k)) & 0xFFFFFFFF)
 
     def key_command(self, operation, index, wait=True):
+        self.sweep_wait()
         self.write(hpr.REG_KEY_CMD, (operation << 16) | index)
         if wait:
             self.poll(hpr.REG_STATUS, 1, 3)
@@ -332,9 +348,11 @@ class Case:
         return key_id
 
     def phase(self, streams, injections=(), backpressure=0, measure=False, latency=False,
-              wait=True):
+              wait=True, during_sweep=False):
         """streams: per slice, a list of (window, length, options)"""
         block = self.block
+        if not during_sweep:
+            self.sweep_wait()
         starts = []
         requests = []
         racy = []
@@ -396,7 +414,9 @@ class Case:
         values["stripped_bytes"] = stripped.output.bytes
         values["stripped_consumed"] = stripped.output.consumed
         values["allow_raw"] = int(result.kind == hpr.KIND_RAW or values["group"] != 0)
-        if result.kind == hpr.KIND_COMPRESSED:
+        if "free" in options:
+            self.free_fate(values, result, options["free"])
+        elif result.kind == hpr.KIND_COMPRESSED:
             out = result.output
             key_id = self.key_of_index[result.index]
             values.update(
@@ -415,18 +435,46 @@ class Case:
         self.records.append(values)
         return values
 
-    def loop(self, egress_slice, out, window, length):
+    def loop(self, egress_slice, out, window, length, exact=True):
         # the packet buffer keeps the window's first bytes and the frame behind consumed
         tail = bytes(window[:min(length, 64)]) + bytes(64)
         spliced = bytes(out.window[:out.bytes]) + tail[out.consumed:]
         saved = list(self.block.counters[egress_slice])
         result = self.block.egress(egress_slice, spliced[:64], out.length)
         self.block.counters[egress_slice] = saved
-        if result.action == "restored" or result.action == "stripped":
+        if exact and (result.action == "restored" or result.action == "stripped"):
             end = result.output.bytes
             assert result.output.window[:end] == bytes(window[:end]), "restoration differs"
             assert result.output.length == length
         return result
+
+    def free_fate(self, record, result, index):
+        # a frame that meets a host register write may go raw or be compressed with the
+        # context that its key held before the write; the bench then expects the frame back
+        # exactly, so a restore from the old template fails there
+        key_id = self.key_of_index[index]
+        self.uncertain_keys.add(key_id)
+        parsed = result.parsed
+        length = record["length"]
+        carried = hpr.carried_bytes(parsed.window, parsed.format)
+        header = hpr.fabric_header(hpr.KIND_COMPRESSED, parsed.format, index, BLOCK_ID, 0, 0, carried)
+        out = hpr.compressed_output(parsed.window, length, header)
+        restored = self.loop(record["egress_slice"], out, parsed.window, length, exact=False)
+        assert restored.action == "restored"
+        record.update(
+            compressed_header=little(header), compressed_length=out.length,
+            compressed_bytes=out.bytes, compressed_consumed=out.consumed,
+            header_bytes=parsed.header_bytes, allow_raw=1, allow_compressed=1, key_id=key_id,
+            sequence_relative=1, restored_bytes=restored.output.bytes,
+            restored_consumed=restored.output.consumed)
+        s = record["slice"]
+        self.uncertain_counters.update(((s, hpr.COUNT_COMPRESSED), (s, hpr.COUNT_RAW),
+                                        (record["egress_slice"], hpr.COUNT_RESTORED),
+                                        (record["egress_slice"], hpr.COUNT_STRIPPED)))
+        if result.kind == hpr.KIND_COMPRESSED:
+            self.block.count(record["egress_slice"], hpr.COUNT_RESTORED)
+        else:
+            self.block.count(record["egress_slice"], hpr.COUNT_STRIPPED)
 
     def resolve_racy(self, record, result):
         # a frame that looked up while its key was being learned may go either way
@@ -938,6 +986,8 @@ def learning(case):
     case.note("d1 foreign destination")
     far = fresh_flow(case, 1, 0, dst_mac=0x02AB00112233)
     near = fresh_flow(case, 0, 2, destination=3)
+    again = next(f for f in flows if f.slice == 3 and f.wire_format == 5)
+    again_index = index_of(case, again)
     case.write(hpr.REG_HOST + 0x60 + hpr.HOST_MAC_HI, HOSTS[3].mac >> 32)
     streams = [[(*near.frame(rng), {"gap": 3}) for _ in range(3)],
                [(*far.frame(rng), {"gap": 3}) for _ in range(3)], [],
@@ -946,6 +996,15 @@ def learning(case):
     case.read(hpr.REG_LEARNED)
     case.write(hpr.REG_HOST + 0x60 + hpr.HOST_MAC_HI, (HOSTS[3].mac >> 32) | (1 << 31))
     learn(case, [near])
+
+    # the valid bit alone, off and on again with the same addresses, ends every context of
+    # the slice: one reads back invalid and reserved, and its next frame goes raw and is
+    # learned again in the other way of its set
+    case.note("valid bit alone")
+    case.check_entry(again_index)
+    learn(case, [again])
+    assert index_of(case, again) == again_index ^ 0x100
+    case.phase(hit_streams(case, [again], 4))
 
     # d2 a first frame that fails the length or checksum test raises no request
     case.note("d2 bad first frame")
@@ -1056,19 +1115,6 @@ def learning(case):
     case.wait_learn(invariant=True)
     case.phase(hit_streams(case, [twice], 6))
 
-    # a host register write against traffic: either value
-    case.note("host write against traffic")
-    moving = next(f for f in flows if f.slice == 1 and f.wire_format == 0)
-    group = case.next_group
-    case.next_group += 1
-    streams = [[], [(*moving.frame(rng), {"group": group}) for _ in range(200)]]
-    case.phase(streams, wait=False)
-    case.wait(60)
-    case.write(hpr.REG_HOST + 0x20 + hpr.HOST_IPV4, HOSTS[1].ipv4 ^ 0xFF)
-    case.command(OP_PHASE_WAIT)
-    case.write(hpr.REG_HOST + 0x20 + hpr.HOST_IPV4, HOSTS[1].ipv4)
-    case.phase(hit_streams(case, [moving], 6))
-
     # d6 a tagged header that differs from its context in the DEI bit alone goes raw and
     # is counted, and the same header with the learned bit is still compressed
     case.note("d6 dei alone")
@@ -1083,7 +1129,107 @@ def learning(case):
     case.phase(streams)
     assert case.block.learned == learned
     assert all(case.block.counters[s][hpr.COUNT_STATIC_MISMATCH] == mismatches[s] + 2 for s in range(4))
+
+    # a host register write against traffic of its slice: frames from the old and the new
+    # address around the write may go raw or compressed, and each comes back as it was sent;
+    # the set is full, so the new address cannot be learned before the release
+    case.note("host write against traffic")
+    moving = next(f for f in flows if f.slice == 1 and f.wire_format == 0)
+    moving_index = index_of(case, moving)
+    neighbour = Flow(rng, 3, 1, destination=2)
+    neighbour.move_to_set(moving.set())
+    learn(case, [neighbour])
+    renumbered = HOSTS[1].ipv4 ^ 0x00FF0000
+    group = case.next_group
+    case.next_group += 1
+    others = [f for f in flows if f.slice in (0, 2)] + [again, neighbour]
+    streams = hit_streams(case, others, 150, gaps=(0, 5, 20))
+    streams[1] = []
+    for _ in range(150):
+        streams[1].append((*moving.frame(rng), {"group": group, "gap": 9}))
+        streams[1].append((*moving.frame(rng, src_ip=renumbered), {"free": moving_index, "gap": 9}))
+    case.phase(streams, backpressure=backpressure, wait=False)
+    case.wait(60)
+    case.write(hpr.REG_HOST + 0x20 + hpr.HOST_IPV4, renumbered)
+    case.command(OP_PHASE_WAIT)
+    case.check_entry(moving_index)
+    case.check_entry(index_of(case, neighbour))
+    case.key_command(hpr.OP_RELEASE, moving_index)
+    learn_frame(case, moving, src_ip=renumbered)
+    assert index_of(case, moving) == moving_index
+    case.phase([[], [(*moving.frame(rng, src_ip=renumbered), {"gap": 1}) for _ in range(6)]])
+
+    # the host address change of slice 0 from M1 to M2 with no traffic running: a frame from
+    # M2 to the destination learned from M1 goes raw, during the sweep and after it, while
+    # another slice's context in the same set keeps compressing
+    case.note("host change ipv4")
+    old_host = (0x0A2D5F2C0B09, 0x0A2D0009)
+    new_host = (0x1A955B894180, 0x0A2D0180)
+    address_change(case, 0, old_host, new_host, wire_format=0, destination=2, learn_length=34)
+
+    # the same with IPv6 sources, only the IPv6 words of slice 2 written
+    case.note("host change ipv6")
+    renumbered = HOSTS[2].ipv6 ^ (0x5A5A << 48)
+    address_change(case, 2, (HOSTS[2].mac, HOSTS[2].ipv6), (HOSTS[2].mac, renumbered),
+                   wire_format=2, destination=1)
     case.end()
+
+
+def host_writes(case, slice_number, old, new, ipv6):
+    # old and new are (MAC, IP) of a slice's host; only the words that change are written
+    base = hpr.REG_HOST + 0x20 * slice_number
+    if new[0] != old[0]:
+        case.write(base + hpr.HOST_MAC_LO, new[0] & 0xFFFFFFFF)
+        case.write(base + hpr.HOST_MAC_HI, (new[0] >> 32) | (1 << 31))
+    if new[1] != old[1] and not ipv6:
+        case.write(base + hpr.HOST_IPV4, new[1])
+    elif new[1] != old[1]:
+        for k in range(4):
+            case.write(base + hpr.HOST_IPV6 + 4 * k, (new[1] >> (32 * k)) & 0xFFFFFFFF)
+
+
+def learn_frame(case, flow, length=None, **changes):
+    learned = case.block.learned
+    case.phase([[] for _ in range(flow.slice)] + [[(*flow.frame(case.rng, length, **changes), {})]])
+    case.wait_learn()
+    assert case.block.learned == learned + 1, "a learn did not take"
+
+
+def address_change(case, slice_number, old, new, wire_format, destination, learn_length=None):
+    rng = case.rng
+    ipv6 = bool(wire_format & 2)
+    host = HOSTS[slice_number]
+    host_writes(case, slice_number, (host.mac, host.ipv6 if ipv6 else host.ipv4), old, ipv6)
+    flow = Flow(rng, slice_number, wire_format, destination=destination, src_mac=old[0], src_ip=old[1])
+    if 64 not in case.claimed_sets and len(case.block.unreserved_ways(64)) == 2:
+        case.claimed_sets.add(64)
+        flow.move_to_set(64)
+    else:
+        flow.move_to_set(free_set(case))
+    neighbour = Flow(rng, 3 if slice_number != 3 else 1, 1, destination=2)
+    neighbour.move_to_set(flow.set())
+    learn_frame(case, flow, learn_length)
+    index = index_of(case, flow)
+    learn(case, [neighbour])
+    case.phase([[] for _ in range(slice_number)] + [[(*flow.frame(rng), {}) for _ in range(4)]])
+
+    moved = dict(src_mac=new[0], src_ip=new[1])
+    host_writes(case, slice_number, old, new, ipv6)
+    streams = [[] for _ in range(4)]
+    streams[slice_number] = [(*flow.frame(rng, 64, **moved), {"gap": 2}) for _ in range(3)]
+    streams[neighbour.slice] = [(*neighbour.frame(rng), {"gap": 1}) for _ in range(6)]
+    case.phase(streams, during_sweep=True)
+    streams[slice_number] = [(*flow.frame(rng, **moved), {"gap": 1}) for _ in range(4)]
+    streams[neighbour.slice] = [(*neighbour.frame(rng), {"gap": 1}) for _ in range(4)]
+    case.phase(streams)
+
+    # the old context until its release, then a new one from the new address
+    case.check_entry(index)
+    case.check_entry(index_of(case, neighbour))
+    case.key_command(hpr.OP_RELEASE, index)
+    learn_frame(case, flow, **moved)
+    assert index_of(case, flow) == index
+    case.phase([[] for _ in range(slice_number)] + [[(*flow.frame(rng, **moved), {}) for _ in range(6)]])
 
 
 def contention(case):
@@ -1387,7 +1533,9 @@ def resets(case):
         case.command(OP_AHB_RESET, DOMAIN_FABRIC, cycles, 1, address, old, new)
         case.write(address, new)
 
-    # a core reset alone, then a learn and hits from the first cycle after the key table clear
+    # a core reset alone, then frames from the first cycle after the key table clear. The
+    # host register writes start sweeps that may still answer the first lookups, so the
+    # frames go raw until their destination is learned after the sweep, and then compressed.
     case.note("learn as the clear ends")
     case.command(OP_RESET, DOMAIN_CORE, RESET_PULSE, RESET_PS, 0, 0)
     core_reset(case)
@@ -1396,7 +1544,37 @@ def resets(case):
     case.write(base + hpr.HOST_MAC_HI, (HOSTS[0].mac >> 32) | (1 << 31))
     case.write(base + hpr.HOST_IPV4, HOSTS[0].ipv4)
     early = fresh_flow(case, 0, 0, destination=0)
-    learn(case, [early])
+    learned = case.block.learned
+    case.phase([[(*early.frame(rng), {"racy": True, "gap": 49}) for _ in range(40)]],
+               during_sweep=True)
+    assert case.block.learned == learned + 1
+    case.wait_learn(invariant=True)
+    case.phase([[(*early.frame(rng), {"egress": 0}) for _ in range(8)]])
+
+    # a fabric reset that cuts a write with a second write pipelined behind it, from a master
+    # that drops the bus at once and from one whose reset passes a synchronizer like the
+    # slave's: every register then holds its old or its written value, and no key command
+    # made of bus data runs (the master leaves an invalidate of a live context on HWDATA)
+    case.note("fabric reset cuts a write")
+    guarded = index_of(case, early)
+    host_word = hpr.REG_HOST + 0x60 + hpr.HOST_IPV6 + 4
+    case.write(host_word, 0x830EDC56)
+    case.key_command(hpr.OP_READ, guarded ^ 0x100)
+    writes = [(host_word, 0x830EDC56, 0x8C01D356),
+              (hpr.REG_KEY_CMD, (hpr.OP_READ << 16) | (guarded ^ 0x100), (hpr.OP_READ << 16) | guarded)]
+    if case.seed == 2:
+        writes.reverse()
+    # positions in eighths of a fabric cycle: six cycles from the first address phase, and
+    # three from the end of the first write, which cover the second write's data phase
+    for kind in (MASTER_AT_ONCE, MASTER_SYNCHRONIZED):
+        for origin in range(2):
+            for position in range(24 if origin else 48):
+                case.command(OP_AHB_CUT, position | (kind << 8) | (origin << 9),
+                             writes[0][0] | (writes[1][0] << 16), *writes[0][1:], *writes[1][1:],
+                             (hpr.OP_INVALIDATE << 16) | guarded)
+    case.read(host_word)
+    case.read(hpr.REG_KEY_CMD)
+    case.check_entry(guarded)
     case.phase([[(*early.frame(rng), {"egress": 0}) for _ in range(8)]])
 
     case.note("after the sweeps")

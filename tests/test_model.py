@@ -193,6 +193,23 @@ class Allocation(unittest.TestCase):
         self.assertEqual(block.read(hpr.REG_KEY_DATA + 28)[1] >> 11, 3)
 
 
+    def test_host_write_ends_the_slice_contexts(self):
+        rng = random.Random(10)
+        block = host_block()
+        own = Flow(rng, 1, 0)
+        other = Flow(rng, 2, 0)
+        own_index = learn(block, own, rng)
+        other_index = learn(block, other, rng)
+        block.write(hpr.REG_HOST + 0x20 + hpr.HOST_IPV6 + 8, 0x12345678)
+        self.assertFalse(block.entries[own_index].valid)
+        self.assertTrue(block.entries[own_index].reserved)
+        self.assertTrue(block.entries[other_index].valid)
+        self.assertEqual(block.ingress(1, *own.frame(rng)).lookup.key_match, False)
+        self.assertEqual(block.ingress(2, *other.frame(rng)).kind, hpr.KIND_COMPRESSED)
+        block.write(hpr.REG_HOST + 0x40 + hpr.HOST_IPV4, 0x01020304, size=1)
+        self.assertTrue(block.entries[other_index].valid)
+
+
 class Registers(unittest.TestCase):
     def test_errors(self):
         block = hpr.Block()
