@@ -42,7 +42,8 @@ sdc = ["constraints/hpr_slice.shift.sdc"]
 
 # the slice's own port budgets, as at 1.44 GHz: each link input leaves the top's port buffer
 # and an M7 crossing 110 ps (the ready inputs 90 ps) and each link output 120 ps, and the top
-# puts at least 5% of the period ahead of every link input at FF
+# puts at least 5% of the period ahead of every port and buffer link input at FF, and 3%
+# ahead of every link from its registers, as the slice's constraints count it
 [[timing.port]]
 name = ["port_*"]
 modes = ["func"]
@@ -58,7 +59,7 @@ output_pct = [0, 67.9]
 [[timing.port]]
 name = ["lookup_*", "learn_*", "table_*", "mgmt_rd_*", "mgmt_drain_*"]
 modes = ["func"]
-input_pct = [0, 40]
+input_pct = [3, 40]
 output_pct = [0, 60]
 
 # in shift mode the port and buffer links keep the top's least delay ahead of them (35 ps)
@@ -66,6 +67,14 @@ output_pct = [0, 60]
 name = ["port_*", "buf_*"]
 modes = ["shift"]
 input_pct = [0.35, 40]
+output_pct = [0, 40]
+
+# the links from the top's registers keep the least delay that the top puts ahead of
+# them (20.8 ps, 3% of the functional period at freeze) in shift mode too
+[[timing.port]]
+name = ["lookup_*", "learn_*", "table_*", "mgmt_rd_*", "mgmt_drain_*"]
+modes = ["shift"]
+input_pct = [0.208, 40]
 output_pct = [0, 40]
 
 # scan ports keep the tester's 40% in every mode, and in shift mode so does every other port
@@ -111,7 +120,7 @@ reason = "asynchronous reset pin, released through the two-stage reset synchroni
 [[crossing]]
 scheme = "static"
 from = ["mgmt_block_id", "mgmt_slice_id", "mgmt_host_valid", "mgmt_host_mac", "mgmt_host_ipv4", "mgmt_host_ipv6"]
-reason = "block and slice numbers and host addresses come from the top's registers and change only while no traffic runs"
+reason = "block and slice numbers come from the top and change only while core_rst_n is low; after a write to a host register the top answers every lookup of the slice as a miss with both ways reserved until it has invalidated the slice's contexts, so a header compared while the host addresses change is sent raw and learns nothing"
 
 # the bench's workload runs core_clk at the ECO's period
 [power]
