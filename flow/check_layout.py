@@ -32,6 +32,7 @@ def main():
     parser.add_argument("level")
     parser.add_argument("--build", required=True, help="the level's build folder")
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--route-settings", required=True, help="the level's route.tcl, for rail_end_cap")
     args = parser.parse_args()
 
     build = Path(args.build)
@@ -60,10 +61,17 @@ def main():
     # keeps tracks back for pin access, and the detailed route judges the rest
     crowded = count_markers(reports / "8_route_congestion.rpt")
 
-    for name in ("8_route_drc.rpt", "8_repair_drc.rpt"):
+    # the final stage routes again where the level draws rail end-caps, and
+    # its route is the one delivered
+    found = re.search(r"^set rail_end_cap (\S+)$", Path(args.route_settings).read_text(), re.MULTILINE)
+    if not found:
+        faults.append(f"rail_end_cap: not set in {args.route_settings}")
+    end_caps = bool(found) and float(found.group(1)) > 0
+    routes = ["8_route_drc.rpt", "8_repair_drc.rpt"] + (["9_final_route_drc.rpt"] if end_caps else [])
+    for name in routes:
         if not (reports / name).exists():
             faults.append(f"{name}: not written")
-    markers = count_markers(reports / "8_repair_drc.rpt")
+    markers = sum(count_markers(reports / name) for name in routes[1:])
     if markers and not listed(rows, args.level, "routing"):
         faults.append(f"router DRC violations: {markers}")
 

@@ -83,8 +83,8 @@ $(BUILD_DIR)/%/final.gds: $(BUILD_DIR)/%/final.def flow/gds.py $$(foreach block,
 		--out $@ > $(@D)/logs/gds.log 2>&1 || (cat $(@D)/logs/gds.log; exit 1)
 
 # faults that fail a routed level
-$(BUILD_DIR)/%/reports/layout_check.txt: $(BUILD_DIR)/%/final.odb flow/check_layout.py signoff/pending
-	python3 flow/check_layout.py $* --build $(@D)/.. --pending signoff/pending > $@.new; \
+$(BUILD_DIR)/%/reports/layout_check.txt: $(BUILD_DIR)/%/final.odb flow/check_layout.py signoff/pending flow/%/route.tcl
+	python3 flow/check_layout.py $* --build $(@D)/.. --pending signoff/pending --route-settings flow/$*/route.tcl > $@.new; \
 		status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
 
 $(BUILD_DIR)/%/6_placed.png: $(BUILD_DIR)/%/6_placed.odb flow/picture.tcl
