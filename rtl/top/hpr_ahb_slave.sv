@@ -30,6 +30,8 @@ module hpr_ahb_slave (
   typedef enum logic [2:0] {
     IDLE,
     WRITE_DATA,
+    WRITE_GUARD_FIRST,
+    WRITE_GUARD_SECOND,
     WAIT_START,
     WAIT_RESPONSE,
     ERROR_FIRST,
@@ -117,7 +119,19 @@ module hpr_ahb_slave (
           end
         end
 
+        // a write starts its crossing at the third edge after its data at the
+        // earliest, since a fabric reset that fell before the data was taken
+        // takes up to that long through the reset synchronizer, and the master
+        // may have left the bus at once
         WRITE_DATA: begin
+          state <= WRITE_GUARD_FIRST;
+        end
+
+        WRITE_GUARD_FIRST: begin
+          state <= WRITE_GUARD_SECOND;
+        end
+
+        WRITE_GUARD_SECOND: begin
           state <= WAIT_START;
         end
 
