@@ -108,9 +108,13 @@ set_output_delay {*}$core -max [expr {0.60 * $core_period}] $top_out
 set_output_delay {*}$core -min 0 $top_out
 
 # static inputs
-# block and slice numbers and host addresses change only while no traffic runs,
-# so they have no hold requirement. the top drives them from registers, so
-# they are bounded to the capturing side's 60% of the period.
+# block and slice numbers change only while core_rst_n is low. a write to a
+# host register changes the slice's host addresses while traffic runs, and
+# the top then answers every lookup of the slice as a miss with both ways
+# reserved until it has invalidated the slice's contexts, so a header that
+# the slice compares while they change is sent raw and learns nothing. so
+# none of them has a hold requirement. the top drives them from registers,
+# so they are bounded to the capturing side's 60% of the period.
 set static_in [get_ports {mgmt_block_id* mgmt_slice_id* mgmt_host_*}]
 set_max_delay -ignore_clock_latency [expr {0.60 * $core_period}] -from $static_in
 set_false_path -hold -from $static_in

@@ -274,6 +274,20 @@ command was written, then clears the reserved bit in all four replicas. A
 release of an entry whose valid bit is set leaves the entry unchanged, since
 software must invalidate an index before it releases it.
 
+A write to any host register of slice ``s`` invalidates every context whose key
+holds slice number ``s``, since their templates hold the old source addresses.
+The allocator sweeps the key table (about 1,300 core cycles) and writes each
+such entry back with its valid bit clear and its reserved bit kept. From the
+cycle after the write until the sweep has ended, the top answers every lookup
+of slice ``s`` as a miss with both ways reserved, so the slice neither
+compresses nor learns meanwhile, and a learn request of slice ``s`` that is
+still waiting when the sweep ends is dropped and counted nowhere. A host
+register write during a sweep starts another after it. A command written after
+a host register write runs after its sweep, so the end of that command in
+``STATUS`` bit 1 shows the sweep done. The invalidated contexts keep their
+ways until software releases them, once the packet buffer holds no header
+compressed with them.
+
 Counters are 32 bits, wrap, and are cleared by the core reset, as are the
 host registers. Counters 0, 2 and 3 count compressible headers only.
 
@@ -340,10 +354,13 @@ initialization is ``table_init_valid`` for one cycle with
 ``table_init_index[8:0]``. The slice takes both in the cycle that they are
 offered.
 
-Management. ``mgmt_block_id[3:0]``, ``mgmt_slice_id[1:0]`` and the host
-registers ``mgmt_host_valid``, ``mgmt_host_mac[47:0]``,
-``mgmt_host_ipv4[31:0]`` and ``mgmt_host_ipv6[127:0]`` are static while
-traffic runs. ``mgmt_rd_valid`` for one cycle with ``mgmt_rd_addr[2:0]``
+Management. ``mgmt_block_id[3:0]`` and ``mgmt_slice_id[1:0]`` are static
+while traffic runs. The host registers ``mgmt_host_valid``,
+``mgmt_host_mac[47:0]``, ``mgmt_host_ipv4[31:0]`` and
+``mgmt_host_ipv6[127:0]`` change in the cycle after a host register write
+takes effect, and the top answers the slice's lookups as misses with both ways
+reserved from then until its sweep of the slice's contexts has ended.
+``mgmt_rd_valid`` for one cycle with ``mgmt_rd_addr[2:0]``
 reads counter ``mgmt_rd_addr``, whose value is on ``mgmt_rd_data[31:0]`` two
 cycles later and stays until the next read. ``mgmt_drain_req`` for one cycle
 raises ``mgmt_drain_busy`` in the next cycle, and ``mgmt_drain_busy`` falls
@@ -387,3 +404,6 @@ Invalidate and release against headers in flight
 
 A host register write against traffic
   Headers inside the slice when the register changes may see either value.
+  Every header whose lookup is answered after the write is sent raw and raises
+  no learn request until the sweep of the slice's contexts has ended, and no
+  header is compressed afterwards with a context learned before the write.

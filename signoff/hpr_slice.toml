@@ -96,4 +96,4 @@ reason = "asynchronous reset pin, released through the two-stage reset synchroni
 [[crossing]]
 scheme = "static"
 from = ["mgmt_block_id", "mgmt_slice_id", "mgmt_host_valid", "mgmt_host_mac", "mgmt_host_ipv4", "mgmt_host_ipv6"]
-reason = "block and slice numbers and host addresses come from the top's registers and change only while no traffic runs"
+reason = "block and slice numbers come from the top and change only while core_rst_n is low; after a write to a host register the top answers every lookup of the slice as a miss with both ways reserved until it has invalidated the slice's contexts, so a header compared while the host addresses change is sent raw and learns nothing"

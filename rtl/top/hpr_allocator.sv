@@ -13,6 +13,10 @@ module hpr_allocator
   output logic [3:0]                   lookup_ready,
   output logic                         table_ready,
 
+  // host address writes
+  input  logic [3:0]                   host_written,
+  output logic [3:0]                   lookup_miss,
+
   // replica access
   output logic [3:0]                   replica_read,
   output logic [3:0]                   replica_write,
@@ -48,9 +52,10 @@ module hpr_allocator
   localparam logic [1:0] OPERATION_READ = 2'd1;
   localparam logic [1:0] OPERATION_INVALIDATE = 2'd2;
   localparam int SET_LOW = ENTRY_VALID - BEAT_BITS;
+  localparam int SLICE_LOW = KEY_BITS - 2;
 
   // one-hot state, so that each state is a single flop in front of the wide load selects
-  localparam int STATES = 9;
+  localparam int STATES = 11;
   localparam int CLEAR = 0;
   localparam int IDLE = 1;
   localparam int RECEIVE_KEY = 2;
@@ -60,6 +65,8 @@ module hpr_allocator
   localparam int WRITE_ENTRY = 6;
   localparam int COMMAND_READ = 7;
   localparam int DRAIN = 8;
+  localparam int SWEEP = 9;
+  localparam int SWEEP_END = 10;
 
   logic [STATES-1:0]        state;
   logic [STATES-1:0]        state_next;
@@ -100,6 +107,17 @@ module hpr_allocator
   logic                     command_way_next;
   logic [ENTRY_RESERVED:0]  command_way_entry;
   logic [3:0]               command_write_half;
+  logic [3:0]               sweep_pending;
+  logic [3:0]               sweep_slices;
+  logic                     sweep_start;
+  logic                     sweep_finish;
+  logic [SET_BITS-1:0]      sweep_set;
+  logic [SET_BITS-1:0]      sweep_set_next;
+  logic [1:0]               sweep_match;
+  logic                     sweep_second;
+  logic [ENTRY_RESERVED:BEAT_BITS] sweep_upper;
+  logic [3:0]               learn_stale;
+  logic                     learn_stale_selected;
 
   // learn port, selected one-hot to keep the data and check multiplexers shallow
   assign beat = |(learn_valid & learn_ready);
@@ -124,6 +142,18 @@ module hpr_allocator
       if (learn_valid[last_slice + 2'(offset)]) begin
         grant = last_slice + 2'(offset);
       end
+    end
+  end
+
+  // host address sweep
+  // a slice's lookups miss with both ways reserved from the write until its sweep has
+  // ended, so no header compares with a context learned under the old addresses
+  assign lookup_miss = host_written | sweep_pending | sweep_slices;
+  assign learn_stale_selected = |(learn_stale & learn_select);
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      sweep_match[w] = command_entry[w][ENTRY_VALID] & sweep_slices[command_entry[w][SLICE_LOW+1:SLICE_LOW]];
     end
   end
 
@@ -153,6 +183,9 @@ module hpr_allocator
     learned_increment = 1'b0;
     full_increment = 1'b0;
     duplicate_increment = 1'b0;
+    sweep_start = 1'b0;
+    sweep_finish = 1'b0;
+    sweep_set_next = sweep_set;
 
     case (1'b1)
       state[CLEAR]: begin
@@ -168,7 +201,14 @@ module hpr_allocator
 
       state[IDLE]: begin
         count_next = '0;
-        if (command_busy) begin
+        if (|sweep_pending) begin
+          sweep_start = 1'b1;
+          sweep_set_next = '0;
+          replica_read_next[0] = 1'b1;
+          replica_address_next = '0;
+          state_next = '0;
+          state_next[SWEEP] = 1'b1;
+        end else if (command_busy) begin
           if (command_operation == OPERATION_READ || command_operation == OPERATION_INVALIDATE) begin
             replica_read_next[0] = 1'b1;
             replica_address_next = command_index[SET_BITS-1:0];
@@ -211,7 +251,9 @@ module hpr_allocator
       // the replica answers three cycles after its read
       state[CHECK]: begin
         if (count[1:0] == 2'd3) begin
-          if (check_key_match_selected) begin
+          if (learn_stale_selected) begin
+            drop_next = 1'b1;
+          end else if (check_key_match_selected) begin
             duplicate_increment = 1'b1;
             drop_next = 1'b1;
           end else if (check_full_selected) begin
@@ -288,6 +330,52 @@ module hpr_allocator
         end
       end
 
+      // replica 0 holds the set two cycles after its read, and each way of a swept
+      // slice is written back invalid and still reserved, way 1 a cycle after way 0
+      state[SWEEP]: begin
+        case (count[2:0])
+          3'd2: begin
+            if (sweep_match[0]) begin
+              replica_entry_next[ENTRY_RESERVED:BEAT_BITS] = command_entry[0][ENTRY_RESERVED:BEAT_BITS];
+              replica_entry_next[ENTRY_VALID] = 1'b0;
+              replica_write_next = 4'b0010;
+              replica_writing_next = 1'b1;
+            end
+          end
+          3'd3: begin
+            if (sweep_second) begin
+              replica_entry_next[ENTRY_RESERVED:BEAT_BITS] = sweep_upper;
+              replica_entry_next[ENTRY_VALID] = 1'b0;
+              replica_write_next = 4'b1000;
+              replica_writing_next = 1'b1;
+            end
+          end
+          3'd4: begin
+            count_next = '0;
+            if (sweep_set == 8'hff) begin
+              state_next = '0;
+              state_next[SWEEP_END] = 1'b1;
+            end else begin
+              sweep_set_next = sweep_set + 8'd1;
+              replica_read_next[0] = 1'b1;
+              replica_address_next = sweep_set + 8'd1;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+
+      // the slice's lookups miss until every lookup that read before the last write
+      // has answered, and its request still waiting then was raised before the write
+      state[SWEEP_END]: begin
+        if (count[1:0] == 2'd3) begin
+          sweep_finish = 1'b1;
+          state_next = '0;
+          state_next[IDLE] = 1'b1;
+        end
+      end
+
       // busy rises in the cycle after the request, so the request cycle is not judged
       state[DRAIN]: begin
         count_next = '0;
@@ -327,6 +415,9 @@ module hpr_allocator
       table_init_valid <= 1'b0;
       drain_request <= 1'b0;
       command_busy <= 1'b0;
+      sweep_pending <= '0;
+      sweep_slices <= '0;
+      learn_stale <= '0;
     end else begin
       state <= state_next;
       count <= count_next;
@@ -341,6 +432,17 @@ module hpr_allocator
       table_init_valid <= table_init_valid_next;
       drain_request <= drain_request_next;
       command_busy <= command_busy_next;
+      sweep_pending <= (sweep_start ? 4'd0 : sweep_pending) | host_written;
+      if (sweep_start) begin
+        sweep_slices <= sweep_pending;
+      end else if (sweep_finish) begin
+        sweep_slices <= '0;
+      end
+      if (sweep_finish) begin
+        learn_stale <= learn_stale | (learn_valid & sweep_slices);
+      end else if (state[CHECK] && count[1:0] == 2'd3) begin
+        learn_stale <= learn_stale & ~learn_select;
+      end
     end
   end
 
@@ -353,6 +455,11 @@ module hpr_allocator
     table_index <= table_index_next;
     table_wr_quarter <= count[1:0];
     table_wr_data <= beat_data;
+    sweep_set <= sweep_set_next;
+    if (state[SWEEP] && count[2:0] == 3'd2) begin
+      sweep_second <= sweep_match[1];
+      sweep_upper <= command_entry[1][ENTRY_RESERVED:BEAT_BITS];
+    end
   end
 
   // software view, counted a cycle after the decision

@@ -21,6 +21,7 @@ module hpr_key_replica
   // host addresses of every slice
   input  logic [3:0]                host_valid,
   input  logic [3:0][47:0]          host_mac,
+  input  logic                      lookup_miss,
 
   // allocator access
   input  logic                      allocator_read,
@@ -58,6 +59,7 @@ module hpr_key_replica
 
   logic [1:0]                key_match;
   logic [1:0]                hit;
+  logic                      refused;
 
   // sram port
   assign lookup_taken = lookup_valid & lookup_ready;
@@ -180,10 +182,14 @@ module hpr_key_replica
     end
   end
 
+  // while the slice's contexts are swept its lookups miss with both ways reserved,
+  // and the allocator's own checks read the table as it is
+  assign refused = lookup_miss & compare_valid;
+
   always_ff @(posedge clk) begin
-    lookup_resp_hit <= |hit;
-    lookup_resp_key_match <= |key_match;
-    lookup_resp_full <= compare_entry[0][ENTRY_RESERVED] & compare_entry[1][ENTRY_RESERVED];
+    lookup_resp_hit <= |hit & !refused;
+    lookup_resp_key_match <= |key_match & !refused;
+    lookup_resp_full <= (compare_entry[0][ENTRY_RESERVED] & compare_entry[1][ENTRY_RESERVED]) | refused;
     lookup_resp_local <= compare_local;
     lookup_resp_index <= {key_match[1], compare_set};
     reserved_way0 <= compare_entry[0][ENTRY_RESERVED];

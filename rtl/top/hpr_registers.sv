@@ -32,6 +32,7 @@ module hpr_registers
   output logic [3:0][47:0]          host_mac,
   output logic [3:0][31:0]          host_ipv4,
   output logic [3:0][127:0]         host_ipv6,
+  output logic [3:0]                host_written,
   output logic                      counter_read_valid,
   output logic [2:0]                counter_read_address,
   input  logic [3:0][31:0]          counter_read_data
@@ -186,6 +187,16 @@ module hpr_registers
   end
 
   // host addresses
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_written <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        host_written[s] <= access_valid && access_write && host_access && (host_slice == 2'(s));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       host_valid <= '0;

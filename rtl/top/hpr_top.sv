@@ -180,6 +180,8 @@ module hpr_top (
   logic [3:0][47:0]                host_mac;
   logic [3:0][31:0]                host_ipv4;
   logic [3:0][127:0]               host_ipv6;
+  logic [3:0]                      host_written;
+  logic [3:0]                      lookup_miss;
   logic                            counter_read_valid;
   logic [2:0]                      counter_read_address;
 
@@ -484,6 +486,7 @@ module hpr_top (
     .lookup_resp_index     (lookup_resp_index[0]),
     .host_valid            (host_valid),
     .host_mac              (host_mac),
+    .lookup_miss           (lookup_miss[0]),
     .allocator_read        (replica_read[0]),
     .allocator_write       (replica_write),
     .allocator_address     (replica_address),
@@ -509,6 +512,7 @@ module hpr_top (
     .lookup_resp_index     (lookup_resp_index[1]),
     .host_valid            (host_valid),
     .host_mac              (host_mac),
+    .lookup_miss           (lookup_miss[1]),
     .allocator_read        (replica_read[1]),
     .allocator_write       (replica_write),
     .allocator_address     (replica_address),
@@ -534,6 +538,7 @@ module hpr_top (
     .lookup_resp_index     (lookup_resp_index[2]),
     .host_valid            (host_valid),
     .host_mac              (host_mac),
+    .lookup_miss           (lookup_miss[2]),
     .allocator_read        (replica_read[2]),
     .allocator_write       (replica_write),
     .allocator_address     (replica_address),
@@ -559,6 +564,7 @@ module hpr_top (
     .lookup_resp_index     (lookup_resp_index[3]),
     .host_valid            (host_valid),
     .host_mac              (host_mac),
+    .lookup_miss           (lookup_miss[3]),
     .allocator_read        (replica_read[3]),
     .allocator_write       (replica_write),
     .allocator_address     (replica_address),
@@ -576,6 +582,8 @@ module hpr_top (
     .learn_data          (learn_data),
     .lookup_ready        (lookup_ready),
     .table_ready         (table_ready),
+    .host_written        (host_written),
+    .lookup_miss         (lookup_miss),
     .replica_read        (replica_read),
     .replica_write       (replica_write),
     .replica_address     (replica_address),
@@ -652,6 +660,7 @@ module hpr_top (
     .host_mac             (host_mac),
     .host_ipv4            (host_ipv4),
     .host_ipv6            (host_ipv6),
+    .host_written         (host_written),
     .counter_read_valid   (counter_read_valid),
     .counter_read_address (counter_read_address),
     .counter_read_data    (mgmt_rd_data)
