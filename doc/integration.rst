@@ -159,8 +159,12 @@ At power-up:
    cycles (178 ns at 1.44 GHz, 171 ns at 1.5 GHz). Until then ``STATUS`` bit
    0 is clear, ``portN_rx_ready`` is low and a key command waits.
    ``bufN_rx_ready`` rises once the reset has left the synchronizer.
-5. Software writes each slice's host registers with the valid bit. Headers to
-   those hosts are compressed once their destination has been learned.
+5. Software writes each slice's host registers with the valid bit. Each write
+   starts a sweep of the key table (Interface, section Registers), and
+   learning starts only after the sweeps that these writes start have ended.
+   A key command written after the last host register write ends after them.
+   Headers to those hosts are compressed once their destination has been
+   learned.
 
 A reset of either domain alone may come at any time, and the other domain
 goes on. During a core reset the block withdraws every window that it offers
@@ -190,6 +194,28 @@ that they hold, so the switch must keep ``bufN_tx`` and ``portN_tx`` moving
 while a key command runs. A compressed frame must leave through a port of the
 block that compressed it. A compressed header of another block is flagged
 with ``portN_tx_error`` and counted.
+
+Host address change
+-------------------
+
+A write to a slice's host registers invalidates every context of the slice,
+whose templates hold the old source addresses, and their ways stay reserved
+until software releases them (Interface, section Registers). When a host's
+addresses change, software:
+
+1. Writes the slice's host registers.
+2. Reads the key table with read commands. The first read ends after the
+   sweeps that the writes started. An entry whose key holds the slice's
+   number (entry bits 190:189), with the valid bit clear and the reserved bit
+   set, waits for its release.
+3. Writes an invalidate of one of those indices and waits for ``STATUS`` bit 1
+   to fall. The entry stays as it is, and the command's drain sends every
+   header that the slices still hold to the packet buffer.
+4. Waits until the packet buffer holds no header compressed with those
+   indices, and writes a release of each.
+
+Until its release a swept way is not given out, so a set whose two ways are
+held this way learns nothing.
 
 Static inputs
 -------------

@@ -274,19 +274,23 @@ command was written, then clears the reserved bit in all four replicas. A
 release of an entry whose valid bit is set leaves the entry unchanged, since
 software must invalidate an index before it releases it.
 
-A write to any host register of slice ``s`` invalidates every context whose key
+A write to any host register of slice ``s`` invalidates the contexts whose key
 holds slice number ``s``, since their templates hold the old source addresses.
-The allocator sweeps the key table (about 1,300 core cycles) and writes each
-such entry back with its valid bit clear and its reserved bit kept. From the
-cycle after the write until the sweep has ended, the top answers every lookup
-of slice ``s`` as a miss with both ways reserved, so the slice neither
-compresses nor learns meanwhile, and a learn request of slice ``s`` that is
-still waiting when the sweep ends is dropped and counted nowhere. A host
-register write during a sweep starts another after it. A command written after
-a host register write runs after its sweep, so the end of that command in
-``STATUS`` bit 1 shows the sweep done. The invalidated contexts keep their
-ways until software releases them, once the packet buffer holds no header
-compressed with them.
+The allocator sweeps the 256 sets of the key table, five cycles a set and then
+four more, 1,284 core cycles in all, and writes every such entry that is valid
+back with its valid bit clear and its reserved bit kept. A sweep starts when
+the allocator is idle, at the earliest two cycles after the register changes,
+and goes before every waiting command and learn request. A host register write
+during a sweep starts another after it, and writes made before a sweep starts
+share it. From the first cycle in which the register holds its new value until
+the last cycle of the sweep, the top answers every lookup of slice ``s`` whose
+response it forms in that time (the cycle before ``lookup_resp_valid``) as a
+miss with both ways reserved, so the slice neither compresses nor learns. A
+learn request of slice ``s`` still waiting when the sweep ends is dropped, and
+``LEARNED``, ``LEARN_FULL`` and ``LEARN_DUP`` do not count it. A key command
+written after a host register write therefore ends after its sweep. The swept
+ways stay reserved until software releases them (Integration notes, section
+Host address change).
 
 Counters are 32 bits, wrap, and are cleared by the core reset, as are the
 host registers. Counters 0, 2 and 3 count compressible headers only.
@@ -354,12 +358,12 @@ initialization is ``table_init_valid`` for one cycle with
 ``table_init_index[8:0]``. The slice takes both in the cycle that they are
 offered.
 
-Management. ``mgmt_block_id[3:0]`` and ``mgmt_slice_id[1:0]`` are static
-while traffic runs. The host registers ``mgmt_host_valid``,
+Management. ``mgmt_slice_id[1:0]`` is constant, and ``mgmt_block_id[3:0]``
+changes only while ``core_rst_n`` is low. ``mgmt_host_valid``,
 ``mgmt_host_mac[47:0]``, ``mgmt_host_ipv4[31:0]`` and
-``mgmt_host_ipv6[127:0]`` change in the cycle after a host register write
-takes effect, and the top answers the slice's lookups as misses with both ways
-reserved from then until its sweep of the slice's contexts has ended.
+``mgmt_host_ipv6[127:0]`` follow the slice's host registers, so they change
+while traffic runs, and section Registers gives how the top answers the
+slice's lookups after such a change.
 ``mgmt_rd_valid`` for one cycle with ``mgmt_rd_addr[2:0]``
 reads counter ``mgmt_rd_addr``, whose value is on ``mgmt_rd_data[31:0]`` two
 cycles later and stays until the next read. ``mgmt_drain_req`` for one cycle
@@ -391,9 +395,9 @@ A state initialization against a state update
   The initialization goes first. The ingress state update waits one cycle.
   An index is initialized only while no header that uses it is in the slice.
 
-A register command against a learn request
-  The allocator runs one at a time. A command that is waiting goes before a
-  waiting learn request, and neither interrupts the other.
+A sweep, a key command and a learn request
+  The allocator runs one at a time, and none interrupts another. A waiting
+  sweep goes first, then a waiting command, then a learn request.
 
 Invalidate and release against headers in flight
   Headers that looked up before the invalidate's replica write may still be
@@ -403,7 +407,8 @@ Invalidate and release against headers in flight
   written after the release.
 
 A host register write against traffic
-  Headers inside the slice when the register changes may see either value.
-  Every header whose lookup is answered after the write is sent raw and raises
-  no learn request until the sweep of the slice's contexts has ended, and no
-  header is compressed afterwards with a context learned before the write.
+  While the register changes, a header may compare its source with the old
+  value or the new one. A header whose lookup response is formed in the window
+  given under Registers is sent raw and raises no learn request. Every valid
+  context of the slice after the sweep was written after it, so none holds
+  the old source addresses.

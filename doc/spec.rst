@@ -65,8 +65,11 @@ the length test, so it is never restored with a wrong length.
 Each slice serves one port, behind which stands one host. Software writes that
 host's MAC, IPv4 and IPv6 addresses and a valid bit into the slice's host
 registers. Ingress compares the source MAC and source IP exactly with its own
-slice's registers, so a template, which holds the source addresses, is right
-for every frame that passes. The top compares the destination MAC of every
+slice's registers. A write to those registers invalidates every context of the
+slice, and the slice's lookups miss until that is done (section Learning), so
+a context that a frame can hit was learned from a frame with the same source
+addresses, and its template is right for every frame that passes. The top
+compares the destination MAC of every
 lookup with the four valid host MACs and returns the result as ``local``. Only
 frames to a host on one of the block's own ports are compressed or learned, so
 a compressed frame leaves through the block that compressed it when the switch
@@ -108,8 +111,9 @@ Learning
 A learn request carries the key, the static fields, the set and the window as
 received, in six beats of 128 bits (Interface, section Slice ports toward the
 top). The frame that raised it is sent raw. The allocator takes one request at
-a time, round robin over the slices, and a waiting key command goes first. For
-each request it does the following, in order:
+a time, round robin over the slices. A waiting sweep of the key table goes
+first, and then a waiting key command. For each request it does the
+following, in order:
 
 1. It reads both ways of the set from the requesting slice's replica, which
    holds that slice's lookup for the cycle. If a valid entry holds the key, it
@@ -136,6 +140,16 @@ so that no header inside the block still reads the old template, and then
 clears the reserved bit in all replicas. Only unreserved ways are given out, so
 an index is reused only after its release. ``STATUS`` bit 1 is high while a
 command runs.
+
+A write to a host register of a slice starts a sweep of the key table, which
+writes every valid entry of that slice back invalid and still reserved, since
+its template holds the old source addresses. Interface, section Registers,
+gives its length and the cycles in which the slice's lookups miss. The sweep
+reads replica 0 once a set, which holds slice 0's lookup for that cycle, and
+each entry that it writes holds every slice's lookup for a cycle. Key commands
+and learn requests wait until it ends, and a request of the swept slice still
+waiting then is dropped. The swept ways are given out again only after
+software releases them.
 
 After a core reset the allocator clears every entry, one set a cycle in all 16
 SRAMs, which takes 256 cycles. Until it ends, ``table_ready`` is low, lookups
@@ -250,19 +264,22 @@ duplicated or reordered. The lookup response cannot be held, so the ingress
 keeps what arrives during a stall. Besides the links, only these events hold
 a header, and the latency limits do not count them:
 
-==========================================================  ===============================================
-event                                                       held for one cycle
-==========================================================  ===============================================
-allocator access to a replica (read, entry write, clear)    lookups of the slice whose replica it is
-template write to a bank                                    that slice's egress read of the same bank
-state initialization                                        that slice's state update
-second pass of a header                                     the ready of its link
-==========================================================  ===============================================
+=================================================================  ===============================================
+event                                                              held for one cycle
+=================================================================  ===============================================
+allocator access to a replica (read, entry write, clear, sweep)    lookups of the slice whose replica it is
+template write to a bank                                           that slice's egress read of the same bank
+state initialization                                               that slice's state update
+second pass of a header                                            the ready of its link
+=================================================================  ===============================================
 
-Replica writes happen once for each context learned and for each key command.
-A key that is already being learned is dropped at step 1 after one read of one
-replica, and a full set raises no request, so the allocator's load stays small
-against the spare cycles derived under Budgets.
+Replica writes happen once for each context learned, for each key command and
+for each entry that a sweep invalidates. A key that is already being learned
+is dropped at step 1 after one read of one replica, and a full set raises no
+request, so the allocator's load stays small against the spare cycles derived
+under Budgets. A sweep is the exception. Its reads take one of slice 0's
+lookup cycles in five while it runs, more than the spare at 64-byte frames, so
+slice 0's port link can be held for some cycles of each sweep.
 
 State update and bypass
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -399,6 +416,16 @@ A reset ends at the second rising edge of its clock after the pin rises,
 when the synchronizer releases. The first transfer that the logic behind it
 takes is in the cycle after that edge. An AHB master on the same fabric reset,
 synchronized the same way, meets this rule by itself.
+
+The AHB slave's reset acts at the third fabric edge after ``fabric_rst_n``
+falls, or at the fourth when the fall comes too close to an edge for the
+synchronizer's first stage. At the edges before, the slave still takes address
+phases and write data. From the edge at which the reset acts until the reset
+ends, it takes no transfer and drives ``ahb_hreadyout`` high with OKAY. A write
+starts its crossing at the third edge after its data phase at the earliest,
+and the reset wins that edge, so a write whose data was taken after the fall
+is abandoned whole. A write whose data was taken before the fall completes
+whole or is abandoned, as the table gives for an access in the crossing.
 
 While a reset is low, no port accepts a transfer into the logic behind it.
 Each reset alone has this effect:
