@@ -153,12 +153,13 @@ At power-up:
    and ``block_id`` set.
 2. Hold both resets low for at least 20 ns after both clocks are stable.
 3. Release the resets in either order. A reset ends at the second rising edge
-   of its clock after the pin rises, and the first transfer is taken in the
-   cycle after that edge.
+   of its clock after the pin rises. The AHB slave takes its first transfer
+   at the first fabric edge after its reset ends, and the buffer links theirs
+   at the second core edge after the core reset ends (Specification, section
+   Resets).
 4. After ``core_rst_n`` ends, the block clears its key table in 256 core
    cycles (178 ns at 1.44 GHz, 171 ns at 1.5 GHz). Until then ``STATUS`` bit
    0 is clear, ``portN_rx_ready`` is low and a key command waits.
-   ``bufN_rx_ready`` rises once the reset has left the synchronizer.
 5. Software writes each slice's host registers with the valid bit. Each write
    starts a sweep of the key table (Interface, section Registers), and
    learning starts only after the sweeps that these writes start have ended.
@@ -169,8 +170,9 @@ At power-up:
 A reset of either domain alone may come at any time, and the other domain
 goes on. During a core reset the block withdraws every window that it offers
 and accepts none, and an AHB access to a core register ends with ERROR. A
-fabric reset leaves the traffic running. The full effect of each reset is
-given in Specification, section Resets.
+fabric reset leaves the traffic running. Specification, section Resets, gives
+the full effect of each reset and the edges at which it begins and ends, and
+Interface, section Registers, the accesses that a core reset ends with ERROR.
 
 Drain rules
 -----------

@@ -17,8 +17,10 @@ keys are numbers whose most significant byte is the first byte on the wire
 (``02:00:00:00:00:01`` is ``48'h020000000001``).
 
 ``len`` is the frame length in bytes from the destination MAC address to the
-end of the payload, without the FCS. Window bytes at and beyond ``len`` are
-ignored on inputs. On outputs, window bytes at and beyond ``bytes`` are zero.
+end of the payload, without the FCS. On ``portN_rx`` it is at most 16,367,
+since a raw header leaves with ``len + 16`` on a 14-bit port, and a longer
+frame is forbidden input. Window bytes at and beyond ``len`` are ignored on
+inputs. On outputs, window bytes at and beyond ``bytes`` are zero.
 
 Every link is a valid/ready link. A transfer happens on a rising clock edge
 where both ``valid`` and ``ready`` are high. Once raised, ``valid`` stays high
@@ -135,7 +137,9 @@ code    format                      header bytes   carried bytes in order (offse
 4       VLAN, IPv4                  38             tag control high byte (14,1), TOS (19,1), identification (22,2), TTL (26,1)
 5       VLAN, IPv4, UDP             46             as 4, then UDP source port (38,2), UDP checksum (44,2)
 6       VLAN, IPv6                  58             tag control high byte (14,1), IPv6 bytes 0 to 3 (18,4), hop limit (25,1)
-7       VLAN, IPv6, UDP             (66)           never compressed: its header is compressed as format 6
+7       VLAN, IPv6, UDP             (66)           never compressed: its header is tested and
+                                                   compressed as format 6, so its UDP length is
+                                                   not tested
 ======  ==========================  =============  ================================================
 
 Each carried field is one rewrite. The most that a format needs is 6 (format 5),
@@ -184,8 +188,11 @@ A header is compressible when all of these hold:
 A compressible header is compressed when its lookup hits (key and static
 fields equal a valid entry). A compressible header whose lookup misses, whose
 key matches no valid entry (``key_match`` low) and whose set has an
-unreserved way raises a learn request, unless the slice already holds one.
-Every header that is not compressed is sent raw.
+unreserved way raises a learn request, unless the slice already holds one. A
+slice holds a learn request from the decision of the header that raised it,
+in cycle 9 (Specification, section Pipelines), until the sixth beat has
+transferred, and a header decided in that time raises none. Every header that
+is not compressed is sent raw.
 
 Compressed, the window is the fabric header followed by the frame's bytes from
 the format's header size on: ``bytes`` is ``16 + min(len, 64) - H``,
@@ -241,17 +248,25 @@ an unmapped address, a write to a read-only register, or a write to
 ``KEY_CMD`` while a command runs ends with ERROR and has no effect. IDLE and
 BUSY transfers get a zero-wait OKAY. ``ID`` answers without wait states.
 Every other register lies in the core domain and answers after the crossing.
-While ``core_rst_n`` is low, or before the crossing has returned to idle
-after a core reset, an access to them ends with ERROR and has no effect.
-While ``fabric_rst_n`` is low the slave takes no transfer, and
-``ahb_hreadyout`` is high with an OKAY response.
+An access to them ends with ERROR and has no effect while the fabric half has
+not seen the core half ready, from the start of a core reset until shortly
+after its end (an access in the crossing when the reset begins ends as
+Specification, section Resets, gives). A read ends with ERROR when its
+address phase ends up to 3 core cycles and one fabric cycle after the core
+reset ends (4.6 ns at 1.44 GHz and 400 MHz). A write waits three fabric cycles
+longer before its crossing starts, so it ends with ERROR only when its address
+phase ends at least 2.9 ns before the core reset ends (two fabric cycles less
+3 core cycles), and a later write takes effect after the reset. While the
+fabric reset holds the slave (Specification, section Resets), it takes no
+transfer, and ``ahb_hreadyout`` is high with an OKAY response.
 
 =============================  ======  ===========================================================================
 offset                         access  content
 =============================  ======  ===========================================================================
 0x000 ``ID``                   RO      32'h4B485052
 0x004 ``STATUS``               RO      bit 0 key table cleared after reset, bit 1 command busy
-0x008 ``KEY_CMD``              RW      bits 8:0 index, bits 17:16 operation: 1 read, 2 invalidate, 3 release
+0x008 ``KEY_CMD``              RW      bits 8:0 index, bits 17:16 operation: 1 read, 2 invalidate, 3 release,
+                                       0 no command (the write ends OKAY and stores its fields)
 0x00C ``LEARNED``              RO      contexts written
 0x010 ``LEARN_FULL``           RO      requests dropped with no unreserved way
 0x014 ``LEARN_DUP``            RO      requests dropped because a valid entry holds the key
@@ -263,7 +278,12 @@ offset                         access  content
 0x100 + 0x20s + 4k             RO      slice s counter k
 =============================  ======  ===========================================================================
 
-Writing ``KEY_CMD`` starts the command and sets ``STATUS`` bit 1 until it ends.
+Bits that carry no field read zero (``HOST_MAC_HI`` bits 30:16, ``STATUS``
+bits 31:2 and ``KEY_CMD`` bits outside 8:0 and 17:16), and ``KEY_CMD`` reads
+back the fields of its last accepted write.
+
+Writing ``KEY_CMD`` with operation 1 to 3 starts the command and sets
+``STATUS`` bit 1 until it ends.
 A command written while the key table is being cleared after a core reset
 waits until the clear ends.
 A read copies the entry into ``KEY_DATA0`` to ``KEY_DATA7``. An invalidate
@@ -344,13 +364,12 @@ beat ``b`` carrying bits ``128b+127:128b`` of the request, each beat a
 valid/ready transfer (``learn_valid``, ``learn_ready``). Request bits 190:0
 are the key, 234:191 the static fields, 242:235 the set, 255:243 zero, and
 bits ``256+8i+7:256+8i`` are byte ``i`` of the header window (the frame's first
-64 bytes as received). The slice holds no other request until the sixth beat
-has transferred.
+64 bytes as received).
 
 Table. ``table_ready`` is high once the key table is cleared after the core
 reset, and the slice's ``port_rx_ready`` stays low until then.
-``buf_rx_ready`` rises once the slice's reset synchronizer has released, without
-waiting for the clear. A template
+``buf_rx_ready`` rises at the first edge after the slice's reset synchronizer
+releases, without waiting for the clear. A template
 write is ``table_wr_valid`` for one cycle with ``table_wr_index[8:0]``,
 ``table_wr_quarter[1:0]`` and ``table_wr_data[127:0]``, which holds template
 bytes ``16q`` to ``16q+15`` (byte ``16q+j`` in bits ``8j+7:8j``). A state

@@ -55,25 +55,25 @@ Compressibility
 
 Each slice takes one window, the first 64 bytes of a frame, per cycle. Ingress
 parses Ethernet II, at most one 802.1Q tag, IPv4 (IHL 5, not a fragment) or
-IPv6 (no extension header), and UDP, as Interface, section Formats, lists. A
-header is compressible when it passes every test of Interface, section
-Compression: a supported format, length fields equal to those that the frame
-length gives, a correct IPv4 header checksum, source addresses equal to the
-slice's host registers, and a local destination. A padded short frame fails
+IPv6, and UDP, as Interface, section Formats, lists. The IPv6 next header is
+taken as the protocol, so an extension header is not parsed and travels as
+payload. A header is compressible when it passes every test of Interface,
+section Compression: a supported format, length fields equal to those that the
+frame length gives, a correct IPv4 header checksum, source addresses equal to
+the slice's host registers, and a local destination. A padded short frame fails
 the length test, so it is never restored with a wrong length.
 
 Each slice serves one port, behind which stands one host. Software writes that
 host's MAC, IPv4 and IPv6 addresses and a valid bit into the slice's host
 registers. Ingress compares the source MAC and source IP exactly with its own
 slice's registers. A write to those registers invalidates every context of the
-slice, and the slice's lookups miss until that is done (section Learning), so
-a context that a frame can hit was learned from a frame with the same source
+slice, and the slice's lookups miss until that is done (section Learning), so a
+context that a frame can hit was learned from a frame with the same source
 addresses, and its template is right for every frame that passes. The top
-compares the destination MAC of every
-lookup with the four valid host MACs and returns the result as ``local``. Only
-frames to a host on one of the block's own ports are compressed or learned, so
-a compressed frame leaves through the block that compressed it when the switch
-forwards by destination MAC.
+compares the destination MAC of every lookup with the four valid host MACs and
+returns the result as ``local``. Only frames to a host on one of the block's
+own ports are compressed or learned, so a compressed frame leaves through the
+block that compressed it when the switch forwards by destination MAC.
 
 Key, static fields and lookup
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -154,7 +154,9 @@ software releases them.
 After a core reset the allocator clears every entry, one set a cycle in all 16
 SRAMs, which takes 256 cycles. Until it ends, ``table_ready`` is low, lookups
 are held, every ``portN_rx_ready`` is low and ``STATUS`` bit 0 is clear. A key
-command written during the clear waits for it.
+command written during the clear, or a sweep that a host register write
+starts then, waits for it. ``table_ready`` rises at the 257th core edge after
+the reset ends, and the first ``portN_rx`` transfer can be at the 259th.
 
 Restoration
 ~~~~~~~~~~~
@@ -412,22 +414,36 @@ reset's assertion as well as its release, so its clock must run while the
 reset is low. In scan mode the
 pin drives the reset directly.
 
-A reset ends at the second rising edge of its clock after the pin rises,
-when the synchronizer releases. The first transfer that the logic behind it
-takes is in the cycle after that edge. An AHB master on the same fabric reset,
-synchronized the same way, meets this rule by itself.
+A reset acts at the third rising edge of its clock after the pin falls, and
+it ends at the second rising edge after the pin rises, when the synchronizer
+releases. A pin edge that comes too close to a clock edge for the
+synchronizer's first stage is seen one edge later.
 
-The AHB slave's reset acts at the third fabric edge after ``fabric_rst_n``
-falls, or at the fourth when the fall comes too close to an edge for the
-synchronizer's first stage. At the edges before, the slave still takes address
-phases and write data. From the edge at which the reset acts until the reset
-ends, it takes no transfer and drives ``ahb_hreadyout`` high with OKAY. A write
+At the edges before a reset acts, the logic behind it still works. The links
+take and offer transfers at them as before, and what the core side takes is
+lost with the rest of the core reset. At the edge at which the core reset
+acts, ``bufN_rx_ready`` is already low, but ``portN_rx_ready``,
+``bufN_tx_valid`` and ``portN_tx_valid`` come from registers that the reset
+clears at that edge, so a transfer can still take place there. A window taken
+on ``portN_rx`` at that edge is lost, and one offered on ``bufN_tx`` or
+``portN_tx`` leaves whole. The AHB slave likewise takes address phases and
+write data until its reset acts, and from that edge until the reset ends it
+takes no transfer and drives ``ahb_hreadyout`` high with OKAY. A write
 starts its crossing at the third edge after its data phase at the earliest,
-and the reset wins that edge, so a write whose data was taken after the fall
-is abandoned whole. A write whose data was taken before the fall completes
-whole or is abandoned, as the table gives for an access in the crossing.
+and a fabric reset that fell before its data was taken wins that edge, so
+such a write is abandoned whole. A write whose data was taken before the fall
+completes whole or is abandoned, as the table gives for an access in the
+crossing.
 
-While a reset is low, no port accepts a transfer into the logic behind it.
+After the edge at which a reset acts, no port takes or offers a transfer of
+the logic behind it until the reset has ended. The AHB slave takes its first
+transfer at the first edge after the reset ends. ``bufN_rx_ready`` rises at
+that edge, so the first buffer-link transfer is at the second edge after the
+reset ends (the fourth after the pin rises). ``portN_rx_ready`` waits for the
+clear of the key table (section Learning). An AHB master on the same fabric
+reset, synchronized the same way, takes its first transfer no earlier than
+the slave can.
+
 Each reset alone has this effect:
 
 =======================  ==================================================  ==================================================
@@ -442,12 +458,14 @@ headers                  headers inside the block are lost, and windows      tra
 key table and contexts   every entry is cleared in 256 cycles after the      unchanged, and core registers keep their values
                          reset ends, so every context is lost
 links                    ``portN_rx_ready`` low until the clear ends,        unchanged
-                         ``bufN_rx_ready`` low until the reset has left
-                         the synchronizer
-AHB                      an access to a core register ends with ERROR and    the slave takes no transfer and drives
-                         has no effect while the core is in reset and        ``ahb_hreadyout`` high with OKAY, as AHB-Lite
-                         until the crossing is idle again, and ``ID``        requires of a slave in reset
-                         still answers
+                         ``bufN_rx_ready`` low until the first edge after
+                         the reset ends
+AHB                      a read of a core register ends with ERROR and has   the slave takes no transfer and drives
+                         no effect when its address phase ends up to 3       ``ahb_hreadyout`` high with OKAY, as AHB-Lite
+                         core cycles and one fabric cycle after the reset    requires of a slave in reset
+                         ends (4.6 ns at 1.44 GHz), and a write when its
+                         address phase ends at least 2.9 ns before the
+                         reset ends, while ``ID`` still answers
 access in the crossing   ends with ERROR, unless the core side had           abandoned on the fabric side, while the core side
                          acknowledged it before the reset. Then it ends      completes it whole or not at all, then returns
                          OKAY, and the reset clears what it wrote            to idle
@@ -460,10 +478,12 @@ them again before traffic is compressed.
 Each reset must stay low for at least 20 ns, which is 8 fabric cycles and
 about 29 core cycles at 1.44 GHz (30 at 1.5 GHz). That covers the reset's own
 synchronizer and, with margin, the crossing's return to idle on both sides, so
-that the first access after the reset meets an idle crossing. The pipelines
-and the allocator need one cycle of synchronized reset, which the synchronizer
-gives well within the figure. The derivation, with ``Tc`` = 0.694 ns and
-``Tf`` = 2.5 ns:
+that an access that the reset cut has ended on both sides when the reset ends.
+It does not make the first core register access after a core reset succeed,
+which waits for the core half's ready state as the table above gives. The
+pipelines and the allocator need one cycle of synchronized reset, which the
+synchronizer gives well within the figure. The derivation, with
+``Tc`` = 0.694 ns and ``Tf`` = 2.5 ns:
 
 =================================================================  ===================  ===================
 step                                                               ``fabric_rst_n``     ``core_rst_n``
