@@ -200,8 +200,8 @@ with ``portN_tx_error`` and counted.
 Host address change
 -------------------
 
-A write to a slice's host registers invalidates every context of the slice,
-whose templates hold the old source addresses, and their ways stay reserved
+A write to a slice's host registers invalidates the slice's contexts, whose
+templates hold the old source addresses, and their ways stay reserved
 until software releases them (Interface, section Registers). When a host's
 addresses change, software:
 
@@ -211,8 +211,8 @@ addresses change, software:
    number (entry bits 190:189), with the valid bit clear and the reserved bit
    set, waits for its release.
 3. Writes an invalidate of one of those indices and waits for ``STATUS`` bit 1
-   to fall. The entry stays as it is, and the command's drain sends every
-   header that the slices still hold to the packet buffer.
+   to fall. The entry stays as it is, and the command's drain sends the
+   headers that the slices still hold to the packet buffer.
 4. Waits until the packet buffer holds no header compressed with those
    indices, and writes a release of each.
 

@@ -297,13 +297,13 @@ software must invalidate an index before it releases it.
 A write to any host register of slice ``s`` invalidates the contexts whose key
 holds slice number ``s``, since their templates hold the old source addresses.
 The allocator sweeps the 256 sets of the key table, five cycles a set and then
-four more, 1,284 core cycles in all, and writes every such entry that is valid
+four more, 1,284 core cycles in all, and writes each such entry that is valid
 back with its valid bit clear and its reserved bit kept. A sweep starts when
 the allocator is idle, at the earliest two cycles after the register changes,
-and goes before every waiting command and learn request. A host register write
+and goes before a waiting command or learn request. A host register write
 during a sweep starts another after it, and writes made before a sweep starts
 share it. From the first cycle in which the register holds its new value until
-the last cycle of the sweep, the top answers every lookup of slice ``s`` whose
+the last cycle of the sweep, the top answers each lookup of slice ``s`` whose
 response it forms in that time (the cycle before ``lookup_resp_valid``) as a
 miss with both ways reserved, so the slice neither compresses nor learns. A
 learn request of slice ``s`` still waiting when the sweep ends is dropped, and
@@ -428,6 +428,6 @@ Invalidate and release against headers in flight
 A host register write against traffic
   While the register changes, a header may compare its source with the old
   value or the new one. A header whose lookup response is formed in the window
-  given under Registers is sent raw and raises no learn request. Every valid
-  context of the slice after the sweep was written after it, so none holds
+  given under Registers is sent raw and raises no learn request. A context of
+  the slice that is valid after the sweep was written after it, so none holds
   the old source addresses.

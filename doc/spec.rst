@@ -66,8 +66,8 @@ the length test, so it is never restored with a wrong length.
 Each slice serves one port, behind which stands one host. Software writes that
 host's MAC, IPv4 and IPv6 addresses and a valid bit into the slice's host
 registers. Ingress compares the source MAC and source IP exactly with its own
-slice's registers. A write to those registers invalidates every context of the
-slice, and the slice's lookups miss until that is done (section Learning), so a
+slice's registers. A write to those registers invalidates the slice's contexts,
+and the slice's lookups miss until that is done (section Learning), so a
 context that a frame can hit was learned from a frame with the same source
 addresses, and its template is right for every frame that passes. The top
 compares the destination MAC of every lookup with the four valid host MACs and
@@ -142,14 +142,14 @@ an index is reused only after its release. ``STATUS`` bit 1 is high while a
 command runs.
 
 A write to a host register of a slice starts a sweep of the key table, which
-writes every valid entry of that slice back invalid and still reserved, since
+writes each valid entry of that slice back invalid and still reserved, since
 its template holds the old source addresses. Interface, section Registers,
 gives its length and the cycles in which the slice's lookups miss. The sweep
 reads replica 0 once a set, which holds slice 0's lookup for that cycle, and
-each entry that it writes holds every slice's lookup for a cycle. Key commands
-and learn requests wait until it ends, and a request of the swept slice still
-waiting then is dropped. The swept ways are given out again only after
-software releases them.
+each entry that it writes holds the lookups of all slices for a cycle. Key
+commands and learn requests wait until it ends, and a request of the swept
+slice still waiting then is dropped. The swept ways are given out again only
+after software releases them.
 
 After a core reset the allocator clears every entry, one set a cycle in all 16
 SRAMs, which takes 256 cycles. Until it ends, ``table_ready`` is low, lookups
