@@ -251,14 +251,13 @@ Every other register lies in the core domain and answers after the crossing.
 An access to them ends with ERROR and has no effect while the fabric half has
 not seen the core half ready, from the start of a core reset until shortly
 after its end (an access in the crossing when the reset begins ends as
-Specification, section Resets, gives). A read ends with ERROR when its
-address phase ends up to 3 core cycles and one fabric cycle after the core
-reset ends (4.6 ns at 1.44 GHz and 400 MHz). A write waits three fabric cycles
-longer before its crossing starts, so it ends with ERROR only when its address
-phase ends at least 2.9 ns before the core reset ends (two fabric cycles less
-3 core cycles), and a later write takes effect after the reset. While the
-fabric reset holds the slave (Specification, section Resets), it takes no
-transfer, and ``ahb_hreadyout`` is high with an OKAY response.
+Specification, section Resets, gives). A read ends with ERROR when its address
+phase ends up to 3 core cycles and one fabric cycle after the core reset ends
+(4.6 ns at 1.44 GHz and 400 MHz), and a write when its address phase ends up
+to 3 core cycles after it (2.1 ns), since the slave judges the core half's
+ready state one fabric edge later for a write. While the fabric reset holds
+the slave (Specification, section Resets), it takes no transfer, and
+``ahb_hreadyout`` is high with an OKAY response.
 
 =============================  ======  ===========================================================================
 offset                         access  content

@@ -464,8 +464,8 @@ AHB                      a read of a core register ends with ERROR and has   the
                          no effect when its address phase ends up to 3       ``ahb_hreadyout`` high with OKAY, as AHB-Lite
                          core cycles and one fabric cycle after the reset    requires of a slave in reset
                          ends (4.6 ns at 1.44 GHz), and a write when its
-                         address phase ends at least 2.9 ns before the
-                         reset ends, while ``ID`` still answers
+                         address phase ends up to 3 core cycles after it
+                         (2.1 ns), while ``ID`` still answers
 access in the crossing   ends with ERROR, unless the core side had           abandoned on the fabric side, while the core side
                          acknowledged it before the reset. Then it ends      completes it whole or not at all, then returns
                          OKAY, and the reset clears what it wrote            to idle

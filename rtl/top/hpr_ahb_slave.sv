@@ -127,8 +127,15 @@ module hpr_ahb_slave (
           state <= WRITE_GUARD_FIRST;
         end
 
+        // the core half's ready state is judged where a write without the guard
+        // would start, so that a write during a core reset ends with ERROR
         WRITE_GUARD_FIRST: begin
-          state <= WRITE_GUARD_SECOND;
+          if (!core_ready) begin
+            state <= ERROR_FIRST;
+            hresp <= 1'b1;
+          end else begin
+            state <= WRITE_GUARD_SECOND;
+          end
         end
 
         WRITE_GUARD_SECOND: begin
