@@ -100,8 +100,10 @@ module hpr_slice #(
   );
 
   // static inputs
-  // they change only while no traffic runs, so a register here costs the headers
-  // nothing and keeps the top's wires out of the slice's paths
+  // a host address change reaches the ingress a cycle later through this
+  // register, which costs nothing, since the top answers the slice's lookups as
+  // misses from the write until it has swept the slice's contexts. the register
+  // keeps the top's wires out of the slice's paths
   always_ff @(posedge core_clk) begin
     block_id <= mgmt_block_id;
     slice_id <= mgmt_slice_id;
