@@ -28,6 +28,44 @@ if {[llength $wide_link_pins] && [$block findNonDefaultRule wide_link] eq "NULL"
     }
 }
 
+# capacity beside the straps
+# the global router counts a track beside a strap as free where the detailed
+# router cannot use it for the strap's spacing. on the top it put 25 pairs of
+# crossing links on one M7 track beside a strap pair, each along a whole
+# slice, and the detailed router left them as 9,370 shorts. the gcells beside
+# each strap of the layers that the level names give up a share of their
+# capacity.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+foreach {layer side share} $strap_side_adjustments {
+    set straps {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia] && [[$wire getTechLayer] getName] eq $layer && [$wire getDY] > 10 * [$wire getDX]} {
+                    lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+                }
+            }
+        }
+    }
+    set regions 0
+    foreach strap [lsort -unique $straps] {
+        lassign $strap x0 y0 x1 y1
+        set left [expr {max([$die xMin], $x0 - round($side * $dbu))}]
+        set right [expr {min([$die xMax], $x1 + round($side * $dbu))}]
+        foreach {a b} [list $left $x0 $x1 $right] {
+            if {$b > $a} {
+                set_global_routing_region_adjustment [lmap value [list $a $y0 $b $y1] { expr {$value / double($dbu)} }] -layer $layer -adjustment $share
+                incr regions
+            }
+        }
+    }
+    puts "route: $regions regions of $side um beside the $layer straps give up [expr {round($share * 100)}]% of their capacity"
+}
+
 # global route
 foreach {layers adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment

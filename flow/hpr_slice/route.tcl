@@ -3,6 +3,9 @@
 # the long wires and hold no cell pins, and their straps are blockages already.
 set route_adjustments {M2-M4 0.25 M5 0.15 M6 0}
 
+# no layer needs capacity taken beside its straps (8_route.tcl)
+set strap_side_adjustments {}
+
 # repair on global routes
 # routed, the slice read 4.7 ps worse in setup at SS than on its global routes,
 # and with 10 ps kept in hand for that, 2.2 ps short of hold at FF at a scan

@@ -3,6 +3,10 @@
 # the long wires and hold no cell pins, and their straps are blockages already.
 set route_adjustments {M2-M4 0.25 M5 0.15 M6-M7 0}
 
+# the gcells within 0.6 um of an M7 strap give up 30% of their capacity
+# (8_route.tcl), where the crossings had lain two to a track
+set strap_side_adjustments {M7 0.6 0.3}
+
 # repair on global routes
 # the top routes as the clock stage left it. repaired on their global routes,
 # the links took 16,000 buffers and the hold fixes more, all in the replica
