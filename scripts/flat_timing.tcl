@@ -200,6 +200,19 @@ if {$signoff_ports} {
     restate_output_delays $out/constraints.sdc
 }
 
+# the slice's static inputs
+# the slice's constraints give its block and slice numbers and host address
+# inputs no hold requirement in both modes: the top answers the slice's
+# lookups as misses from a host register write until its sweep has ended, so
+# a header compared while they change is sent raw. the slice's views carry no
+# hold check there, and flat timing takes the same exception at its pins.
+set static_pins [get_pins {u_slice*/mgmt_block_id* u_slice*/mgmt_slice_id* u_slice*/mgmt_host_*}]
+if {![llength $static_pins]} {
+    fail "the slices' static input pins were not found"
+}
+set_false_path -hold -through $static_pins
+puts "flat: [llength $static_pins] static slice input pins without hold requirement"
+
 # slack
 set setup [worst_slack -max]
 set hold [worst_slack -min]
