@@ -17,8 +17,10 @@ keys are numbers whose most significant byte is the first byte on the wire
 (``02:00:00:00:00:01`` is ``48'h020000000001``).
 
 ``len`` is the frame length in bytes from the destination MAC address to the
-end of the payload, without the FCS. Window bytes at and beyond ``len`` are
-ignored on inputs. On outputs, window bytes at and beyond ``bytes`` are zero.
+end of the payload, without the FCS. On ``portN_rx`` it is at most 16,367,
+since a raw header leaves with ``len + 16`` on a 14-bit port, and a longer
+frame is forbidden input. Window bytes at and beyond ``len`` are ignored on
+inputs. On outputs, window bytes at and beyond ``bytes`` are zero.
 
 Every link is a valid/ready link. A transfer happens on a rising clock edge
 where both ``valid`` and ``ready`` are high. Once raised, ``valid`` stays high
@@ -135,7 +137,9 @@ code    format                      header bytes   carried bytes in order (offse
 4       VLAN, IPv4                  38             tag control high byte (14,1), TOS (19,1), identification (22,2), TTL (26,1)
 5       VLAN, IPv4, UDP             46             as 4, then UDP source port (38,2), UDP checksum (44,2)
 6       VLAN, IPv6                  58             tag control high byte (14,1), IPv6 bytes 0 to 3 (18,4), hop limit (25,1)
-7       VLAN, IPv6, UDP             (66)           never compressed: its header is compressed as format 6
+7       VLAN, IPv6, UDP             (66)           never compressed: its header is tested and
+                                                   compressed as format 6, so its UDP length is
+                                                   not tested
 ======  ==========================  =============  ================================================
 
 Each carried field is one rewrite. The most that a format needs is 6 (format 5),
@@ -184,8 +188,11 @@ A header is compressible when all of these hold:
 A compressible header is compressed when its lookup hits (key and static
 fields equal a valid entry). A compressible header whose lookup misses, whose
 key matches no valid entry (``key_match`` low) and whose set has an
-unreserved way raises a learn request, unless the slice already holds one.
-Every header that is not compressed is sent raw.
+unreserved way raises a learn request, unless the slice already holds one. A
+slice holds a learn request from the decision of the header that raised it,
+in cycle 9 (Specification, section Pipelines), until the sixth beat has
+transferred, and a header decided in that time raises none. Every header that
+is not compressed is sent raw.
 
 Compressed, the window is the fabric header followed by the frame's bytes from
 the format's header size on: ``bytes`` is ``16 + min(len, 64) - H``,
@@ -241,9 +248,15 @@ an unmapped address, a write to a read-only register, or a write to
 ``KEY_CMD`` while a command runs ends with ERROR and has no effect. IDLE and
 BUSY transfers get a zero-wait OKAY. ``ID`` answers without wait states.
 Every other register lies in the core domain and answers after the crossing.
-While ``core_rst_n`` is low, or before the crossing has returned to idle
-after a core reset, an access to them ends with ERROR and has no effect.
-While ``fabric_rst_n`` is low the slave takes no transfer, and
+An access to them ends with ERROR and has no effect while the fabric half has
+not seen the core half ready, from the start of a core reset until shortly
+after its end (an access in the crossing when the reset begins ends as
+Specification, section Resets, gives). A read ends with ERROR when its address
+phase ends up to 3 core cycles and one fabric cycle after the core reset ends
+(4.6 ns at 1.44 GHz and 400 MHz), and a write when its address phase ends up
+to 3 core cycles after it (2.1 ns), since the slave judges the core half's
+ready state one fabric edge later for a write. While the fabric reset holds
+the slave (Specification, section Resets), it takes no transfer, and
 ``ahb_hreadyout`` is high with an OKAY response.
 
 =============================  ======  ===========================================================================
@@ -251,7 +264,8 @@ offset                         access  content
 =============================  ======  ===========================================================================
 0x000 ``ID``                   RO      32'h4B485052
 0x004 ``STATUS``               RO      bit 0 key table cleared after reset, bit 1 command busy
-0x008 ``KEY_CMD``              RW      bits 8:0 index, bits 17:16 operation: 1 read, 2 invalidate, 3 release
+0x008 ``KEY_CMD``              RW      bits 8:0 index, bits 17:16 operation: 1 read, 2 invalidate, 3 release,
+                                       0 no command (the write ends OKAY and stores its fields)
 0x00C ``LEARNED``              RO      contexts written
 0x010 ``LEARN_FULL``           RO      requests dropped with no unreserved way
 0x014 ``LEARN_DUP``            RO      requests dropped because a valid entry holds the key
@@ -263,7 +277,12 @@ offset                         access  content
 0x100 + 0x20s + 4k             RO      slice s counter k
 =============================  ======  ===========================================================================
 
-Writing ``KEY_CMD`` starts the command and sets ``STATUS`` bit 1 until it ends.
+Bits that carry no field read zero (``HOST_MAC_HI`` bits 30:16, ``STATUS``
+bits 31:2 and ``KEY_CMD`` bits outside 8:0 and 17:16), and ``KEY_CMD`` reads
+back the fields of its last accepted write.
+
+Writing ``KEY_CMD`` with operation 1 to 3 starts the command and sets
+``STATUS`` bit 1 until it ends.
 A command written while the key table is being cleared after a core reset
 waits until the clear ends.
 A read copies the entry into ``KEY_DATA0`` to ``KEY_DATA7``. An invalidate
@@ -273,6 +292,24 @@ first waits until every slice has sent every header that it held when the
 command was written, then clears the reserved bit in all four replicas. A
 release of an entry whose valid bit is set leaves the entry unchanged, since
 software must invalidate an index before it releases it.
+
+A write to any host register of slice ``s`` invalidates the contexts whose key
+holds slice number ``s``, since their templates hold the old source addresses.
+The allocator sweeps the 256 sets of the key table, five cycles a set and then
+four more, 1,284 core cycles in all, and writes each such entry that is valid
+back with its valid bit clear and its reserved bit kept. A sweep starts when
+the allocator is idle, at the earliest two cycles after the register changes,
+and goes before a waiting command or learn request. A host register write
+during a sweep starts another after it, and writes made before a sweep starts
+share it. From the first cycle in which the register holds its new value until
+the last cycle of the sweep, the top answers each lookup of slice ``s`` whose
+response it forms in that time (the cycle before ``lookup_resp_valid``) as a
+miss with both ways reserved, so the slice neither compresses nor learns. A
+learn request of slice ``s`` still waiting when the sweep ends is dropped, and
+``LEARNED``, ``LEARN_FULL`` and ``LEARN_DUP`` do not count it. A key command
+written after a host register write therefore ends after its sweep. The swept
+ways stay reserved until software releases them (Integration notes, section
+Host address change).
 
 Counters are 32 bits, wrap, and are cleared by the core reset, as are the
 host registers. Counters 0, 2 and 3 count compressible headers only.
@@ -326,13 +363,12 @@ beat ``b`` carrying bits ``128b+127:128b`` of the request, each beat a
 valid/ready transfer (``learn_valid``, ``learn_ready``). Request bits 190:0
 are the key, 234:191 the static fields, 242:235 the set, 255:243 zero, and
 bits ``256+8i+7:256+8i`` are byte ``i`` of the header window (the frame's first
-64 bytes as received). The slice holds no other request until the sixth beat
-has transferred.
+64 bytes as received).
 
 Table. ``table_ready`` is high once the key table is cleared after the core
 reset, and the slice's ``port_rx_ready`` stays low until then.
-``buf_rx_ready`` rises once the slice's reset synchronizer has released, without
-waiting for the clear. A template
+``buf_rx_ready`` rises at the first edge after the slice's reset synchronizer
+releases, without waiting for the clear. A template
 write is ``table_wr_valid`` for one cycle with ``table_wr_index[8:0]``,
 ``table_wr_quarter[1:0]`` and ``table_wr_data[127:0]``, which holds template
 bytes ``16q`` to ``16q+15`` (byte ``16q+j`` in bits ``8j+7:8j``). A state
@@ -340,10 +376,13 @@ initialization is ``table_init_valid`` for one cycle with
 ``table_init_index[8:0]``. The slice takes both in the cycle that they are
 offered.
 
-Management. ``mgmt_block_id[3:0]``, ``mgmt_slice_id[1:0]`` and the host
-registers ``mgmt_host_valid``, ``mgmt_host_mac[47:0]``,
-``mgmt_host_ipv4[31:0]`` and ``mgmt_host_ipv6[127:0]`` are static while
-traffic runs. ``mgmt_rd_valid`` for one cycle with ``mgmt_rd_addr[2:0]``
+Management. ``mgmt_slice_id[1:0]`` is constant, and ``mgmt_block_id[3:0]``
+changes only while ``core_rst_n`` is low. ``mgmt_host_valid``,
+``mgmt_host_mac[47:0]``, ``mgmt_host_ipv4[31:0]`` and
+``mgmt_host_ipv6[127:0]`` follow the slice's host registers, so they change
+while traffic runs, and section Registers gives how the top answers the
+slice's lookups after such a change.
+``mgmt_rd_valid`` for one cycle with ``mgmt_rd_addr[2:0]``
 reads counter ``mgmt_rd_addr``, whose value is on ``mgmt_rd_data[31:0]`` two
 cycles later and stays until the next read. ``mgmt_drain_req`` for one cycle
 raises ``mgmt_drain_busy`` in the next cycle, and ``mgmt_drain_busy`` falls
@@ -374,9 +413,9 @@ A state initialization against a state update
   The initialization goes first. The ingress state update waits one cycle.
   An index is initialized only while no header that uses it is in the slice.
 
-A register command against a learn request
-  The allocator runs one at a time. A command that is waiting goes before a
-  waiting learn request, and neither interrupts the other.
+A sweep, a key command and a learn request
+  The allocator runs one at a time, and none interrupts another. A waiting
+  sweep goes first, then a waiting command, then a learn request.
 
 Invalidate and release against headers in flight
   Headers that looked up before the invalidate's replica write may still be
@@ -386,4 +425,8 @@ Invalidate and release against headers in flight
   written after the release.
 
 A host register write against traffic
-  Headers inside the slice when the register changes may see either value.
+  While the register changes, a header may compare its source with the old
+  value or the new one. A header whose lookup response is formed in the window
+  given under Registers is sent raw and raises no learn request. A context of
+  the slice that is valid after the sweep was written after it, so none holds
+  the old source addresses.

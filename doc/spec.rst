@@ -55,22 +55,25 @@ Compressibility
 
 Each slice takes one window, the first 64 bytes of a frame, per cycle. Ingress
 parses Ethernet II, at most one 802.1Q tag, IPv4 (IHL 5, not a fragment) or
-IPv6 (no extension header), and UDP, as Interface, section Formats, lists. A
-header is compressible when it passes every test of Interface, section
-Compression: a supported format, length fields equal to those that the frame
-length gives, a correct IPv4 header checksum, source addresses equal to the
-slice's host registers, and a local destination. A padded short frame fails
+IPv6, and UDP, as Interface, section Formats, lists. The IPv6 next header is
+taken as the protocol, so an extension header is not parsed and travels as
+payload. A header is compressible when it passes every test of Interface,
+section Compression: a supported format, length fields equal to those that the
+frame length gives, a correct IPv4 header checksum, source addresses equal to
+the slice's host registers, and a local destination. A padded short frame fails
 the length test, so it is never restored with a wrong length.
 
 Each slice serves one port, behind which stands one host. Software writes that
 host's MAC, IPv4 and IPv6 addresses and a valid bit into the slice's host
 registers. Ingress compares the source MAC and source IP exactly with its own
-slice's registers, so a template, which holds the source addresses, is right
-for every frame that passes. The top compares the destination MAC of every
-lookup with the four valid host MACs and returns the result as ``local``. Only
-frames to a host on one of the block's own ports are compressed or learned, so
-a compressed frame leaves through the block that compressed it when the switch
-forwards by destination MAC.
+slice's registers. A write to those registers invalidates the slice's contexts,
+and the slice's lookups miss until that is done (section Learning), so a
+context that a frame can hit was learned from a frame with the same source
+addresses, and its template is right for every frame that passes. The top
+compares the destination MAC of every lookup with the four valid host MACs and
+returns the result as ``local``. Only frames to a host on one of the block's
+own ports are compressed or learned, so a compressed frame leaves through the
+block that compressed it when the switch forwards by destination MAC.
 
 Key, static fields and lookup
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -108,8 +111,9 @@ Learning
 A learn request carries the key, the static fields, the set and the window as
 received, in six beats of 128 bits (Interface, section Slice ports toward the
 top). The frame that raised it is sent raw. The allocator takes one request at
-a time, round robin over the slices, and a waiting key command goes first. For
-each request it does the following, in order:
+a time, round robin over the slices. A waiting sweep of the key table goes
+first, and then a waiting key command. For each request it does the
+following, in order:
 
 1. It reads both ways of the set from the requesting slice's replica, which
    holds that slice's lookup for the cycle. If a valid entry holds the key, it
@@ -137,10 +141,22 @@ clears the reserved bit in all replicas. Only unreserved ways are given out, so
 an index is reused only after its release. ``STATUS`` bit 1 is high while a
 command runs.
 
+A write to a host register of a slice starts a sweep of the key table, which
+writes each valid entry of that slice back invalid and still reserved, since
+its template holds the old source addresses. Interface, section Registers,
+gives its length and the cycles in which the slice's lookups miss. The sweep
+reads replica 0 once a set, which holds slice 0's lookup for that cycle, and
+each entry that it writes holds the lookups of all slices for a cycle. Key
+commands and learn requests wait until it ends, and a request of the swept
+slice still waiting then is dropped. The swept ways are given out again only
+after software releases them.
+
 After a core reset the allocator clears every entry, one set a cycle in all 16
 SRAMs, which takes 256 cycles. Until it ends, ``table_ready`` is low, lookups
 are held, every ``portN_rx_ready`` is low and ``STATUS`` bit 0 is clear. A key
-command written during the clear waits for it.
+command written during the clear, or a sweep that a host register write
+starts then, waits for it. ``table_ready`` rises at the 257th core edge after
+the reset ends, and the first ``portN_rx`` transfer can be at the 259th.
 
 Restoration
 ~~~~~~~~~~~
@@ -250,19 +266,22 @@ duplicated or reordered. The lookup response cannot be held, so the ingress
 keeps what arrives during a stall. Besides the links, only these events hold
 a header, and the latency limits do not count them:
 
-==========================================================  ===============================================
-event                                                       held for one cycle
-==========================================================  ===============================================
-allocator access to a replica (read, entry write, clear)    lookups of the slice whose replica it is
-template write to a bank                                    that slice's egress read of the same bank
-state initialization                                        that slice's state update
-second pass of a header                                     the ready of its link
-==========================================================  ===============================================
+=================================================================  ===============================================
+event                                                              held for one cycle
+=================================================================  ===============================================
+allocator access to a replica (read, entry write, clear, sweep)    lookups of the slice whose replica it is
+template write to a bank                                           that slice's egress read of the same bank
+state initialization                                               that slice's state update
+second pass of a header                                            the ready of its link
+=================================================================  ===============================================
 
-Replica writes happen once for each context learned and for each key command.
-A key that is already being learned is dropped at step 1 after one read of one
-replica, and a full set raises no request, so the allocator's load stays small
-against the spare cycles derived under Budgets.
+Replica writes happen once for each context learned, for each key command and
+for each entry that a sweep invalidates. A key that is already being learned
+is dropped at step 1 after one read of one replica, and a full set raises no
+request, so the allocator's load stays small against the spare cycles derived
+under Budgets. A sweep is the exception. Its reads take one of slice 0's
+lookup cycles in five while it runs, more than the spare at 64-byte frames, so
+slice 0's port link can be held for some cycles of each sweep.
 
 State update and bypass
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -395,12 +414,36 @@ reset's assertion as well as its release, so its clock must run while the
 reset is low. In scan mode the
 pin drives the reset directly.
 
-A reset ends at the second rising edge of its clock after the pin rises,
-when the synchronizer releases. The first transfer that the logic behind it
-takes is in the cycle after that edge. An AHB master on the same fabric reset,
-synchronized the same way, meets this rule by itself.
+A reset acts at the third rising edge of its clock after the pin falls, and
+it ends at the second rising edge after the pin rises, when the synchronizer
+releases. A pin edge that comes too close to a clock edge for the
+synchronizer's first stage is seen one edge later.
 
-While a reset is low, no port accepts a transfer into the logic behind it.
+At the edges before a reset acts, the logic behind it still works. The links
+take and offer transfers at them as before, and what the core side takes is
+lost with the rest of the core reset. At the edge at which the core reset
+acts, ``bufN_rx_ready`` is already low, but ``portN_rx_ready``,
+``bufN_tx_valid`` and ``portN_tx_valid`` come from registers that the reset
+clears at that edge, so a transfer can still take place there. A window taken
+on ``portN_rx`` at that edge is lost, and one offered on ``bufN_tx`` or
+``portN_tx`` leaves whole. The AHB slave likewise takes address phases and
+write data until its reset acts, and from that edge until the reset ends it
+takes no transfer and drives ``ahb_hreadyout`` high with OKAY. A write
+starts its crossing at the third edge after its data phase at the earliest,
+and a fabric reset that fell before its data was taken wins that edge, so
+such a write is abandoned whole. A write whose data was taken before the fall
+completes whole or is abandoned, as the table gives for an access in the
+crossing.
+
+After the edge at which a reset acts, no port takes or offers a transfer of
+the logic behind it until the reset has ended. The AHB slave takes its first
+transfer at the first edge after the reset ends. ``bufN_rx_ready`` rises at
+that edge, so the first buffer-link transfer is at the second edge after the
+reset ends (the fourth after the pin rises). ``portN_rx_ready`` waits for the
+clear of the key table (section Learning). An AHB master on the same fabric
+reset, synchronized the same way, takes its first transfer no earlier than
+the slave can.
+
 Each reset alone has this effect:
 
 =======================  ==================================================  ==================================================
@@ -415,12 +458,14 @@ headers                  headers inside the block are lost, and windows      tra
 key table and contexts   every entry is cleared in 256 cycles after the      unchanged, and core registers keep their values
                          reset ends, so every context is lost
 links                    ``portN_rx_ready`` low until the clear ends,        unchanged
-                         ``bufN_rx_ready`` low until the reset has left
-                         the synchronizer
-AHB                      an access to a core register ends with ERROR and    the slave takes no transfer and drives
-                         has no effect while the core is in reset and        ``ahb_hreadyout`` high with OKAY, as AHB-Lite
-                         until the crossing is idle again, and ``ID``        requires of a slave in reset
-                         still answers
+                         ``bufN_rx_ready`` low until the first edge after
+                         the reset ends
+AHB                      a read of a core register ends with ERROR and has   the slave takes no transfer and drives
+                         no effect when its address phase ends up to 3       ``ahb_hreadyout`` high with OKAY, as AHB-Lite
+                         core cycles and one fabric cycle after the reset    requires of a slave in reset
+                         ends (4.6 ns at 1.44 GHz), and a write when its
+                         address phase ends up to 3 core cycles after it
+                         (2.1 ns), while ``ID`` still answers
 access in the crossing   ends with ERROR, unless the core side had           abandoned on the fabric side, while the core side
                          acknowledged it before the reset. Then it ends      completes it whole or not at all, then returns
                          OKAY, and the reset clears what it wrote            to idle
@@ -433,10 +478,12 @@ them again before traffic is compressed.
 Each reset must stay low for at least 20 ns, which is 8 fabric cycles and
 about 29 core cycles at 1.44 GHz (30 at 1.5 GHz). That covers the reset's own
 synchronizer and, with margin, the crossing's return to idle on both sides, so
-that the first access after the reset meets an idle crossing. The pipelines
-and the allocator need one cycle of synchronized reset, which the synchronizer
-gives well within the figure. The derivation, with ``Tc`` = 0.694 ns and
-``Tf`` = 2.5 ns:
+that an access that the reset cut has ended on both sides when the reset ends.
+It does not make the first core register access after a core reset succeed,
+which waits for the core half's ready state as the table above gives. The
+pipelines and the allocator need one cycle of synchronized reset, which the
+synchronizer gives well within the figure. The derivation, with
+``Tc`` = 0.694 ns and ``Tf`` = 2.5 ns:
 
 =================================================================  ===================  ===================
 step                                                               ``fabric_rst_n``     ``core_rst_n``
