@@ -80,9 +80,6 @@ TRANS_NONSEQ = 2
 MASTER_AT_ONCE = 0
 MASTER_SYNCHRONIZED = 1
 
-# core cycles that a phase waits after a host register write, more than the at most 1,300
-# of the key table sweep that the write starts
-SWEEP_CYCLES = 1500
 
 
 def pack(fields, values):
@@ -281,9 +278,11 @@ class Case:
             self.sweep_pending = True
 
     def sweep_wait(self):
+        # a key command waits behind the key table sweeps that host register writes start,
+        # so a read command ends once the slices' lookups are answered again
         if self.sweep_pending:
-            self.wait(SWEEP_CYCLES)
             self.sweep_pending = False
+            self.key_command(hpr.OP_READ, 0)
 
     def read(self, address, size=2, mask=0xFFFFFFFF, **options):
         response, data = self.block.read(address, size)
@@ -327,7 +326,6 @@ class Case:
                 self.write(base + hpr.HOST_IPV6 + 4 * k, (host.ipv6 >> (32 * k)) & 0xFFFFFFFF)
 
     def key_command(self, operation, index, wait=True):
-        self.sweep_wait()
         self.write(hpr.REG_KEY_CMD, (operation << 16) | index)
         if wait:
             self.poll(hpr.REG_STATUS, 1, 3)
@@ -1545,7 +1543,7 @@ def resets(case):
     case.write(base + hpr.HOST_IPV4, HOSTS[0].ipv4)
     early = fresh_flow(case, 0, 0, destination=0)
     learned = case.block.learned
-    case.phase([[(*early.frame(rng), {"racy": True, "gap": 49}) for _ in range(40)]],
+    case.phase([[(*early.frame(rng), {"racy": True, "gap": 49}) for _ in range(80)]],
                during_sweep=True)
     assert case.block.learned == learned + 1
     case.wait_learn(invariant=True)
