@@ -1025,13 +1025,16 @@ formats     1, 2   every format with changing carried fields and lengths, raw an
                    padded frames, and headers that egress must flag
 learning    1, 2   learning on every slice, sequences, static mismatches, foreign
                    destinations, full sets, invalidate and release, duplicate
-                   requests
+                   requests, and host address changes of the MAC, IPv4 or IPv6
+                   address or the valid bit, with and against traffic
 contention  1, 2   learning and key commands against traffic, drains, headers to
                    one index back to back, output stalls
 ahb         1      registers, error responses and key table entries
 resets      1, 2   each reset alone and both together in mid traffic, at the
                    minimum length, from a random state and in each cycle of an
-                   AHB transfer
+                   AHB transfer, and a fabric reset in each eighth of a fabric
+                   cycle of two pipelined writes, for a master that drops the
+                   bus at once and for one whose reset is synchronized
 ==========  =====  ===============================================================
 
 Seed 2 adds backpressure and gaps, and takes the complement of the block
@@ -1054,9 +1057,14 @@ target                      what it checks
                             output skid while the skid is full, and no supported
                             untagged header reaches the key stage with bit 4 of
                             byte 14 set
-``make sim-checks``         the ten runs with a checker in every slice's state
-                            update, which reports a state word read for a header
-                            before its initialization since the slice's reset
+``make sim-checks``         the ten runs with two checkers. One in every slice's
+                            state update reports a state word read for a header
+                            before its initialization since the slice's reset.
+                            One in the top reports a lookup response that the top
+                            registers in the 16 cycles after a host register write
+                            of the same slice and that is not a miss with both
+                            ways reserved, the ground on which the slice's host
+                            address inputs have no hold requirement
 ``make formal-fault``       each proof on an RTL copy with a fault that breaks it,
                             passing only when both proofs fail
 ``make sim-checks-fault``   learning seed 1 on a copy whose allocator never
