@@ -1156,7 +1156,12 @@ module hpr_tb;
     int edges;
     string master;
     string origin;
-    string either;
+    string expected;
+    int registers;
+    int last;
+    int allowed;
+    logic [31:0] candidate [3];
+    logic matched;
 
     flags = argument(command, 0);
     position = flags[7:0];
@@ -1261,29 +1266,43 @@ module hpr_tb;
     end
     wait (released);
 
-    // each register holds its old or its written value, the written one after an OKAY; the
-    // first read also waits for the crossing to come back
-    for (int i = 0; i < 2; i++) begin
+    // Each register holds its old value or the last value written to it, and after an OKAY
+    // that write's value or a later one. Two writes to one register are taken in order, so
+    // the second is never performed without the first. The first read also waits for the
+    // crossing to come back.
+    registers = address[0] == address[1] ? 1 : 2;
+    for (int i = 0; i < registers; i++) begin
+      last = registers == 1 ? 1 : i;
+      allowed = 0;
+      expected = "";
+      for (int k = -1; k <= last; k++) begin
+        if (k == -1 ? !okay[i] && !okay[last] : k >= i && (k == last || !okay[last])) begin
+          candidate[allowed] = k < 0 ? old_value[i] & mask[i] : new_value[k] & mask[i];
+          expected = {expected, allowed == 0 ? "" : " or ", $sformatf("%h", candidate[allowed])};
+          allowed++;
+        end
+      end
       for (int j = 0; j < 100; j++) begin
         ahb_read(address[i], data, response);
         if (response === 1'b0) begin
           break;
         end
       end
-      either = $sformatf("%h or ", old_value[i] & mask[i]);
+      matched = 1'b0;
+      for (int k = 0; k < allowed; k++) begin
+        matched |= (data & mask[i]) === candidate[k];
+      end
       if (response !== 1'b0) begin
         fail("AHB: the crossing does not come back after a reset");
-      end else if ((data & mask[i]) !== (new_value[i] & mask[i])
-                   && (okay[i] || (data & mask[i]) !== (old_value[i] & mask[i]))) begin
-        fail($sformatf("AHB 0x%03h after a fabric reset %0d/8 cycles from %s, master %s: %h, expected %s%h",
-                       address[i], position, origin, master, data & mask[i], okay[i] ? "" : either,
-                       new_value[i] & mask[i]));
+      end else if (!matched) begin
+        fail($sformatf("AHB 0x%03h after a fabric reset %0d/8 cycles from %s, master %s: %h, expected %s",
+                       address[i], position, origin, master, data & mask[i], expected));
       end
       current[i] = data;
     end
 
     // the old values again, each command ended before the next write
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < registers; i++) begin
       if ((current[i] & mask[i]) !== (old_value[i] & mask[i])) begin
         if (address[i] == REG_KEY_CMD) begin
           command_idle();

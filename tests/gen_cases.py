@@ -1552,24 +1552,30 @@ def resets(case):
     # a fabric reset that cuts a write with a second write pipelined behind it, from a master
     # that drops the bus at once and from one whose reset passes a synchronizer like the
     # slave's: every register then holds its old or its written value, and no key command
-    # made of bus data runs (the master leaves an invalidate of a live context on HWDATA)
+    # made of bus data runs (the master leaves an invalidate of a live context on HWDATA).
+    # Seed 1 writes two host words of slice 3 and seed 2 two read commands, since a key
+    # command waits behind the sweep that a host write starts.
     case.note("fabric reset cuts a write")
     guarded = index_of(case, early)
     host_word = hpr.REG_HOST + 0x60 + hpr.HOST_IPV6 + 4
+    case.write(host_word - 4, 0x5F31A7C0)
     case.write(host_word, 0x830EDC56)
     case.key_command(hpr.OP_READ, guarded ^ 0x100)
-    writes = [(host_word, 0x830EDC56, 0x8C01D356),
-              (hpr.REG_KEY_CMD, (hpr.OP_READ << 16) | (guarded ^ 0x100), (hpr.OP_READ << 16) | guarded)]
-    if case.seed == 2:
-        writes.reverse()
-    # positions in eighths of a fabric cycle: six cycles from the first address phase, and
-    # three from the end of the first write, which cover the second write's data phase
+    if case.seed == 1:
+        writes = [(host_word, 0x830EDC56, 0x8C01D356), (host_word - 4, 0x5F31A7C0, 0x61C2085B)]
+    else:
+        old_command = (hpr.OP_READ << 16) | (guarded ^ 0x100)
+        writes = [(hpr.REG_KEY_CMD, old_command, (hpr.OP_READ << 16) | guarded),
+                  (hpr.REG_KEY_CMD, old_command, (hpr.OP_READ << 16) | (guarded ^ 0x180))]
+    # six fabric cycles in eighths from the first address phase, and as many from the end of
+    # the first write, over which the second write goes from abandoned to written
     for kind in (MASTER_AT_ONCE, MASTER_SYNCHRONIZED):
         for origin in range(2):
-            for position in range(24 if origin else 48):
+            for position in range(48):
                 case.command(OP_AHB_CUT, position | (kind << 8) | (origin << 9),
                              writes[0][0] | (writes[1][0] << 16), *writes[0][1:], *writes[1][1:],
                              (hpr.OP_INVALIDATE << 16) | guarded)
+    case.read(host_word - 4)
     case.read(host_word)
     case.read(hpr.REG_KEY_CMD)
     case.check_entry(guarded)
