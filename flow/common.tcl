@@ -113,6 +113,11 @@ proc settings {} {
     # the platform's bars, every flop without a scan twin and the full adder; the
     # scan flops are free for sizing
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* FAx1*}
+
+    # the repairs may not use AO211x2 in any flavour. the kit draws its lower
+    # active 5 nm from a gate that crosses no active there, which the DRC deck
+    # marks as GATE.ACTIVE.S.4 in every placement of the cell
+    set_dont_use {AO211x2_ASAP7*}
     hook settings
 }
 

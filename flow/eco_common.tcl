@@ -33,7 +33,7 @@ foreach corner $corners {
 }
 
 # the frozen flow's bars
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* FAx1*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* FAx1* AO211x2_ASAP7*}
 
 # tool settings that no OpenROAD command gives
 proc hooks {} {
