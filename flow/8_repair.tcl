@@ -19,7 +19,60 @@ if {[info exists repair_scan_trees] && $repair_scan_trees} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
 }
 swap_cells $repair_swaps
+
+# constraints on the routed parasitics
+# the port delays count from the register nearest the mean clock arrival,
+# which the constraints choose as they are read, and sign-off chooses it on
+# its parasitics. chosen on the tree's estimates, the top's reference stood
+# 19.2 ps later at FF than sign-off's, and the repair left 236 buffer link
+# inputs up to 10.6 ps short of hold at sign-off. the output delays are timed
+# against their reference's late arrival, as sign-off times them
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/8_repair_start.spef
+foreach corner $corners {
+    read_spef -corner $corner $out/8_repair_start.spef
+}
+file delete $out/8_repair_start.spef
+read_constraints
+if {[info exists repair_scan_trees] && $repair_scan_trees} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+source flow/output_delays.tcl
+restate_output_delays $out/reports/8_repair_constraints.sdc
+
+# links held out of the hold repair
+# the router's extraction reads a crossing's straight M7 run faster than
+# sign-off does, which read hold at FF some 30 ps better there (+80.6 against
+# +51.5 ps on u_slice1/buf_rx_data[56]). the repair padded such inputs, which
+# sign-off then missed in setup at SS (-34.6 ps over 117 crossing inputs). the
+# nets from the port to each slice input that the level names are held as
+# they are through the repair, and sign-off judges their hold
+set held_nets {}
+if {[info exists repair_held_inputs]} {
+    set held_pins [get_pins $repair_held_inputs -filter "direction == input"]
+    foreach pin $held_pins {
+        set net [get_nets -of_objects $pin]
+        while {1} {
+            lappend held_nets [get_full_name $net]
+            set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $drivers] != 1} {
+                break
+            }
+            set cell [get_cells -of_objects $drivers]
+            if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+                break
+            }
+            set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+        }
+    }
+    set held_nets [lsort -unique $held_nets]
+    set_dont_touch [get_nets $held_nets]
+    puts "routed repair: [llength $held_nets] nets of [llength $held_pins] slice inputs held"
+}
 hook repair
+if {[llength $held_nets]} {
+    unset_dont_touch [get_nets $held_nets]
+}
 if {![file exists $out/reports/8_repair_drc.rpt]} {
     file copy $out/reports/8_route_drc.rpt $out/reports/8_repair_drc.rpt
     puts "routed repair: no net routed again, the route's markers stand"

@@ -45,6 +45,12 @@ foreach corner {slow typical fast} {
 foreach corner $corners {
     read_spef -corner $corner $out/final_$corner.spef
 }
+
+# constraints on the parasitics, as sign-off reads them (8_repair.tcl)
+read_constraints
+source flow/output_delays.tcl
+restate_output_delays $out/reports/9_final_constraints.sdc
+
 source flow/figures.tcl
 report_figures 9_final
 if {[llength [get_cells -quiet -filter "ref_name == hpr_slice" u_slice*]]} {

@@ -23,6 +23,10 @@ set route_hold_margin 0
 set repair_setup_margin 5
 set repair_hold_margin 10
 
+# the crossing inputs keep the hold that sign-off reads on their long M7
+# runs, and take no hold buffer in the routed repair (8_repair.tcl)
+set repair_held_inputs $crossing_pins
+
 # scan_en and scan_mode are constant only for timing. held so, their routed
 # trees carry no slew, the repairs after placement downsized their buffers
 # freely, and sign-off read 413 ps at 45 scan enable pins of a replica (run
