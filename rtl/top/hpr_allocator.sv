@@ -55,7 +55,7 @@ module hpr_allocator
   localparam int SLICE_LOW = KEY_BITS - 2;
 
   // one-hot state, so that each state is a single flop in front of the wide load selects
-  localparam int STATES = 11;
+  localparam int STATES = 12;
   localparam int CLEAR = 0;
   localparam int IDLE = 1;
   localparam int RECEIVE_KEY = 2;
@@ -67,6 +67,7 @@ module hpr_allocator
   localparam int DRAIN = 8;
   localparam int SWEEP = 9;
   localparam int SWEEP_END = 10;
+  localparam int SWEEP_DRAIN = 11;
 
   logic [STATES-1:0]        state;
   logic [STATES-1:0]        state_next;
@@ -367,9 +368,22 @@ module hpr_allocator
       end
 
       // the slice's lookups miss until every lookup that read before the last write
-      // has answered, and its request still waiting then was raised before the write
+      // has answered and every header that the slices hold has left. a header
+      // compared with the old addresses may wait in a stalled ingress for any time
+      // before its lookup, so the sweep ends with a drain, and a request of the
+      // slice still waiting then was raised by such a header
       state[SWEEP_END]: begin
         if (count[1:0] == 2'd3) begin
+          drain_request_next = 1'b1;
+          state_next = '0;
+          state_next[SWEEP_DRAIN] = 1'b1;
+        end
+      end
+
+      // busy rises in the cycle after the request, so the request cycle is not judged
+      state[SWEEP_DRAIN]: begin
+        count_next = '0;
+        if (!drain_request && !(|drain_busy)) begin
           sweep_finish = 1'b1;
           state_next = '0;
           state_next[IDLE] = 1'b1;
