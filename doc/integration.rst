@@ -207,13 +207,11 @@ addresses change, software:
 
 1. Writes the slice's host registers.
 2. Reads the key table with read commands. The first read ends after the
-   sweeps that the writes started. An entry whose key holds the slice's
-   number (entry bits 190:189), with the valid bit clear and the reserved bit
-   set, waits for its release.
-3. Writes an invalidate of one of those indices and waits for ``STATUS`` bit 1
-   to fall. The entry stays as it is, and the command's drain sends the
-   headers that the slices still hold to the packet buffer.
-4. Waits until the packet buffer holds no header compressed with those
+   sweeps that the writes started, and a sweep ends only once the slices have
+   sent every header that they held to the packet buffer. An entry whose key
+   holds the slice's number (entry bits 190:189), with the valid bit clear and
+   the reserved bit set, waits for its release.
+3. Waits until the packet buffer holds no header compressed with those
    indices, and writes a release of each.
 
 Until its release a swept way is not given out, so a set whose two ways are

@@ -297,7 +297,11 @@ A write to any host register of slice ``s`` invalidates the contexts whose key
 holds slice number ``s``, since their templates hold the old source addresses.
 The allocator sweeps the 256 sets of the key table, five cycles a set and then
 four more, 1,284 core cycles in all, and writes each such entry that is valid
-back with its valid bit clear and its reserved bit kept. A sweep starts when
+back with its valid bit clear and its reserved bit kept. It then requests a
+drain (``mgmt_drain_req``), and the sweep ends once every header that the
+slices held in the cycle of the request has left them, since a header that
+compared its source with the old value can wait in a stalled ingress before
+its lookup. A sweep starts when
 the allocator is idle, at the earliest two cycles after the register changes,
 and goes before a waiting command or learn request. A host register write
 during a sweep starts another after it, and writes made before a sweep starts
@@ -427,6 +431,7 @@ Invalidate and release against headers in flight
 A host register write against traffic
   While the register changes, a header may compare its source with the old
   value or the new one. A header whose lookup response is formed in the window
-  given under Registers is sent raw and raises no learn request. A context of
-  the slice that is valid after the sweep was written after it, so none holds
-  the old source addresses.
+  given under Registers is sent raw and raises no learn request. Every header
+  that compared with the old value has left the slice when the sweep ends, and
+  its learn request is dropped, so no valid context of the slice holds the old
+  source addresses afterwards.

@@ -146,9 +146,11 @@ writes each valid entry of that slice back invalid and still reserved, since
 its template holds the old source addresses. Interface, section Registers,
 gives its length and the cycles in which the slice's lookups miss. The sweep
 reads replica 0 once a set, which holds slice 0's lookup for that cycle, and
-each entry that it writes holds the lookups of all slices for a cycle. Key
-commands and learn requests wait until it ends, and a request of the swept
-slice still waiting then is dropped. The swept ways are given out again only
+each entry that it writes holds the lookups of all slices for a cycle. It
+ends with a drain of the slices, since a header that compared its source with
+the old value may wait in a stalled ingress before its lookup. Key commands
+and learn requests wait until it ends, and a request of the swept slice still
+waiting then is dropped. The swept ways are given out again only
 after software releases them.
 
 After a core reset the allocator clears every entry, one set a cycle in all 16
