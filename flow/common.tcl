@@ -104,7 +104,7 @@ proc read_constraints {} {
 }
 
 proc settings {} {
-    global sdc platform signal_layers
+    global sdc platform signal_layers extra_dont_use
     read_constraints
     source $platform/setRC.tcl
     if {[llength $signal_layers]} {
@@ -113,11 +113,9 @@ proc settings {} {
     # the platform's bars, every flop without a scan twin and the full adder; the
     # scan flops are free for sizing
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* FAx1*}
-
-    # the repairs may not use AO211x2 in any flavour. the kit draws its lower
-    # active 5 nm from a gate that crosses no active there, which the DRC deck
-    # marks as GATE.ACTIVE.S.4 in every placement of the cell
-    set_dont_use {AO211x2_ASAP7*}
+    if {[info exists extra_dont_use]} {
+        set_dont_use $extra_dont_use
+    }
     hook settings
 }
 

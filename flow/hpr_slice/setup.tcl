@@ -40,3 +40,9 @@ set hold_stages {repair}
 # slice's own output buf_rx_ready 5.5 ps short, and 30 ps (20 on the ready
 # inputs) left buf1_rx_valid 12.6 ps short at the top
 set input_targets {port_rx_* 40 buf_rx_* 40}
+
+# the repairs may not use AO211x2 in any flavour. the kit draws its lower
+# active 5 nm from a gate that crosses no active there, which the DRC deck
+# marks as GATE.ACTIVE.S.4 in every placement of the cell. the slice's
+# timing repair had placed one; the top's repairs have used none
+set extra_dont_use {AO211x2_ASAP7*}
