@@ -1,21 +1,21 @@
 name,figure,value
-hpr_slice,bench_cycles,5020
+hpr_slice,bench_cycles,6825
 hpr_slice,bench_egress_latency_cycles,8
 hpr_slice,bench_headers_per_kcycle,1000
 hpr_slice,bench_ingress_latency_cycles,13
-hpr_slice,cell_area_um2,10287.2
+hpr_slice,cell_area_um2,10275.1
 hpr_slice,core_area_um2,30592.3
 hpr_slice,die_area_um2,31352.8
 hpr_slice,excepted_endpoints,1526
 hpr_slice,exceptions,12
-hpr_slice,hold_slack_ns,0.000557
+hpr_slice,hold_slack_ns,0.010752
 hpr_slice,max_delays_ns,11.111
 hpr_slice,period_ns,0.6944
-hpr_slice,power_mw,119.912
-hpr_slice,setup_slack_ns,0.009456
+hpr_slice,power_mw,115.252
+hpr_slice,setup_slack_ns,0.017015
 hpr_slice,synth_cells,47091
 hpr_slice,timed_endpoints,75609
-hpr_slice,wire_length_um,610895
+hpr_slice,wire_length_um,605899
 hpr_slice_eco,bench_cycles,5020
 hpr_slice_eco,bench_egress_latency_cycles,8
 hpr_slice_eco,bench_headers_per_kcycle,1000
