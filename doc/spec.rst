@@ -1026,7 +1026,9 @@ formats     1, 2   every format with changing carried fields and lengths, raw an
 learning    1, 2   learning on every slice, sequences, static mismatches, foreign
                    destinations, full sets, invalidate and release, duplicate
                    requests, and host address changes of the MAC, IPv4 or IPv6
-                   address or the valid bit, with and against traffic
+                   address or the valid bit, with and against traffic, and an
+                   IPv4 change while a stalled buffer link holds a header that
+                   was tested against the old address
 contention  1, 2   learning and key commands against traffic, drains, headers to
                    one index back to back, output stalls
 ahb         1      registers, error responses and key table entries

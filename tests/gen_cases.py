@@ -1170,6 +1170,13 @@ def learning(case):
     renumbered = HOSTS[2].ipv6 ^ (0x5A5A << 48)
     address_change(case, 2, (HOSTS[2].mac, HOSTS[2].ipv6), (HOSTS[2].mac, renumbered),
                    wire_format=2, destination=1)
+
+    # a header that compared its source with the old host address waits in a stalled ingress
+    # across the write and its sweep. The frames queued ahead of it leave it at a different
+    # stage for each depth, before and after its source test and its lookup.
+    case.note("host write behind a stall")
+    depths = (4, 6, 8, 10, 12) if case.seed == 1 else (5, 7, 9, 11, 13)
+    stalled_address_change(case, depths)
     case.end()
 
 
@@ -1228,6 +1235,48 @@ def address_change(case, slice_number, old, new, wire_format, destination, learn
     learn_frame(case, flow, **moved)
     assert index_of(case, flow) == index
     case.phase([[] for _ in range(slice_number)] + [[(*flow.frame(rng, **moved), {}) for _ in range(6)]])
+
+
+def stalled_address_change(case, depths):
+    rng = case.rng
+    host = case.block.hosts[0]
+    addresses = [HOSTS[0].ipv4, HOSTS[0].ipv4 ^ 0xFF]
+    host_writes(case, 0, (host.mac, host.ipv4), (HOSTS[0].mac, addresses[0]), ipv6=False)
+
+    # one free way in the set, so that every context of the destination takes the same index
+    flow = fresh_flow(case, 0, 1, destination=2)
+    neighbour = Flow(rng, 3, 1, destination=2)
+    neighbour.move_to_set(flow.set())
+    learn(case, [neighbour])
+    index = 0x100 | flow.set()
+    assert case.block.unreserved_ways(flow.set()) == [1]
+
+    # the held header may raise its request or not, so slice 0's count is a lower bound
+    case.uncertain_counters.add((0, hpr.COUNT_LEARN_REQUESTS))
+
+    # one write a depth, between the two addresses in turn
+    for depth in depths:
+        old, new = addresses
+        fillers = unsupported_frames(case, flow)
+        streams = [[] for _ in range(4)]
+        streams[0] = [(*fillers[i % len(fillers)], {}) for i in range(depth)]
+        streams[0].append((*flow.frame(rng, src_ip=old), {}))
+        learned = case.block.learned
+        case.stall(0, LINK_BUF_TX, True)
+        case.phase(streams, wait=False)
+        assert case.block.learned == learned + 1 and case.block.entries[index].valid
+        case.wait(60)
+        case.write(hpr.REG_HOST + hpr.HOST_IPV4, new)
+        case.wait(2400)
+        case.stall(0, LINK_BUF_TX, False)
+        case.command(OP_PHASE_WAIT)
+
+        # the new address may learn the free way again, and its frames come back as sent
+        case.phase([[(*flow.frame(rng, src_ip=new), {"free": index, "gap": 40}) for _ in range(6)]])
+        case.key_command(hpr.OP_INVALIDATE, index)
+        case.key_command(hpr.OP_RELEASE, index)
+        addresses.reverse()
+    case.check_entry(index)
 
 
 def contention(case):
