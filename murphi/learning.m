@@ -1,15 +1,18 @@
 const
   SLICES: 2;
   WAYS: 2;
-  KEYS: 3;
+  KEYS: 2;
   VARIANTS: 2;
-  BUFFER_DEPTH: 2;
+  HOSTS: 2;
+  WRITTEN_SLICE: 0;
+  BUFFER_DEPTH: 1;
 
 type
   slice_t: 0..SLICES-1;
   way_t: 0..WAYS-1;
   key_t: 0..KEYS-1;
   variant_t: 0..VARIANTS-1;
+  host_t: scalarset(HOSTS);
   slot_t: 0..BUFFER_DEPTH-1;
   occupancy_t: 0..BUFFER_DEPTH;
   wait_t: 0..SLICES;
@@ -24,12 +27,20 @@ type
   context_t: record
     key: key_t;
     static_fields: variant_t;
+    source: host_t;
+  end;
+
+  -- a header that has compared its source and waits for its lookup
+  arrival_t: record
+    present: boolean;
+    source: host_t;
   end;
 
   header_t: record
     present: boolean;
     key: key_t;
     static_fields: variant_t;
+    source: host_t;
     index: way_t;
     held: boolean;
   end;
@@ -38,6 +49,7 @@ type
     valid: boolean;
     key: key_t;
     static_fields: variant_t;
+    source: host_t;
   end;
 
   operation_t: enum { INVALIDATE, RELEASE };
@@ -57,6 +69,9 @@ type
     RELEASE_DRAIN
   };
 
+  -- how far an invalid, reserved way has come towards its release
+  release_step_t: enum { NOT_STARTED, SWEPT, DRAINED };
+
 var
   -- top
   replica: array [slice_t] of array [way_t] of entry_t;
@@ -69,9 +84,14 @@ var
   command_index: way_t;
   last_served: slice_t;
 
+  -- host registers of the written slice, and its sweep
+  host: host_t;
+  sweep_pending: boolean;
+
   -- slices, with each context's template and state word as the key written
   template: array [slice_t] of array [way_t] of context_t;
   state_owner: array [slice_t] of array [way_t] of key_t;
+  arrival: arrival_t;
   ingress: array [slice_t] of header_t;
   egress: array [slice_t] of header_t;
   drain_busy: array [slice_t] of boolean;
@@ -83,10 +103,26 @@ var
   -- grants to other slices while a request waits
   passed: array [slice_t] of wait_t;
 
+  -- software's progress in freeing each way
+  release_step: array [way_t] of release_step_t;
+
 -- The key holds the slice number, so key k is sent only by slice k mod SLICES.
 function owner(k: key_t): slice_t;
 begin
   return k % SLICES;
+end;
+
+-- Only one slice's host registers are written. The other slice's compare
+-- always passes, so its sources are not followed.
+function source_followed(k: key_t): boolean;
+begin
+  return owner(k) = WRITTEN_SLICE;
+end;
+
+-- from the host register write until its sweep has ended
+function refused(s: slice_t): boolean;
+begin
+  return s = WRITTEN_SLICE & sweep_pending;
 end;
 
 function busy(): boolean;
@@ -101,6 +137,12 @@ begin
   return h.present & h.index = w;
 end;
 
+function holds_slice(h: header_t; s: slice_t): boolean;
+begin
+  return h.present & owner(h.key) = s;
+end;
+
+-- A header's source follows from its context, so the order leaves it out.
 function rank(h: header_t): 0..KEYS*VARIANTS*WAYS-1;
 begin
   return (h.key * VARIANTS + h.static_fields) * WAYS + h.index;
@@ -110,6 +152,12 @@ function index_in_flight(w: way_t): boolean;
 begin
   return exists s: slice_t do holds_index(ingress[s], w) | holds_index(egress[s], w) endexists
        | exists p: slot_t do holds_index(buffer[p], w) endexists;
+end;
+
+function slice_in_flight(s: slice_t): boolean;
+begin
+  return exists t: slice_t do holds_slice(ingress[t], s) | holds_slice(egress[t], s) endexists
+       | exists p: slot_t do holds_slice(buffer[p], s) endexists;
 end;
 
 procedure empty_header(var h: header_t);
@@ -150,48 +198,78 @@ begin
   endfor;
 end;
 
-startstate
-begin
-  for s: slice_t do
-    for w: way_t do
-      undefine replica[s][w];
-      replica[s][w].valid := false;
-      replica[s][w].reserved := false;
-      undefine template[s][w];
-      undefine state_owner[s][w];
+ruleset h: host_t do
+  startstate
+  begin
+    for s: slice_t do
+      for w: way_t do
+        undefine replica[s][w];
+        replica[s][w].valid := false;
+        replica[s][w].reserved := false;
+        undefine template[s][w];
+        undefine state_owner[s][w];
+      endfor;
+      undefine learn[s];
+      learn[s].valid := false;
+      empty_header(ingress[s]);
+      empty_header(egress[s]);
+      drain_busy[s] := false;
+      passed[s] := 0;
     endfor;
-    undefine learn[s];
-    learn[s].valid := false;
-    empty_header(ingress[s]);
-    empty_header(egress[s]);
-    drain_busy[s] := false;
-    passed[s] := 0;
-  endfor;
-  for p: slot_t do
-    empty_header(buffer[p]);
-  endfor;
-  occupancy := 0;
-  undefine command;
-  command.pending := false;
-  undefine command_index;
-  end_request();
-  last_served := SLICES - 1;
+    for w: way_t do
+      release_step[w] := NOT_STARTED;
+    endfor;
+    for p: slot_t do
+      empty_header(buffer[p]);
+    endfor;
+    occupancy := 0;
+    undefine arrival;
+    arrival.present := false;
+    host := h;
+    sweep_pending := false;
+    undefine command;
+    command.pending := false;
+    undefine command_index;
+    end_request();
+    last_served := SLICES - 1;
+  end;
 end;
 
--- slice lookup and learn request
+-- slice compare, lookup and learn request
+
+-- A header compares its source with the host registers in cycle 2, before its
+-- lookup, and a stall of the ingress can hold it there for any time. Only
+-- headers whose source equals the registers are followed, so a header's source
+-- is the value that it compared with.
+rule "compare source"
+  !arrival.present
+==>
+begin
+  arrival.present := true;
+  arrival.source := host;
+end;
 
 -- The model has one set of two ways, so the context index is the way. Raw
--- headers carry no index and are not followed after their lookup.
+-- headers carry no index and are not followed after their lookup. The slice
+-- acts on the response in the step of the lookup.
 ruleset s: slice_t; k: key_t; v: variant_t do
   rule "lookup"
-    owner(k) = s & !ingress[s].present
+    owner(k) = s & (s != WRITTEN_SLICE | arrival.present) & !ingress[s].present
   ==>
   var
+    source: host_t;
     hit: boolean;
     key_match: boolean;
     full: boolean;
     index: way_t;
   begin
+    undefine source;
+    if s = WRITTEN_SLICE then
+      source := arrival.source;
+      undefine arrival;
+      arrival.present := false;
+    endif;
+
     hit := false;
     key_match := false;
     full := true;
@@ -210,6 +288,15 @@ ruleset s: slice_t; k: key_t; v: variant_t do
       endalias;
     endfor;
 
+    cover "lookup refused on a valid context" refused(s) & hit;
+    cover "lookup refused in a set with a free way" refused(s) & !key_match & !full;
+
+    if refused(s) then
+      hit := false;
+      key_match := false;
+      full := true;
+    endif;
+
     cover "static mismatch" key_match & !hit;
 
     if hit then
@@ -218,15 +305,23 @@ ruleset s: slice_t; k: key_t; v: variant_t do
            & template[s][index].static_fields = v "hit on a context whose template is not written";
       assert !isundefined(state_owner[s][index])
            & state_owner[s][index] = k "hit on a context whose state is not initialized";
+      assert !source_followed(k)
+           | template[s][index].source = source "header compressed with a context of another source";
       ingress[s].present := true;
       ingress[s].key := k;
       ingress[s].static_fields := v;
+      if source_followed(k) then
+        ingress[s].source := source;
+      endif;
       ingress[s].index := index;
       ingress[s].held := false;
     elsif !key_match & !full & !learn[s].valid then
       learn[s].valid := true;
       learn[s].key := k;
       learn[s].static_fields := v;
+      if source_followed(k) then
+        learn[s].source := source;
+      endif;
     endif;
   end;
 end;
@@ -284,8 +379,12 @@ ruleset s: slice_t do
     alias h: egress[s] do
       assert !isundefined(template[s][h.index].key)
            & template[s][h.index].key = h.key
-           & template[s][h.index].static_fields = h.static_fields "header restored from another context's template";
+           & template[s][h.index].static_fields = h.static_fields
+           & (!source_followed(h.key) | template[s][h.index].source = h.source)
+           "header restored from another context's template";
       cover "header restored after its entry was invalidated" !replica[s][h.index].valid;
+      cover "header restored after its entry was swept" release_step[h.index] = SWEPT;
+      cover "header restored after its host changed" source_followed(h.key) & host != h.source;
     endalias;
     empty_header(egress[s]);
     update_drain(s);
@@ -297,7 +396,8 @@ end;
 -- Step 1 reads the replica when the request is taken. Only the allocator
 -- writes the replicas, so a later read would return the same entries.
 rule "take learn request"
-  phase = IDLE & !command.pending & exists s: slice_t do learn[s].valid endexists
+  phase = IDLE & !sweep_pending & !command.pending
+  & exists s: slice_t do learn[s].valid endexists
 ==>
 var
   found: boolean;
@@ -355,10 +455,13 @@ rule "write template"
 ==>
 begin
   assert !index_in_flight(way) "template written under a header in flight";
-  cover "index given out again" !isundefined(template[0][way].key);
+  cover "index given out again" !isundefined(state_owner[0][way]);
   for s: slice_t do
     template[s][way].key := request.key;
     template[s][way].static_fields := request.static_fields;
+    if source_followed(request.key) then
+      template[s][way].source := request.source;
+    endif;
   endfor;
   phase := WRITE_STATE;
 end;
@@ -388,11 +491,41 @@ begin
   end_request();
 end;
 
+-- host address sweep
+
+-- The sweep reads and writes back every set in turn, nothing else runs in the
+-- allocator meanwhile, and the written slice's lookups are refused throughout.
+-- Every other step commutes with it, so the model takes the whole sweep in one
+-- step. A request of the slice that still waits at its end was raised from a
+-- lookup before the write.
+rule "sweep"
+  phase = IDLE & sweep_pending
+==>
+begin
+  for w: way_t do
+    if replica[0][w].valid & owner(replica[0][w].key) = WRITTEN_SLICE then
+      cover "sweep invalidates an entry" true;
+      for s: slice_t do
+        replica[s][w].valid := false;
+        undefine replica[s][w].key;
+        undefine replica[s][w].static_fields;
+      endfor;
+      release_step[w] := SWEPT;
+    endif;
+  endfor;
+  if learn[WRITTEN_SLICE].valid then
+    cover "waiting request dropped by the sweep" true;
+    undefine learn[WRITTEN_SLICE];
+    learn[WRITTEN_SLICE].valid := false;
+  endif;
+  sweep_pending := false;
+end;
+
 -- register commands
 
 -- Each command writes the replicas in the step in which it starts or ends.
 rule "start command"
-  phase = IDLE & command.pending
+  phase = IDLE & !sweep_pending & command.pending
 ==>
 begin
   command_index := command.index;
@@ -418,10 +551,12 @@ rule "invalidate ends"
   phase = INVALIDATE_DRAIN & forall s: slice_t do !drain_busy[s] endforall
 ==>
 begin
+  release_step[command_index] := DRAINED;
   undefine command_index;
   phase := IDLE;
 end;
 
+-- No header holds a released index, so its template is left undefined.
 rule "release ends"
   phase = RELEASE_DRAIN & forall s: slice_t do !drain_busy[s] endforall
 ==>
@@ -429,18 +564,39 @@ begin
   for s: slice_t do
     assert !replica[s][command_index].valid "release of a valid entry";
     replica[s][command_index].reserved := false;
+    undefine template[s][command_index];
   endfor;
+  release_step[command_index] := NOT_STARTED;
   undefine command_index;
   phase := IDLE;
 end;
 
 -- software
 
--- Software releases an index only after its invalidate has ended and once the
--- packet buffer holds no header compressed with it.
+-- A write moves the written slice's host registers to another value.
+ruleset h: host_t do
+  rule "software writes host registers"
+    host != h
+  ==>
+  begin
+    alias s: WRITTEN_SLICE do
+      cover "host write with a learn request waiting" learn[s].valid;
+      cover "host write with a request in the allocator"
+        (phase = WRITE_TEMPLATE | phase = WRITE_STATE | phase = WRITE_ENTRY) & requester = s;
+      cover "host write with a header in flight compressed before it" slice_in_flight(s);
+      cover "host write while its sweep waits" sweep_pending;
+    endalias;
+    host := h;
+    sweep_pending := true;
+  end;
+end;
+
+-- Software releases an index only after an invalidate of it has ended and
+-- once the packet buffer holds no header compressed with it. A swept entry is
+-- already invalid, and its invalidate only drains the slices.
 ruleset w: way_t do
   rule "software invalidates"
-    !busy() & replica[0][w].valid
+    !busy() & replica[0][w].reserved & release_step[w] != DRAINED
   ==>
   begin
     command.pending := true;
@@ -449,7 +605,7 @@ ruleset w: way_t do
   end;
 
   rule "software releases"
-    !busy() & replica[0][w].reserved & !replica[0][w].valid
+    !busy() & replica[0][w].reserved & release_step[w] = DRAINED
     & !exists p: slot_t do holds_index(buffer[p], w) endexists
   ==>
   begin
@@ -478,6 +634,14 @@ invariant "a valid entry is reserved"
     endforall
   endforall;
 
+invariant "a swept or drained entry stays invalid and reserved until its release"
+  forall s: slice_t do
+    forall w: way_t do
+      release_step[w] = NOT_STARTED
+      | !replica[s][w].valid & replica[s][w].reserved
+    endforall
+  endforall;
+
 invariant "replicas agree"
   forall s: slice_t do
     forall w: way_t do
@@ -495,7 +659,7 @@ invariant "round robin"
 -- progress
 
 liveness "every request, command and header can finish"
-  phase = IDLE & !command.pending & occupancy = 0
+  phase = IDLE & !command.pending & !sweep_pending & occupancy = 0 & !arrival.present
   & forall s: slice_t do
       !learn[s].valid & !ingress[s].present & !egress[s].present & !drain_busy[s]
     endforall;
