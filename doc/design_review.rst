@@ -240,7 +240,7 @@ bench wrote the reset pin at a clock edge, which the RTL took at that edge and
 the netlist one edge later, and it now writes the pin after the edge (Runs,
 section Bench on the routed netlists).
 
-The learning model (``make model``) explored 1,513,039 states in 112 s and the
+The learning model (``make model``) explored 2,481,912 states in 150 s and the
 state pipeline model 497 states, both without error (DR-6, R2-3, R2-4). The
 floorplan check, run with the arguments of its make target on the final DEFs
 of the same two levels, passed every rule of the top, strips and channel

@@ -314,10 +314,11 @@ Murphi at the smallest size at which requests collide (``make model``, outside
 CI, each run limited to five minutes).
 
 The learning model follows messages, not cycles. It holds two slices, one set
-of two ways, three keys with two values of the static fields, and a packet
-buffer of two headers, with the lookups, the learn requests, the allocator,
-the replicas, the template and state writes, headers in flight to the egress,
-and the invalidate and release commands. It checks that a key is held by at
+of two ways, a key for each slice with two values of the static fields, two
+values of slice 0's host registers, and a packet buffer of one header, with
+the lookups, the learn requests, the allocator, the replicas, the template and
+state writes, headers in flight to the egress, and the invalidate and release
+commands. It checks that a key is held by at
 most one valid entry, that a valid entry is reserved and the replicas agree,
 that a reserved way is never given out, that a hit finds its template and
 state written, that no template or state is written for an index that a
@@ -335,9 +336,9 @@ stall, for two indices, and carries only the sequence. It checks that every
 update uses the word last written for its index and that the sequence counts
 the headers of its index in order, and that the pipeline can always empty.
 
-Both models pass, the learning model in 1.5 million states and 40 s and the
-pipeline model in about 500 states. Each was also run with a fault put in, and
-each fault was found:
+Both models pass, the learning model in 2.5 million states and 150 s on one
+thread and the pipeline model in about 500 states. Each was also run with a
+fault put in, and each fault was found:
 
 ============================================================  ====================================================
 fault                                                         counterexample

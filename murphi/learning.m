@@ -11,7 +11,7 @@ type
   slice_t: 0..SLICES-1;
   way_t: 0..WAYS-1;
   key_t: 0..KEYS-1;
-  variant_t: 0..VARIANTS-1;
+  variant_t: scalarset(VARIANTS);
   host_t: scalarset(HOSTS);
   slot_t: 0..BUFFER_DEPTH-1;
   occupancy_t: 0..BUFFER_DEPTH;
@@ -34,6 +34,7 @@ type
   arrival_t: record
     present: boolean;
     source: host_t;
+    held: boolean;
   end;
 
   header_t: record
@@ -66,7 +67,8 @@ type
     WRITE_STATE,
     WRITE_ENTRY,
     INVALIDATE_DRAIN,
-    RELEASE_DRAIN
+    RELEASE_DRAIN,
+    SWEEP_DRAIN
   };
 
   -- how far an invalid, reserved way has come towards its release
@@ -119,10 +121,10 @@ begin
   return owner(k) = WRITTEN_SLICE;
 end;
 
--- from the host register write until its sweep has ended
+-- from the host register write until its sweep's drain has ended
 function refused(s: slice_t): boolean;
 begin
-  return s = WRITTEN_SLICE & sweep_pending;
+  return s = WRITTEN_SLICE & (sweep_pending | phase = SWEEP_DRAIN);
 end;
 
 function busy(): boolean;
@@ -142,10 +144,11 @@ begin
   return h.present & owner(h.key) = s;
 end;
 
--- A header's source follows from its context, so the order leaves it out.
-function rank(h: header_t): 0..KEYS*VARIANTS*WAYS-1;
+-- Static fields and sources are scalarsets, which have no order, so the rank
+-- leaves them out.
+function rank(h: header_t): 0..KEYS*WAYS-1;
 begin
-  return (h.key * VARIANTS + h.static_fields) * WAYS + h.index;
+  return h.key * WAYS + h.index;
 end;
 
 function index_in_flight(w: way_t): boolean;
@@ -175,26 +178,42 @@ begin
   phase := IDLE;
 end;
 
+function arrival_held(s: slice_t): boolean;
+begin
+  return s = WRITTEN_SLICE & arrival.present & arrival.held;
+end;
+
 procedure update_drain(s: slice_t);
 begin
   if drain_busy[s]
+   & !arrival_held(s)
    & !(ingress[s].present & ingress[s].held)
    & !(egress[s].present & egress[s].held) then
     drain_busy[s] := false;
   endif;
 end;
 
-procedure drain_request();
+-- A slice's drain waits for every header that it holds. The model leaves out
+-- the headers before their lookup from a command's drain, since they hold no
+-- index, and the egress from the sweep's drain, since it holds no header before
+-- its lookup. Either drain then ends sooner, which only allows more traces.
+procedure drain_request(sweep: boolean);
 begin
   for s: slice_t do
     assert !drain_busy[s] "drain request while the slice drains";
+    drain_busy[s] := false;
     if ingress[s].present then
       ingress[s].held := true;
+      drain_busy[s] := true;
     endif;
-    if egress[s].present then
+    if sweep & s = WRITTEN_SLICE & arrival.present then
+      arrival.held := true;
+      drain_busy[s] := true;
+    endif;
+    if !sweep & egress[s].present then
       egress[s].held := true;
+      drain_busy[s] := true;
     endif;
-    drain_busy[s] := ingress[s].present | egress[s].present;
   endfor;
 end;
 
@@ -247,11 +266,13 @@ rule "compare source"
 begin
   arrival.present := true;
   arrival.source := host;
+  arrival.held := false;
 end;
 
 -- The model has one set of two ways, so the context index is the way. Raw
--- headers carry no index and are not followed after their lookup. The slice
--- acts on the response in the step of the lookup.
+-- headers carry no index and are not followed after their lookup, so a raw
+-- header that a drain waits for leaves the ingress here. The slice acts on the
+-- response in the step of the lookup.
 ruleset s: slice_t; k: key_t; v: variant_t do
   rule "lookup"
     owner(k) = s & (s != WRITTEN_SLICE | arrival.present) & !ingress[s].present
@@ -262,10 +283,13 @@ ruleset s: slice_t; k: key_t; v: variant_t do
     key_match: boolean;
     full: boolean;
     index: way_t;
+    held: boolean;
   begin
     undefine source;
+    held := false;
     if s = WRITTEN_SLICE then
       source := arrival.source;
+      held := arrival.held;
       undefine arrival;
       arrival.present := false;
     endif;
@@ -314,7 +338,7 @@ ruleset s: slice_t; k: key_t; v: variant_t do
         ingress[s].source := source;
       endif;
       ingress[s].index := index;
-      ingress[s].held := false;
+      ingress[s].held := held;
     elsif !key_match & !full & !learn[s].valid then
       learn[s].valid := true;
       learn[s].key := k;
@@ -323,6 +347,7 @@ ruleset s: slice_t; k: key_t; v: variant_t do
         learn[s].source := source;
       endif;
     endif;
+    update_drain(s);
   end;
 end;
 
@@ -495,9 +520,8 @@ end;
 
 -- The sweep reads and writes back every set in turn, nothing else runs in the
 -- allocator meanwhile, and the written slice's lookups are refused throughout.
--- Every other step commutes with it, so the model takes the whole sweep in one
--- step. A request of the slice that still waits at its end was raised from a
--- lookup before the write.
+-- Every other step commutes with its writes, so the model takes them in one
+-- step, together with the drain request that follows the last of them.
 rule "sweep"
   phase = IDLE & sweep_pending
 ==>
@@ -513,12 +537,26 @@ begin
       release_step[w] := SWEPT;
     endif;
   endfor;
+  cover "header compared with the old host in the ingress after the sweep writes"
+    arrival.present & arrival.source != host;
+  sweep_pending := false;
+  drain_request(true);
+  phase := SWEEP_DRAIN;
+end;
+
+-- The slice raises no request from the write to here, and every header that
+-- compared before the write has left its ingress. A request of the slice that
+-- still waits was raised by such a header, so it is dropped.
+rule "sweep ends"
+  phase = SWEEP_DRAIN & forall s: slice_t do !drain_busy[s] endforall
+==>
+begin
   if learn[WRITTEN_SLICE].valid then
     cover "waiting request dropped by the sweep" true;
     undefine learn[WRITTEN_SLICE];
     learn[WRITTEN_SLICE].valid := false;
   endif;
-  sweep_pending := false;
+  phase := IDLE;
 end;
 
 -- register commands
@@ -535,11 +573,11 @@ begin
       undefine replica[s][command_index].key;
       undefine replica[s][command_index].static_fields;
     endfor;
-    drain_request();
+    drain_request(false);
     cover "invalidate waits for a header" exists s: slice_t do drain_busy[s] endexists;
     phase := INVALIDATE_DRAIN;
   else
-    drain_request();
+    drain_request(false);
     cover "release waits for a header" exists s: slice_t do drain_busy[s] endexists;
     phase := RELEASE_DRAIN;
   endif;
