@@ -324,10 +324,12 @@ that a reserved way is never given out, that a hit finds its template and
 state written, that no template or state is written for an index that a
 header in flight holds, that every header is restored from the template of the
 key and static fields it was compressed with, that a waiting request is passed
-over at most once, and that every request, command and header can still
-finish. It leaves out other sets, raw headers after their lookup,
-``lookup_ready``, the key table clear, the read command, the counters and the
-host registers and ``local`` test. One set holds every collision of the
+over at most once, that every request, command and header can still finish,
+and that no header is compressed with, or restored from, a context whose
+template holds another source than its own, across host register writes and
+their sweeps. It leaves out other sets, raw headers after their lookup,
+``lookup_ready``, the key table clear, the read command, the counters, the
+host registers of slices other than slice 0 and the ``local`` test. One set holds every collision of the
 design, because sets share only the allocator.
 
 The pipeline model steps cycles 9 and 10 with the register file's
