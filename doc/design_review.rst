@@ -256,8 +256,10 @@ runs on the routed netlists (``make sim-gates``) were not run on them.
 Mutants that cannot show
 ------------------------
 
-Three mutants of the top's mutant run (run 20) survive every run, and none
-can change what the block's pins show. The fourth survivor of that run, slice
+The mutants below survive the top's mutant runs, and none can change what
+the block's pins show. The whole run on the top of run 81 left the first two
+and the allocator's sweep-end mutant; the clear-state mutant survived the
+runs before it. The fourth survivor of that run, slice
 1's static mismatch counter cleared outside reset, has been caught since
 commit 3ee6b01. Each claim is backed by a proof or by
 a checker in the bench, and each of those was seen to fail on an RTL copy with
@@ -299,6 +301,15 @@ a planted fault.
        initialization since the slice's reset. It reports the first read on
        a copy whose allocator never initializes. This covers the bench's
        cases only and is not a proof.
+   * - ``hpr_allocator.sv`` line 275, ``state[RECEIVE_TEMPLATE]`` held at 0
+       as a case condition, in the logic of ``sweep_finish``
+     - The state is one-hot, so the term that the mutant drops from the
+       case's priority acts only when ``state[RECEIVE_TEMPLATE]`` and
+       ``state[SWEEP_DRAIN]`` are both set, which never happens.
+     - ``make formal``, proof ``allocator_state``: the allocator's state has
+       exactly one bit set in every cycle after the first reset, for every
+       input. It fails on a copy whose template state sets ``INITIALIZE``
+       beside ``IDLE`` on a dropped request.
 
 The top's coverage and mutant run at commit 1909f20 (``signoff run
 signoff/hpr_top.toml --only coverage,mutants -j 2``, 35 minutes) caught 27 of

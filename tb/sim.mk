@@ -104,13 +104,14 @@ sim-checks-fault: $(CHECKS_BUILD)/fault/rtl/top/hpr_allocator.sv
 	fi
 
 # proofs
-# Each proves a property of the ingress, with its inputs free, from the first reset on.
+# Each proves a property of the ingress or the allocator, with its inputs free, from the first reset on.
 # FORMAL_ROOT names the tree whose rtl/ is read, so that a copy with a fault can be proven too.
 FORMAL_BUILD = $(SIM_BUILD)/formal
 FORMAL_ROOT ?= $(CURDIR)
-FORMAL_PROOFS := skid_push untagged_dei
+FORMAL_PROOFS := skid_push untagged_dei allocator_state
 FORMAL_DESIGN := tb/cells/ICGx2_ASAP7_75t_L.sv rtl/models/fakeregfile_128x64.v \
-	$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/hpr_slice.json"))["files"]))')
+	$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/hpr_slice.json"))["files"]))') \
+	rtl/top/hpr_allocator.sv
 
 .PHONY: formal formal-fault $(foreach proof,$(FORMAL_PROOFS),formal-$(proof))
 
@@ -130,6 +131,7 @@ $(foreach proof,$(FORMAL_PROOFS),formal-$(proof)): formal-%: tests/formal/%.sby 
 # reader's flattened names and the run then ends in an error.
 FORMAL_FAULT_skid_push := rtl/slice/hpr_ingress.sv s/assign advance_next = !output_skid_next \&\& /assign advance_next = /
 FORMAL_FAULT_untagged_dei := rtl/slice/hpr_ingress_parser.sv s/first == 8'h45/first[3:0] == 4'h5/
+FORMAL_FAULT_allocator_state := rtl/top/hpr_allocator.sv s/state_next\[INITIALIZE\] = !drop;/state_next[INITIALIZE] = 1'b1;/
 
 formal-fault:
 	@failed=0; for proof in $(FORMAL_PROOFS); do \
