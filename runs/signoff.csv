@@ -35,23 +35,23 @@ hpr_slice_eco,setup_slack_ns,0.001023
 hpr_slice_eco,synth_cells,47091
 hpr_slice_eco,timed_endpoints,75609
 hpr_slice_eco,wire_length_um,643045
-hpr_top,bench_cycles,5020
+hpr_top,bench_cycles,6825
 hpr_top,bench_egress_latency_cycles,8
 hpr_top,bench_headers_per_kcycle,1000
 hpr_top,bench_ingress_latency_cycles,13
-hpr_top,cell_area_um2,6998.76
+hpr_top,cell_area_um2,7012.05
 hpr_top,core_area_um2,187445
 hpr_top,die_area_um2,187445
-hpr_top,excepted_endpoints,2952
+hpr_top,excepted_endpoints,2994
 hpr_top,exceptions,22
-hpr_top,hold_slack_ns,0.002609
+hpr_top,hold_slack_ns,0.007607
 hpr_top,max_delays_ns,13.611
 hpr_top,period_ns,0.6944
-hpr_top,power_mw,606.442
-hpr_top,setup_slack_ns,0.000928
-hpr_top,synth_cells,16589
-hpr_top,timed_endpoints,47478
-hpr_top,wire_length_um,1.6974e+06
+hpr_top,power_mw,604.658
+hpr_top,setup_slack_ns,-0.038209
+hpr_top,synth_cells,17812
+hpr_top,timed_endpoints,48022
+hpr_top,wire_length_um,1.7009e+06
 hpr_top_eco,bench_cycles,5020
 hpr_top_eco,bench_egress_latency_cycles,8
 hpr_top_eco,bench_headers_per_kcycle,1000
