@@ -127,7 +127,7 @@ that it was run on.
      - The plan names its basis, both figures are reported, and the outline
        follows the plan's basis.
      - ``make floorplan-check-hpr_slice``, rule utilization, which reports the
-       plan's figure: 57.5% on the routed slice of run 65 and 55.5% placed,
+       plan's figure: 57.5% on the routed slice of run 75 and 54.7% placed,
        within its band of 53% to 58% (68.2% in run 18 and 62.2% in run 48,
        which the band fails).
    * - R2-1
@@ -249,9 +249,11 @@ included (DR-7), and failed the slice's utilization at 68.2% (DR-10).
 On the final layouts (the slice of run 48 and the top of run 57) the ten
 runs pass again on both routed netlists (``make sim-gates``, 10 of 10), and
 the floorplan check passes at both levels, with the slice at 62.2% in the
-band of 53% to 63% that it had then. On the slice of run 65 and the top of
-run 66 it passes with the slice at 57.5% in its band of 53% to 58%; the ten
-runs on the routed netlists (``make sim-gates``) were not run on them.
+band of 53% to 63% that it had then. On the slice of run 75 and the top of
+run 81 it passes with the slice at 57.5% in its band of 53% to 58%, and the
+ten runs pass on both levels' routed netlists in sign-off's gate-level
+check (``gatesim``, 20 of 20 items at each level); ``make sim-gates`` was
+not run on them.
 
 Mutants that cannot show
 ------------------------

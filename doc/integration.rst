@@ -9,18 +9,15 @@ integration sees only ``hpr_top``: its outline and pins, its abstract and
 timing views, its supply straps and the rules below. The signals at each pin
 are given in Interface, and the function and budgets behind them in the
 Specification. Figures measured on a layout name the run that made it, as
-listed in Runs. The final layouts are run 66 for the top and run 65 for the
-slice (commit 81af970). The slice of run 65 keeps run 48's netlist and
-abstract byte for byte, with its cells placed and repaired anew (Runs,
-record Slice utilization at the frozen outline). The top of run 66 is
-placed, given its tree and routed on the slice's views of run 48, so its
-placement, tree and routes before the routed repair are run 60's; the
-repair and the final stage, with the south row's later clock and two
-scan-output buffers in RVT (record A later clock for slice row 0), read
-the slice of run 65. Run 60 is run 57's routed top with M2 end-caps drawn
-on the grid's rail vias (run 59), so figures below that name runs 57 or 60
-were measured on that placement and those routes; timing figures that
-name them, and the hand-off views, were not taken again on run 66.
+listed in Runs. The final layouts are run 81 for the top and run 75 for the
+slice (commit 9f84ce7, Runs, record Host address sweep and the new layout).
+The slice of run 75 keeps run 48's netlist and abstract byte for byte, with
+its cells placed and repaired anew. The top of run 81 carries the host
+address sweep and the AHB write guard, and is placed, given its tree and
+routed on the slice's views of run 48; its routed repair and final stage
+read the slice of run 75. Figures below that name earlier runs were
+measured on those layouts and were not taken again on runs 75 and 81, nor
+were the hand-off views.
 
 Outline and placement
 ---------------------
@@ -118,8 +115,8 @@ clock           SS                   TT                   FF
 
 The mean arrival at the top's registers is 394.2 ps at SS (run 57), and inside
 a slice the registers' mean arrival is 209.4 ps from the slice's clock pin at
-SS, within 190.3 to 252.5 ps (run 48); in the slice of run 65 it is 204.7 ps,
-and the top's registers stay balanced to run 48's 209.4 ps.
+SS, within 190.3 to 252.5 ps (run 48); in the slice of run 75 sign-off reads
+223.7 ps, and the top's registers stay balanced to run 48's 209.4 ps.
 
 The port budgets give the logic outside the block a share of the period,
 counted from the mean clock arrival at the block's registers. They assume an
@@ -290,8 +287,8 @@ the bumps and the package is not part of the 3% and comes on top of it.
 ==========  ======  ===============  ==================================================
 level       share   measured         run
 ==========  ======  ===============  ==================================================
-slice       1.0%    0.62%            run 65 (0.69% in run 48)
-top         2.0%    1.15% (8.08 mV)  run 66, at 606.4 mW, fed at the chip grid (1.16% in runs 57 to 60)
+slice       1.0%    0.50%            run 75 (0.62% in run 65)
+top         2.0%    0.99% (6.90 mV)  run 81, at 604.7 mW, fed at the chip grid (1.15% in run 66)
 ==========  ======  ===============  ==================================================
 
 The layout of commit deefb60 (run 23) read 0.99% at the top with the same
@@ -437,41 +434,37 @@ and the slice's round ``ECO_SLICE_ROUND`` (2).
 Open items
 ----------
 
-Both levels are signed off at 1.44 GHz: the slice's whole run of run 65 and
-the top's of run 66 printed SIGNOFF PASS. The 1.5 GHz ECO was signed off
-for the slice on run 48 and not for the top on run 60, whose views serve
-chip timing as estimates; on the slice of run 65 its round does not close
-(below). Each item below is open.
+The slice is signed off at 1.44 GHz (its whole run of run 75 printed SIGNOFF
+PASS). The top of run 81 is not: its setup misses on the four crossing ready
+inputs, and its views serve chip timing with that miss. Each item below is
+open.
 
 ================================  ==========================================================  ===========
 item                              figure                                                      run
 ================================  ==========================================================  ===========
-DRC coverage                      sign-off's weighted draws reach about 221 of the slice's    runs 65,
-                                  342 windows and two thirds of the top's 1,911 (a            66, 48, 60,
-                                  ``tool:`` row for each level); the project's check runs     ECO rounds
-                                  the flow's deck on every 20 um tile of the final GDS
-                                  and finds nothing beyond the stock rules on runs 65 and
-                                  66 and the ECO rounds of runs 48 and 60; markers at the
-                                  SRAMs' and register files' edges, which have no layout
-                                  in the GDS, are not judged and belong to chip-level DRC
-                                  with the real macros
-flat timing across the hierarchy  fails hold at FF by 7.9 ps on eight host address links      runs 65, 66
-                                  from the top's registers into slices 0 and 2, which the
-                                  slice declares static (no hold requirement, no hold check
-                                  in its views); passes at SS (+0.5 ps setup)
-timing margins                    sign-off's setup +0.9 ps at SS at the top and hold +0.6     runs 65, 66
-                                  ps at SS in the slice (on a link input, after a Vt swap)
-1.5 GHz ECO                       on runs 48 and 60 the top misses by 8.9 ps at SS after      ECO rounds,
-                                  round 2, on three crossing ready inputs (into slices 0,     run 65
-                                  1 and 2); its views are estimates for chip timing at
-                                  666.7 ps. On the slice of run 65 the round does not
-                                  close: -18.2 ps at round 0 on the state register files'
-                                  file-to-file paths, and round 1 stops at the 1% of added
-                                  cells; the top's rounds were not run on run 66
+top setup at 1.44 GHz             sign-off's setup -38.2 ps at SS on ``buf0_tx_ready`` into   run 81
+                                  slice 0, and the other three crossing ready inputs (4 of
+                                  19,598 endpoints, 53.4 ps in all), on the pending list;
+                                  hold +7.6 ps at FF
+DRC coverage                      sign-off's weighted draws reach 69 of the slice's 342       runs 75, 81
+                                  windows in one run and part of the top's 1,911 (a
+                                  ``tool:`` row for each level); the project's check runs
+                                  the flow's deck on every 20 um tile of the final GDS and
+                                  finds nothing beyond the stock rules on the slice of run
+                                  75; on the top of run 81 it ran on 137 of the 500 tiles
+                                  (x 0 to 140 um), with nothing beyond them there, and not
+                                  on the rest. Markers at the SRAMs' and register files'
+                                  edges, which have no layout in the GDS, are not judged
+                                  and belong to chip-level DRC with the real macros
+1.5 GHz ECO                       the slice's round 1 meets 666.7 ps in sign-off's slack      ECO rounds
+                                  check (+2.0 ps); the top's round 1 misses by 50.6 ps at
+                                  SS on the four crossing ready inputs and a table input
+                                  into slice 3; neither round had a whole sign-off run, so
+                                  the 1.5 GHz views are estimates
 SRAM and register file timing     typical views alone, so figures through them are estimates  all
 supply from a bump map            not analysed                                                none
 ================================  ==========================================================  ===========
 
 The 1.44 GHz figures of the delivered database come with the sign-off runs
-of runs 65 and 66 (commit 81af970); those of the ECO rounds with release
-1.0, commit bc0ecb7 (README, section Release 1.0).
+of runs 75 and 81; those of release 1.0 with commit bc0ecb7 (README, section
+Release 1.0).

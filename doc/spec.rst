@@ -604,7 +604,7 @@ hold buffers stood on scan links between registers under different clock
 gates and on paths that the repairs before routing read short and the
 routed wires did not: with the chains run through one gate's registers
 after another and hold repaired on the routed design (the ports' paths
-after the tree), the routed slice of run 65 has 10,491 um2 of cells, 57.5%
+after the tree), the routed slice of run 75 has 10,479 um2 of cells, 57.5%
 on the plan's basis (Runs, record Slice utilization at the frozen outline).
 
 The top's height is a strip, a slice, the channel, a slice and a strip, 8.64 +
