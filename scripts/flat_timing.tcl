@@ -184,21 +184,21 @@ proc rereference_port_delays {file} {
         set_${kind}_delay {*}$edge -$side -clock $clock -add_delay -reference_pin [get_pins [dict get $chosen $clock]] $delay [get_ports $ports]
     }
 }
-# the hand-off's comparison with the views (make handoff-links) reads the
-# constraints as given, as the top's final stage read the links on the views
+# the hand-off's comparison with the views (make handoff-links) keeps the
+# constraints' reference registers, as the top's final stage does for the links
+# on the views
 set signoff_ports [expr {![info exists ::env(FLAT_PORTS)] || $::env(FLAT_PORTS) ne "as_given"}]
 if {$signoff_ports} {
     rereference_port_delays $out/constraints_flat.sdc
 }
 
-# output delays against their reference's late arrival, as sign-off times them
-# (flow/output_delays.tcl). the router's timer takes the early arrival, and
-# with it this check read the buffer links' crossing outputs 14.7 ps short at
-# SS on runs 48 and 60, where the late arrival is sign-off's reading
+# output delays against their reference's late arrival, as sign-off and the
+# final stage time them (flow/output_delays.tcl). the router's timer takes the
+# early arrival, and with it this check read the buffer links' crossing
+# outputs 14.7 ps short at SS on runs 48 and 60, where the late arrival is
+# sign-off's reading
 source flow/output_delays.tcl
-if {$signoff_ports} {
-    restate_output_delays $out/constraints.sdc
-}
+restate_output_delays $out/constraints.sdc
 
 # the slice's static inputs
 # the slice's constraints give its block and slice numbers and host address
