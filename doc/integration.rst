@@ -451,11 +451,10 @@ DRC coverage                      sign-off's weighted draws reach 69 of the slic
                                   ``tool:`` row for each level); the project's check runs
                                   the flow's deck on every 20 um tile of the final GDS and
                                   finds nothing beyond the stock rules on the slice of run
-                                  75; on the top of run 81 it ran on 137 of the 500 tiles
-                                  (x 0 to 140 um), with nothing beyond them there, and not
-                                  on the rest. Markers at the SRAMs' and register files'
-                                  edges, which have no layout in the GDS, are not judged
-                                  and belong to chip-level DRC with the real macros
+                                  75 (90 tiles) or the top of run 81 (500 tiles). Markers
+                                  at the SRAMs' and register files' edges, which have no
+                                  layout in the GDS, are not judged and belong to
+                                  chip-level DRC with the real macros
 1.5 GHz ECO                       the slice's round 1 meets 666.7 ps in sign-off's slack      ECO rounds
                                   check (+2.0 ps); the top's round 1 misses by 50.6 ps at
                                   SS on the four crossing ready inputs and a table input
