@@ -251,9 +251,9 @@ runs pass again on both routed netlists (``make sim-gates``, 10 of 10), and
 the floorplan check passes at both levels, with the slice at 62.2% in the
 band of 53% to 63% that it had then. On the slice of run 75 and the top of
 run 81 it passes with the slice at 57.5% in its band of 53% to 58%, and the
-ten runs pass on both levels' routed netlists in sign-off's gate-level
-check (``gatesim``, 20 of 20 items at each level); ``make sim-gates`` was
-not run on them.
+ten runs pass on both levels' routed netlists, in sign-off's gate-level
+check (``gatesim``, 20 of 20 items at each level) and in ``make sim-gates``
+(10 of 10).
 
 Mutants that cannot show
 ------------------------
