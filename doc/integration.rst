@@ -305,7 +305,7 @@ builds none, so that what it hands off is what sign-off judged. A missing
 product fails the level and names the target that makes it. The routed
 databases come from ``make signoff`` or ``make routed-LEVEL``, the top's
 abstract and timing views from ``make views-hpr_top``, and the ECO products
-from ``make eco`` (the slice's round 2 and the top's round 2 by default;
+from ``make eco`` (the slice's round 1 and the top's round 2 by default;
 ``ECO_ROUND=N`` sets both). Both view rules write their views from the
 routed database, one session a corner; the frozen views read the flow's
 parasitics, an ECO round's views sign-off's parasitics of that round.
@@ -385,16 +385,19 @@ run 60 it passes too, with the views up to 3.5 ps better than flat timing
 on every class of link input in setup and 3.8 to 3.9 ps worse on the
 own-row outputs: the south row's later clock moved the register from which
 flat timing counts the port budgets by that much. In hold the views are at
-most 1.7 ps better. This comparison reads the constraints as given on both
-sides, as the top's final stage did.
+most 1.7 ps better. Both sides keep the constraints' reference registers and
+time the outputs from their reference's late arrival, as the top's final
+stage does. On runs 75 and 81 the check passes with the views at most 1.8
+ps better than flat timing in setup and 0.1 ps in hold.
 
 ``make handoff-links-eco`` compares the top ECO round in the same way at
 666.7 ps: the round's link report on the slice round's views against flat
 timing across both rounds' netlists, on the flow's parasitics of each round
 and the ECO's constraints. Both sides read the ports as sign-off does, from
 the top's register nearest its registers' mean arrival, and outputs from
-that register's late arrival. On the top's round 2 with the slice's round
-1 it passes, the views at most 4.2 ps better in setup and 1.5 ps in hold.
+that register's late arrival. On the top's round 2 on run 81 with the
+slice's round 1 on run 75 it passes, the views at most 3.1 ps better in
+setup and 2.0 ps in hold.
 
 ECO
 ---
@@ -415,29 +418,25 @@ For integration, a round therefore changes the GDS, the netlist, the
 parasitics and the timing models, and leaves the abstract's pins and the
 supply connection as they are. Rounds are listed with their slack and their
 changes in Runs, section ECO rounds. Each round times the ports as sign-off
-does (Runs, record ECO timed as sign-off reads it). Round 1 of the slice
-swapped 6 cells to SLVT (0.01%), and its whole run at 666.7 ps printed
-SIGNOFF PASS (+1.0 ps). Round 2 of the slice shortened the crossing link
-inputs that the top missed (66 cells changed in all, 0.09%), and its whole
-run printed SIGNOFF PASS (+1.0 ps, hold +9.8 ps); its timing view, written from sign-off's
-parasitics of the round, asks 666.0 ps of its clock pins.
-Rounds 1 and 2 of the top on run 60, on the slice's round 2, resized 180
-cells and swapped 226 (0.83% of the 3%), added none, and leave the top
-8.9 ps short at SS on three crossing ready inputs (``buf0_tx_ready`` into
-slice 0, ``buf1_tx_ready`` into slice 1, ``port2_tx_ready`` into slice 2),
-which no swap or size reaches: the port buffer is in SLVT already, the wire
-runs about 200 um over the other row's slice, where no buffer can stand,
-and the slice's tree behind ``buf_tx_ready`` gained 0.4 ps. ``make
-handoff-eco`` gathers the top's round ``ECO_ROUND_hpr_top`` (2 by default)
-and the slice's round ``ECO_SLICE_ROUND`` (2).
+does (Runs, record ECO timed as sign-off reads it). On run 75 the slice's
+round 1 swapped 8 cells to SLVT and added 487 buffers (0.82% of the 1%), and
+its whole run at 666.7 ps printed SIGNOFF PASS (+2.0 ps, hold +10.2 ps).
+Rounds 1 and 2 of the top on run 81, on the slice's round 1, resized 37
+cells and swapped 91 (0.26% of the 3%), added none, and leave the top 51.2
+ps short at SS on the four crossing ready inputs (``buf0_tx_ready`` into
+slice 0 the worst), which no swap or size reaches: the port buffer is in
+SLVT already and the wire runs about 200 um over the other row's slice,
+where no buffer can stand. ``make handoff-eco`` gathers the top's round
+``ECO_ROUND_hpr_top`` (2 by default) and the slice's round
+``ECO_SLICE_ROUND`` (1).
 
 Open items
 ----------
 
 The slice is signed off at 1.44 GHz (its whole run of run 75 printed SIGNOFF
-PASS). The top of run 81 is not: its setup misses on the four crossing ready
-inputs, and its views serve chip timing with that miss. Each item below is
-open.
+PASS) and at 1.5 GHz (its ECO round 1). The top of run 81 is not, at either
+clock: its setup misses on the four crossing ready inputs, and its views
+serve chip timing with that miss. Each item below is open.
 
 ================================  ==========================================================  ===========
 item                              figure                                                      run
@@ -455,11 +454,10 @@ DRC coverage                      sign-off's weighted draws reach 69 of the slic
                                   at the SRAMs' and register files' edges, which have no
                                   layout in the GDS, are not judged and belong to
                                   chip-level DRC with the real macros
-1.5 GHz ECO                       the slice's round 1 meets 666.7 ps in sign-off's slack      ECO rounds
-                                  check (+2.0 ps); the top's round 1 misses by 50.6 ps at
-                                  SS on the four crossing ready inputs and a table input
-                                  into slice 3; neither round had a whole sign-off run, so
-                                  the 1.5 GHz views are estimates
+1.5 GHz ECO                       the slice's round 1 is signed off at 666.7 ps (+2.0 ps);    ECO rounds
+                                  the top's round 2 misses by 51.2 ps at SS on the four
+                                  crossing ready inputs (pending list), so the top's 1.5
+                                  GHz views are estimates; its whole-die DRC was not run
 SRAM and register file timing     typical views alone, so figures through them are estimates  all
 supply from a bump map            not analysed                                                none
 ================================  ==========================================================  ===========

@@ -792,43 +792,32 @@ and every figure that rests on them is an estimate. The ECO raises the clock
 by 4.2% and may resize or swap at most 3% of the instances of a level and add
 at most 1%.
 
-The rounds on the final layouts, with sign-off's setup slack at SS and hold
-slack at FF in ps (round 0 at 694.4 ps, the later rounds at 666.7 ps), and
-the changed cells as a share of the frozen level's standard cells (Runs,
-section ECO rounds). Each round times the ports as sign-off does (Runs,
-record ECO timed as sign-off reads it); the top's round 1 of the table
-before that fix had swapped 1,391 cells (2.86%) for -20.9 ps.
+The rounds on the final layouts (runs 75 and 81), with sign-off's setup
+slack at SS and hold slack at FF in ps (round 0 at 694.4 ps, the later
+rounds at 666.7 ps), and the changed cells as a share of the frozen level's
+standard cells (Runs, section ECO rounds). Each round times the ports as
+sign-off does (Runs, record ECO timed as sign-off reads it), and the top's
+rounds read the slice's round 1.
 
 =====  =========  ======  =====  =====  ===============  =====  =========================
 round  level      setup   hold   added  resized or       SLVT   sign-off
                                         swapped
 =====  =========  ======  =====  =====  ===============  =====  =========================
-0      hpr_slice  +16.0   +10.7  0      0                13.4%  PASS (run 48)
-1      hpr_slice  +1.0    +9.8   0      0.01%            13.5%  PASS
-2      hpr_slice  +1.0    +9.8   0      0.09%            13.5%  PASS
-0      hpr_top    +4.0    +3.0   0      0                5.0%   PASS (run 60)
-1      hpr_top    -8.9    +3.8   0      0.80%            5.5%   slack check only
-2      hpr_top    -8.9    +4.1   0      0.83%            5.5%   open (whole run)
+0      hpr_slice  +17.0   +10.8  0      0                12.6%  PASS (run 75)
+1      hpr_slice  +2.0    +10.2  0.82%  0.01%            12.9%  PASS
+0      hpr_top    -38.2   +7.6   0      0                2.2%   open (run 81)
+1      hpr_top    -50.6   +7.6   0      0.21%            2.3%   slack check only
+2      hpr_top    -51.2   +7.6   0      0.26%            2.4%   open (whole run)
 =====  =========  ======  =====  =====  ===============  =====  =========================
 
-The top's rounds on the slice's round 1 left six crossing link inputs
-short, three of them the ready inputs (-11.9 ps on ``port2_tx_ready`` into
-slice 2). The slice's budget for a ready input leaves the top 90 ps
-(section Link budgets). In flat timing on sign-off's parasitics of run 60
-the top's port buffer and crossing wire take 74 ps of it, and the wire's
-157 ps of slew at the slice pin slows the slice's own input buffer from the
-20.6 ps that the slice reads with a sharp edge at its pin to 41.5 ps, which
-the slice's budget does not count. The ECO cannot win that back at the top:
-the port buffer is already the fastest that gains, and no buffer can stand
-on the wire. The slice's round 2 therefore takes link targets from the
-top's misses: each crossing input that the top missed or met by less than
-the 5 ps setup margin asks the slice's repairs for the top's shortfall, as
-a raised input delay in the round alone (Runs, record Link targets for the
-slice's second round). It brought ``port2_tx_ready`` to -3.9 ps and the
-buffer-link data inputs to +1.0 ps and better, but the ready input of the
-buffer links, whose tree of SLVT inverters and buffers reaches some 500
-output registers, gained 0.4 ps, and the top's round 2 on it misses by
-8.9 ps over three ready inputs (``buf0_tx_ready`` into slice 0).
+The top's rounds leave the four crossing ready inputs short
+(``buf0_tx_ready`` into slice 0 the worst), which the frozen top misses at
+1.44 GHz too. Each runs from a port buffer already in SLVT over some 200 um
+of M7 across the other row's slice, where no buffer can stand, so neither a
+swap nor a size reaches it. A slice round with link targets from the top's
+misses (Runs, record Link targets for the slice's second round) shortened
+such inputs inside the slice on the layouts of runs 48 and 60, and was not
+run on these.
 
 Link budgets
 ~~~~~~~~~~~~
@@ -838,10 +827,11 @@ at the top on the slice's timing views. Port delays on both levels count from
 the mean clock arrival at the level's registers, and the top's registers are
 brought to the slices' mean arrival by delay buffers behind their clock taps,
 so that both levels count from the same time. The clock reaches a slice's pin
-at about 180 ps at SS and the slice's registers 222.5 ps later on average, so
-the top's registers stand at about 425 ps. The 5% derates then cost each
-boundary path about 21 ps on either side at SS (launch late, capture early)
-and about 13 ps at FF. That cost is part of the inside share of each link.
+at about 188 ps at SS and the slice's registers 205.5 ps later on average, so
+the top's registers stand at about 405 ps (run 81). The two clock paths share
+only the clock pin, and the 5% derates cost each boundary path about 40 ps at
+SS (27 ps on the late launch, 13 ps on the early capture). That cost is part
+of the inside share of each link.
 
 The outside share at the top's pins is the specification's (40% for port
 links, 50% for buffer links). A slice is one partition for four places, and a
