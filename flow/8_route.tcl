@@ -14,17 +14,21 @@ if {$register_file ne "NULL"} {
     odb::dbBox_create $register_file [[ord::get_db_tech] findLayer M4] 0 0 [$register_file getWidth] [$register_file getHeight]
 }
 
-# wide links
-# block pins that the level names get a rule of three times the width and
-# twice the spacing on M7, the layer of the crossings. the router draws it
-# at the least width and without the spacing, since ASAP7's cuts must be as
-# wide as their metal (Runs, record End-caps and the extraction of
-# crossings); it stays, since the routed tops since run 50 were made with it
+# spaced links
+# block pins that the level names (spaced_link_pins) get a rule of the least
+# width and the level's spacing on M7 (spaced_link_spacing), the layer of the
+# crossings, so that the tracks beside them stay empty. sign-off's extraction
+# draws a crossing's straight M7 run as one resistor of some 2.3 kohm with
+# all its coupling on the far node, where a neighbour along the whole run
+# put 21.5 fF (buf0_tx_ready on the top of run 81). a wider wire cannot be
+# drawn: the router keeps wide rules on M7 at the least width, since ASAP7's
+# cuts must be as wide as their metal (Runs, record End-caps and the
+# extraction of crossings)
 set block [ord::get_db_block]
-if {[llength $wide_link_pins] && [$block findNonDefaultRule wide_link] eq "NULL"} {
-    create_ndr -name wide_link -width {M1:M6 *1 M7 *3} -spacing {M1:M6 *1 M7 *2}
-    foreach pin $wide_link_pins {
-        assign_ndr -ndr wide_link -net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+if {[llength $spaced_link_pins] && [$block findNonDefaultRule spaced_link] eq "NULL"} {
+    create_ndr -name spaced_link -spacing [list M1:M6 *1 M7 $spaced_link_spacing]
+    foreach pin $spaced_link_pins {
+        assign_ndr -ndr spaced_link -net [get_full_name [get_nets -of_objects [get_pins $pin]]]
     }
 }
 

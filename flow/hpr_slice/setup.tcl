@@ -10,7 +10,7 @@ set place_options {-timing_driven -density 0.62}
 set template_pattern {u_bank(\d)_quarter(\d)}
 set state_pattern {g_file\[(\d)\]}
 set crossing_pins {}
-set wide_link_pins {}
+set spaced_link_pins {}
 set scan_side east
 set signal_layers {}
 # the flow sizes the link outputs' drivers for a 50 ps edge, under the

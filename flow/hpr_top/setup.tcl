@@ -20,9 +20,11 @@ set replica_pattern {u_replica(\d)\.u_way(\d)_half(\d)}
 set slice_pattern {u_slice(\d)}
 set crossing_pins {u_slice0/buf_* u_slice1/buf_* u_slice2/port_* u_slice3/port_*}
 # the crossing ready inputs fan out to every output register of the slice,
-# which leaves them the least time of any link; their wires run at three
-# times the width on M7 (about a third of the resistance)
-set wide_link_pins {u_slice0/buf_tx_ready u_slice1/buf_tx_ready u_slice2/port_tx_ready u_slice3/port_tx_ready}
+# which leaves them the least time of any link; their M7 runs keep the two
+# tracks on either side empty (0.16 um, five times the layer's spacing), so
+# that no neighbour runs beside them over the other row's slice
+set spaced_link_pins {u_slice0/buf_tx_ready u_slice1/buf_tx_ready u_slice2/port_tx_ready u_slice3/port_tx_ready}
+set spaced_link_spacing *5
 set scan_side south
 # the top's nets are long and run on M4 to M7, where the platform's mean of all layers overstates them
 set signal_layers {M4 M5}
