@@ -97,10 +97,13 @@ signoff:
 	done; \
 	exit $$status
 
-# the ECO round's GDS over the whole die, as own-drc-LEVEL checks the frozen level's
+# the ECO round's GDS over the whole die, as own-drc-LEVEL checks the frozen
+# level's; a tile whose shapes are those of the frozen level's run is taken
+# from that run, where it stands
 eco-drc-%:
 	$(MAKE) --no-print-directory -f scripts/checks.mk own-drc-$* CHECK_GDS_$*=$(BUILD_DIR)/$*_eco$(ECO_ROUND_$*)/final.gds \
-		CHECK_OUT=$(BUILD_DIR)/checks/eco BUILD_DIR=$(BUILD_DIR)
+		CHECK_OUT=$(BUILD_DIR)/checks/eco BUILD_DIR=$(BUILD_DIR) \
+		$(if $(wildcard $(BUILD_DIR)/checks/drc/$*/summary.json),DRC_REUSE=$(BUILD_DIR)/checks/drc/$*)
 
 # the models and the bench come from their own make files
 ifeq ($(wildcard murphi/model.mk),)

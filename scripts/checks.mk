@@ -207,6 +207,8 @@ own-clock-slew-%: $(CHECK_EXPORTS)
 DRC_DECK ?= $(CHECK_PLATFORM)/drc/asap7.lydrc
 DRC_JOBS ?= 12
 DRC_REGION ?=
+# a finished run on another GDS of the level, whose tiles with the same shapes are taken
+DRC_REUSE ?=
 DRC_MACROS := $(sort $(foreach level,$(CHECK_LEVELS),$(shell sed -n 's/^set macros {\(.*\)}$$/\1/p' flow/$(level)/setup.tcl)))
 CHECK_GDS_hpr_slice ?= $(BUILD_DIR)/hpr_slice/final.gds
 CHECK_GDS_hpr_top ?= $(BUILD_DIR)/hpr_top/final.gds
@@ -215,14 +217,15 @@ own-drc-%:
 	@mkdir -p $(CHECK_OUT)/drc
 	python3 scripts/drc_tiles.py run $(CHECK_GDS_$*) --deck $(DRC_DECK) --stock scripts/drc_stock_rules.txt \
 		$(foreach macro,$(DRC_MACROS),--lef $(CHECK_PLATFORM)/lef/$(macro).lef) --jobs $(DRC_JOBS) \
-		--out $(CHECK_OUT)/drc/$* $(if $(DRC_REGION),--region $(DRC_REGION)) > $(CHECK_OUT)/drc/$*.log 2>&1; \
+		--out $(CHECK_OUT)/drc/$* $(if $(DRC_REGION),--region $(DRC_REGION)) $(if $(DRC_REUSE),--reuse $(DRC_REUSE)) \
+		> $(CHECK_OUT)/drc/$*.log 2>&1; \
 	status=$$?; cat $(CHECK_OUT)/drc/$*.log; test $$status -eq 0
 
 # seen failures
 # Each plants one fault in a copy of a real input and passes only where the
 # check fails on it with the expected words. The floorplan, Vt and scan
 # judging scripts fail on small bad inputs in tests/.
-FAULTS := own-fault-flat own-fault-scan own-fault-reset own-clock-slew-fault own-fault-drc
+FAULTS := own-fault-flat own-fault-scan own-fault-reset own-clock-slew-fault own-fault-drc own-fault-drc-reuse
 FAULT_DIR = $(CHECK_OUT)/faults
 
 own-faults:
@@ -265,3 +268,10 @@ own-clock-slew-fault: $(CHECK_EXPORTS)
 own-fault-drc:
 	python3 scripts/plant_fault.py drc-shape $(CHECK_GDS_hpr_slice) $(FAULT_DIR)/drc/hpr_slice.gds --at 100 30 --layer 70/0 --size 0.02
 	@$(call check_fails,own-drc-hpr_slice,CHECK_GDS_hpr_slice=$(FAULT_DIR)/drc/hpr_slice.gds DRC_REGION="99 29 101 31",failed: [0-9]* markers of M7.W.1,$(FAULT_DIR)/drc.log,drc)
+
+# the same square with the tiles of the slice's whole-die run taken where
+# their shapes are the same: the tile that holds it runs again. needs that
+# run (make own-drc-hpr_slice) in CHECK_OUT
+own-fault-drc-reuse:
+	python3 scripts/plant_fault.py drc-shape $(CHECK_GDS_hpr_slice) $(FAULT_DIR)/drc_reuse/hpr_slice.gds --at 100 30 --layer 70/0 --size 0.02
+	@$(call check_fails,own-drc-hpr_slice,CHECK_GDS_hpr_slice=$(FAULT_DIR)/drc_reuse/hpr_slice.gds DRC_REGION="99 29 121 31" DRC_REUSE=$(CHECK_OUT)/drc/hpr_slice,failed: [0-9]* markers of M7.W.1,$(FAULT_DIR)/drc_reuse.log,drc_reuse)

@@ -25,6 +25,14 @@ checked again with the layers that it reads cut 12 um wide, then 31 um if
 it still marks, and the rule's count is the last cut's. A finished tile of an earlier run on the same GDS,
 deck and tiling is taken as it is (--resume).
 
+--reuse DIR takes a tile from a finished run of another GDS (an ECO round's
+frozen layout) where each cut that the tile ran there holds the same shapes
+in both, compared shape by shape as written, with the same deck, tiling,
+black boxes and die edges: the tile and its border, and the latch-up rule's
+wider cuts where it marked. A tile whose first cut is the same and did not
+mark the rule ran no wider cut, and would run none again. Any other tile
+runs.
+
 A macro that has no layout in the GDS (an empty cell) is a black box: its
 footprint comes from the SIZE in its LEF (--lef), and a marker whose box
 touches a footprint is counted apart and not judged, since what lies there
@@ -276,6 +284,35 @@ def check_cut(name, out, deck, box, wide, tile, last_column, last_row, footprint
             os.remove(gds)
 
 
+def tile_digest(args):
+    """(tile, reach, digest) of the shapes of one of a tile's cuts, as written,
+    with what else decides its count: every layer over the tile and its
+    border, and with a reach, the latch-up rule's layers that far around the
+    tile instead."""
+    import hashlib
+    import klayout.db as db
+    tile, border, context, reach = args
+    column, row, x0, y0, x1, y1 = tile
+    digest = hashlib.sha256(repr((tile, border, context, reach, WIDE_RULE, WIDE_BORDERS_UM, WIDE_LAYERS)).encode())
+    indexes = sorted(_layout.layer_indexes(), key=lambda index: (_layout.get_info(index).layer, _layout.get_info(index).datatype))
+    for index in indexes:
+        info = _layout.get_info(index)
+        grow = reach if reach and (info.layer, info.datatype) in WIDE_LAYERS else border
+        search = db.DBox(x0 - grow, y0 - grow, x1 + grow, y1 + grow)
+        shapes = sorted(str(polygon) for polygon in db.Region(_top.begin_shapes_rec_touching(index, search)).each())
+        if shapes:
+            digest.update(f"{info.layer}/{info.datatype} {len(shapes)}\n".encode())
+            digest.update("\n".join(shapes).encode())
+    return tile, reach, digest.hexdigest()
+
+
+def digests(gds, cuts, border, contexts, jobs):
+    """{(tile, reach): digest} of the given cuts (tile, reach) of a GDS."""
+    with concurrent.futures.ProcessPoolExecutor(jobs, initializer=_load, initargs=(gds,)) as pool:
+        found = pool.map(tile_digest, [(tile, border, contexts[tile], reach) for tile, reach in cuts])
+        return {(tile, reach): digest for tile, reach, digest in found}
+
+
 def run_tile(args):
     tile, deck, out, border, last_column, last_row, footprints, stamp = args
     column, row, x0, y0, x1, y1 = tile
@@ -380,9 +417,14 @@ def run(options):
             os.remove(path)
     if done:
         print(f"drc tiles: {len(done)} tiles taken from an earlier run on the same GDS, deck and tiling", flush=True)
-    jobs = [(tile, deck, options.out, options.border, last_column, last_row,
-              [f for f in footprints if touches((tile[2] - options.border, tile[3] - options.border,
-                                                   tile[4] + options.border, tile[5] + options.border), [f])], stamp)
+    near = {tile: [f for f in footprints if touches((tile[2] - options.border, tile[3] - options.border,
+                                                     tile[4] + options.border, tile[5] + options.border), [f])]
+            for tile in found}
+    if options.reuse:
+        reused = reuse(options, deck, found, done, near, die, last_column, last_row)
+        print(f"drc tiles: {len(reused)} tiles taken from {options.reuse}, whose cuts hold the same shapes", flush=True)
+        done.update(reused)
+    jobs = [(tile, deck, options.out, options.border, last_column, last_row, near[tile], stamp)
             for tile in found if tile not in done]
     with concurrent.futures.ProcessPoolExecutor(options.jobs, initializer=_load, initargs=(options.gds,)) as pool:
         for summary in pool.map(run_tile, jobs):
@@ -407,6 +449,66 @@ def run(options):
     verdict = "DRC PASS" if passed else "DRC FAIL"
     print(f"{verdict}: {top_name}, {len(found)} tiles over {area}, {minutes:.1f} minutes; report in {options.out}")
     return 0 if passed else 1
+
+
+def reuse(options, deck, found, done, near, die, last_column, last_row):
+    """{tile: summary} of the tiles of a finished run of another GDS whose
+    cuts hold the same shapes as this run's; each is written to this run's
+    folder with its reports, and names where it came from."""
+    import shutil
+    earlier = os.path.abspath(options.reuse)
+    with open(os.path.join(earlier, "summary.json")) as file:
+        before = json.load(file)
+    with open(os.path.join(earlier, "deck.drc"), "rb") as file, open(deck, "rb") as other:
+        same_deck = file.read() == other.read()
+    if not same_deck or before["tile_um"] != options.tile or before["border_um"] != options.border:
+        raise SystemExit(f"DRC FAIL: {earlier} ran another deck or tiling, and no tile of it can be taken")
+    with open(os.path.join(earlier, "black_boxes.json")) as file:
+        boxes = [tuple(box) for box in json.load(file)]
+    every = tiles(tuple(before["die"]), before["tile_um"])
+    before_near = {tile: [f for f in boxes if touches((tile[2] - options.border, tile[3] - options.border,
+                                                       tile[4] + options.border, tile[5] + options.border), [f])]
+                   for tile in every}
+    edges = (max(tile[0] for tile in every), max(tile[1] for tile in every))
+    if tuple(before["die"]) != tuple(die) or edges != (last_column, last_row):
+        raise SystemExit(f"DRC FAIL: {earlier} checked another die, and no tile of it can be taken")
+    # the earlier run's tiles were checked on its GDS as it is now
+    stamp = stamp_of(before["gds"], os.path.join(earlier, "deck.drc"), options)
+    # the earlier run's finished tiles, and the cuts that each one ran: the
+    # tile and its border, and the latch-up rule's wider cuts where it marked
+    summaries, cuts = {}, []
+    for tile in found:
+        path = os.path.join(earlier, f"tile_{tile[0]:02d}_{tile[1]:02d}.json")
+        if tile in done or tile not in before_near or not os.path.isfile(path):
+            continue
+        with open(path) as file:
+            summary = json.load(file)
+        if summary.get("error") or summary.get("stamp") != stamp:
+            continue
+        summaries[tile] = summary
+        cuts.append((tile, None))
+        cuts.extend((tile, reach) for reach in WIDE_BORDERS_UM if f"{reach:.0f}" in summary.get("narrower", {}))
+
+    def context(tile, footprints):
+        return (tuple(tuple(round(value, 4) for value in f) for f in footprints), last_column == tile[0], last_row == tile[1])
+
+    ours = digests(options.gds, cuts, options.border, {tile: context(tile, near[tile]) for tile in summaries}, options.jobs)
+    theirs = digests(before["gds"], cuts, options.border, {tile: context(tile, before_near[tile]) for tile in summaries}, options.jobs)
+    taken = {}
+    for tile, summary in summaries.items():
+        name = f"tile_{tile[0]:02d}_{tile[1]:02d}"
+        if any(ours[cut] != theirs[cut] for cut in cuts if cut[0] == tile):
+            continue
+        for reach in (None,) + WIDE_BORDERS_UM:
+            report = name + (f"_wide{reach:.0f}" if reach else "") + ".lyrdb"
+            if os.path.isfile(os.path.join(earlier, report)):
+                shutil.copyfile(os.path.join(earlier, report), os.path.join(options.out, report))
+        summary["reused"] = {"from": earlier, "digest": ours[(tile, None)]}
+        summary["stamp"] = None
+        with open(os.path.join(options.out, name + ".json"), "w") as file:
+            json.dump(summary, file)
+        taken[tile] = summary
+    return taken
 
 
 def rejudge(options):
@@ -470,6 +572,7 @@ def main(argv):
     command.add_argument("--region", type=float, nargs=4)
     command.add_argument("--lef", action="append", default=[])
     command.add_argument("--resume", action="store_true")
+    command.add_argument("--reuse", help="a finished run's folder, on another GDS, whose tiles with the same shapes are taken")
     again = sub.add_parser("judge")
     again.add_argument("out")
     again.add_argument("--stock", required=True)

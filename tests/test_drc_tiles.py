@@ -1,3 +1,4 @@
+import json
 import sys
 import tempfile
 import unittest
@@ -135,3 +136,115 @@ class JudgeTest(unittest.TestCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+def write_layout(path, shapes):
+    """A GDS of one top cell with boxes (layer, datatype, x0, y0, x1, y1) in um."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("TOP")
+    for layer, datatype, *box in shapes:
+        top.shapes(layout.layer(layer, datatype)).insert(db.DBox(*box))
+    layout.write(str(path))
+
+
+# a die of 120 x 40 um in tiles of 20 um: an M1 box in the first tile, an
+# n-well box (a latch-up layer) in the third, and boxes that span the die
+# so that every run sees the same die
+BASE = [(19, 0, 5, 5, 6, 6), (1, 0, 45, 5, 46, 6), (19, 0, 0, 0, 0.1, 0.1), (19, 0, 119.9, 39.9, 120, 40)]
+
+
+class ReuseTest(unittest.TestCase):
+    def digests(self, shapes, reach=None):
+        folder = Path(tempfile.mkdtemp())
+        write_layout(folder / "a.gds", shapes)
+        found = drc_tiles.tiles((0, 0, 120, 40), 20)
+        found_digests = drc_tiles.digests(str(folder / "a.gds"), [(tile, reach) for tile in found], 2.0,
+                                          {tile: () for tile in found}, 2)
+        return {tile: found_digests[(tile, reach)] for tile in found}, found
+
+    def test_the_same_shapes_give_the_same_digests(self):
+        first, found = self.digests(BASE)
+        second, _ = self.digests(list(reversed(BASE)))
+        self.assertEqual(first, second)
+
+    def test_a_moved_shape_changes_its_tile_alone(self):
+        first, found = self.digests(BASE)
+        moved, _ = self.digests([(19, 0, 5, 5, 6, 6.02)] + BASE[1:])
+        changed = [tile[:2] for tile in found if first[tile] != moved[tile]]
+        self.assertEqual(changed, [(0, 0)])
+
+    def test_a_latch_up_layer_counts_past_the_border_in_the_wider_cuts_alone(self):
+        # an n-well box 21 um from the first tile lies within the latch-up
+        # rule's widest cut of it, and outside the tile's first cut
+        tile = drc_tiles.tiles((0, 0, 120, 40), 20)[0]
+        first, _ = self.digests(BASE)
+        well, _ = self.digests(BASE + [(1, 0, 41, 30, 42, 31)])
+        self.assertEqual(first[tile], well[tile])
+        first, _ = self.digests(BASE, reach=31.0)
+        well, _ = self.digests(BASE + [(1, 0, 41, 30, 42, 31)], reach=31.0)
+        metal, _ = self.digests(BASE + [(19, 0, 41, 30, 42, 31)], reach=31.0)
+        self.assertNotEqual(first[tile], well[tile])
+        self.assertEqual(first[tile], metal[tile])
+
+    def earlier_run(self, shapes, deck="deck", narrower=None):
+        folder = Path(tempfile.mkdtemp())
+        write_layout(folder / "frozen.gds", shapes)
+        out = folder / "frozen"
+        out.mkdir()
+        (out / "deck.drc").write_text(deck)
+        (out / "black_boxes.json").write_text("[]")
+        options = type("Options", (), {"tile": 20.0, "border": 2.0})()
+        stamp = drc_tiles.stamp_of(str(folder / "frozen.gds"), str(out / "deck.drc"), options)
+        (out / "summary.json").write_text(json.dumps({"gds": str(folder / "frozen.gds"), "die": [0, 0, 120, 40],
+                                                     "tile_um": 20.0, "border_um": 2.0}))
+        for tile in drc_tiles.tiles((0, 0, 120, 40), 20):
+            name = f"tile_{tile[0]:02d}_{tile[1]:02d}"
+            done = summary(name, {"M1.S.2": 1}) | {"stamp": stamp}
+            if narrower and tile[:2] in narrower:
+                done["narrower"] = narrower[tile[:2]]
+            (out / (name + ".json")).write_text(json.dumps(done))
+            (out / (name + ".lyrdb")).write_text("report")
+        return folder, out
+
+    def reuse(self, earlier, shapes, deck="deck"):
+        folder = Path(tempfile.mkdtemp())
+        write_layout(folder / "eco.gds", shapes)
+        (folder / "deck.drc").write_text(deck)
+        options = type("Options", (), {"tile": 20.0, "border": 2.0, "reuse": str(earlier), "gds": str(folder / "eco.gds"),
+                                       "out": str(folder), "jobs": 2})()
+        found = drc_tiles.tiles((0, 0, 120, 40), 20)
+        return drc_tiles.reuse(options, str(folder / "deck.drc"), found, {}, {tile: [] for tile in found},
+                               (0, 0, 120, 40), 5, 1), folder
+
+    def test_tiles_with_the_same_shapes_are_taken_and_a_changed_one_runs(self):
+        _, earlier = self.earlier_run(BASE)
+        taken, folder = self.reuse(earlier, [(19, 0, 5, 5, 6, 6.02)] + BASE[1:])
+        self.assertEqual(len(taken), 11)
+        self.assertNotIn((0, 0), [tile[:2] for tile in taken])
+        self.assertTrue((folder / "tile_01_00.lyrdb").is_file())
+        self.assertEqual(json.loads((folder / "tile_01_00.json").read_text())["reused"]["from"], str(earlier))
+
+    def test_a_tile_that_ran_a_wider_cut_runs_where_that_cut_changed(self):
+        # an n-well box 10 um beside the first tile: the tile whose latch-up
+        # marks had been checked on a 12 um cut runs, the same tile without
+        # such marks is taken
+        changed = BASE + [(1, 0, 28, 5, 29, 6)]
+        _, earlier = self.earlier_run(BASE, narrower={(0, 0): {"12": 3}})
+        taken, _ = self.reuse(earlier, changed)
+        self.assertNotIn((0, 0), [tile[:2] for tile in taken])
+        _, earlier = self.earlier_run(BASE)
+        taken, _ = self.reuse(earlier, changed)
+        self.assertIn((0, 0), [tile[:2] for tile in taken])
+
+    def test_nothing_is_taken_where_the_earlier_gds_has_changed(self):
+        folder, earlier = self.earlier_run(BASE)
+        write_layout(folder / "frozen.gds", BASE + [(19, 0, 100, 30, 101, 31)])
+        taken, _ = self.reuse(earlier, BASE)
+        self.assertEqual(taken, {})
+
+    def test_another_deck_fails(self):
+        _, earlier = self.earlier_run(BASE)
+        with self.assertRaises(SystemExit):
+            self.reuse(earlier, BASE, deck="another deck")
