@@ -2,11 +2,12 @@ ECO_LEVELS := hpr_slice hpr_top
 ECO_ROUNDS := 1 2 3
 
 # the last round that eco-LEVEL builds, the rounds before it first: the
-# slice's round 1 meets 666.7 ps, and the top's round 2 works on what its
-# round 1 left. the slice's round 2 reads link targets
-# (eco/hpr_slice.targets.tcl), written from the rounds on earlier layouts.
-# ECO_ROUND on the command line sets both.
-ECO_ROUND_hpr_slice ?= $(or $(ECO_ROUND),1)
+# slice's round 1 meets 666.7 ps, and its round 2 reads link targets
+# (eco/hpr_slice.targets.tcl) that shorten the inputs which the top's rounds
+# on round 1 left short; the top's rounds read the slice's round 2, and its
+# round 2 works on what its round 1 left. ECO_ROUND on the command line sets
+# both.
+ECO_ROUND_hpr_slice ?= $(or $(ECO_ROUND),2)
 ECO_ROUND_hpr_top ?= $(or $(ECO_ROUND),2)
 
 # the slice round whose database and views the top's rounds read
