@@ -86,16 +86,42 @@ signoff-%: $(BUILD_DIR)/%/synth.v $(BUILD_DIR)/%/final.def $(BUILD_DIR)/%/final.
 own-checks:
 	$(MAKE) --no-print-directory -f scripts/checks.mk own-checks
 
-# the slice runs first, since the top's run reads its verdict, then the ECO
-# round of each level and its run, and every step runs even when one before
-# it fails
+# sign-off runs in two lanes. the first builds both levels, then runs the
+# slice's whole run first, since the top's run reads its verdict, the own
+# checks but the whole-die DRC, and each level's ECO round and its run. the
+# second, beside it, runs the whole-die DRC of each level and then of each
+# ECO round once the first lane has built it (SIGNOFF_DRC_JOBS sessions; the
+# top's DRC alone takes some 165 minutes at 7). every step runs even when one
+# before it fails, and a DRC that was stopped goes on from its finished tiles
+SIGNOFF_STEPS := signoff-hpr_slice signoff-hpr_top own-checks check \
+	eco-hpr_slice eco-signoff-hpr_slice eco-hpr_top eco-signoff-hpr_top
+SIGNOFF_DRC_STEPS := own-drc-hpr_slice own-drc-hpr_top eco-drc-hpr_slice eco-drc-hpr_top
+SIGNOFF_DRC_JOBS ?= 7
+SIGNOFF_MARKS = $(BUILD_DIR)/signoff/steps
+
 signoff:
-	@status=0; \
-	for step in signoff-hpr_slice signoff-hpr_top own-checks check \
-			eco-hpr_slice eco-signoff-hpr_slice eco-drc-hpr_slice eco-hpr_top eco-signoff-hpr_top eco-drc-hpr_top; do \
-		$(MAKE) --no-print-directory $$step || status=1; \
+	@mkdir -p $(SIGNOFF_MARKS); rm -f $(SIGNOFF_MARKS)/*; \
+	$(MAKE) --no-print-directory $(foreach level,$(LEVELS),$(addprefix $(BUILD_DIR)/$(level)/,synth.v final.def final.gds)) \
+		|| { echo "signoff: the levels did not build"; exit 1; }; \
+	( status=0; \
+	  for step in $(SIGNOFF_DRC_STEPS); do \
+	    case $$step in eco-drc-*) while [ ! -e $(SIGNOFF_MARKS)/eco-$${step#eco-drc-} ] && [ ! -e $(SIGNOFF_MARKS)/ended ]; do \
+	      sleep 30; done;; esac; \
+	    $(MAKE) --no-print-directory $$step DRC_JOBS=$(SIGNOFF_DRC_JOBS) || status=1; \
+	    echo "signoff: $$step ended"; \
+	  done; exit $$status ) > $(BUILD_DIR)/signoff/drc_lane.log 2>&1 & drc=$$!; \
+	status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step CHECK_DRC=0 || status=1; \
+		touch $(SIGNOFF_MARKS)/$$step; \
 	done; \
+	touch $(SIGNOFF_MARKS)/ended; \
+	wait $$drc || status=1; \
+	cat $(BUILD_DIR)/signoff/drc_lane.log; \
 	exit $$status
+
+own-drc-%:
+	$(MAKE) --no-print-directory -f scripts/checks.mk $@ BUILD_DIR=$(BUILD_DIR)
 
 # the ECO round's GDS over the whole die, as own-drc-LEVEL checks the frozen
 # level's; a tile whose shapes are those of the frozen level's run is taken

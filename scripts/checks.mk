@@ -52,8 +52,10 @@ CHECK_STITCH_LOG_hpr_top ?= $(BUILD_DIR)/hpr_top/logs/3_global_place.log
 CHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/hpr_top.json"))["files"]))')
 
 # every own check, each run on its own, and a count at the end
+# make signoff runs the whole-die DRC beside the other steps (CHECK_DRC=0 leaves it out here)
+CHECK_DRC ?= 1
 CHECKS := own-flat-timing own-flat-timing-router $(foreach level,$(CHECK_LEVELS),own-scan-$(level) own-vt-$(level) own-floorplan-$(level)) \
-	own-reset own-clock-slew $(foreach level,$(CHECK_LEVELS),own-drc-$(level))
+	own-reset own-clock-slew $(if $(filter 1,$(CHECK_DRC)),$(foreach level,$(CHECK_LEVELS),own-drc-$(level)))
 
 .PHONY: own-checks own-flat-timing own-reset own-clock-slew own-clock-slew-fault own-faults
 
@@ -217,7 +219,7 @@ own-drc-%:
 	@mkdir -p $(CHECK_OUT)/drc
 	python3 scripts/drc_tiles.py run $(CHECK_GDS_$*) --deck $(DRC_DECK) --stock scripts/drc_stock_rules.txt \
 		$(foreach macro,$(DRC_MACROS),--lef $(CHECK_PLATFORM)/lef/$(macro).lef) --jobs $(DRC_JOBS) \
-		--out $(CHECK_OUT)/drc/$* $(if $(DRC_REGION),--region $(DRC_REGION)) $(if $(DRC_REUSE),--reuse $(DRC_REUSE)) \
+		--out $(CHECK_OUT)/drc/$* $(if $(DRC_REGION),--region $(DRC_REGION)) $(if $(DRC_REUSE),--reuse $(DRC_REUSE)) --resume \
 		> $(CHECK_OUT)/drc/$*.log 2>&1; \
 	status=$$?; cat $(CHECK_OUT)/drc/$*.log; test $$status -eq 0
 
