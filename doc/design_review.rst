@@ -249,18 +249,18 @@ included (DR-7), and failed the slice's utilization at 68.2% (DR-10).
 On the final layouts (the slice of run 48 and the top of run 57) the ten
 runs pass again on both routed netlists (``make sim-gates``, 10 of 10), and
 the floorplan check passes at both levels, with the slice at 62.2% in the
-band of 53% to 63% that it had then. On the slice of run 75 and the top of
-run 81 it passes with the slice at 57.5% in its band of 53% to 58%, and the
-ten runs pass on both levels' routed netlists, in sign-off's gate-level
-check (``gatesim``, 20 of 20 items at each level) and in ``make sim-gates``
-(10 of 10).
+band of 53% to 63% that it had then. On the slice of run 75 and the tops of
+runs 81 and 83 it passes with the slice at 57.5% in its band of 53% to 58%,
+and the ten runs pass on both levels' routed netlists, in sign-off's
+gate-level check (``gatesim``, 20 of 20 items at each level) and in ``make
+sim-gates`` (10 of 10).
 
 Mutants that cannot show
 ------------------------
 
 The mutants below survive the top's mutant runs, and none can change what
-the block's pins show. The whole run on the top of run 81 left the first two
-and the allocator's sweep-end mutant; the clear-state mutant survived the
+the block's pins show. The whole runs on the tops of runs 81 and 83 left
+the first two and the allocator's sweep-end mutant; the clear-state mutant survived the
 runs before it. The fourth survivor of that run, slice
 1's static mismatch counter cleared outside reset, has been caught since
 commit 3ee6b01. Each claim is backed by a proof or by

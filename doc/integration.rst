@@ -9,15 +9,16 @@ integration sees only ``hpr_top``: its outline and pins, its abstract and
 timing views, its supply straps and the rules below. The signals at each pin
 are given in Interface, and the function and budgets behind them in the
 Specification. Figures measured on a layout name the run that made it, as
-listed in Runs. The final layouts are run 81 for the top and run 75 for the
-slice (commit 9f84ce7, Runs, record Host address sweep and the new layout).
-The slice of run 75 keeps run 48's netlist and abstract byte for byte, with
-its cells placed and repaired anew. The top of run 81 carries the host
-address sweep and the AHB write guard, and is placed, given its tree and
-routed on the slice's views of run 48; its routed repair and final stage
-read the slice of run 75. Figures below that name earlier runs were
-measured on those layouts and were not taken again on runs 75 and 81, nor
-were the hand-off views.
+listed in Runs. The final layouts are run 83 for the top (commit 4b351e5,
+Runs, record Spaced ready crossings) and run 75 for the slice (commit
+9f84ce7, record Host address sweep and the new layout). The slice of run 75
+keeps run 48's netlist and abstract byte for byte, with its cells placed
+and repaired anew. The top of run 83 carries the host address sweep and the
+AHB write guard, and is placed, given its tree and routed on the slice's
+views of run 48, with run 81's placement and tree; its routed repair and
+final stage read the slice of run 75. Figures below that name earlier runs
+were measured on those layouts and were not taken again on runs 75 and 83,
+nor were the hand-off views.
 
 Outline and placement
 ---------------------
@@ -288,7 +289,7 @@ the bumps and the package is not part of the 3% and comes on top of it.
 level       share   measured         run
 ==========  ======  ===============  ==================================================
 slice       1.0%    0.50%            run 75 (0.62% in run 65)
-top         2.0%    0.99% (6.90 mV)  run 81, at 604.7 mW, fed at the chip grid (1.15% in run 66)
+top         2.0%    0.99% (6.90 mV)  run 83, at 604.7 mW, fed at the chip grid (1.15% in run 66)
 ==========  ======  ===============  ==================================================
 
 The layout of commit deefb60 (run 23) read 0.99% at the top with the same
@@ -387,17 +388,17 @@ own-row outputs: the south row's later clock moved the register from which
 flat timing counts the port budgets by that much. In hold the views are at
 most 1.7 ps better. Both sides keep the constraints' reference registers and
 time the outputs from their reference's late arrival, as the top's final
-stage does. On runs 75 and 81 the check passes with the views at most 1.8
-ps better than flat timing in setup and 0.1 ps in hold.
+stage does. On runs 75 and 83 the check passes with the views at most 3.6
+ps better than flat timing in setup (the link inputs) and 0.2 ps in hold.
 
 ``make handoff-links-eco`` compares the top ECO round in the same way at
 666.7 ps: the round's link report on the slice round's views against flat
 timing across both rounds' netlists, on the flow's parasitics of each round
 and the ECO's constraints. Both sides read the ports as sign-off does, from
 the top's register nearest its registers' mean arrival, and outputs from
-that register's late arrival. On the top's round 2 on run 81 with the
-slice's round 1 on run 75 it passes, the views at most 3.1 ps better in
-setup and 2.0 ps in hold.
+that register's late arrival. On the top's round 2 on run 83 with the
+slice's round 2 on run 75 it passes, the views at most 3.6 ps better in
+setup and 1.8 ps in hold.
 
 ECO
 ---
@@ -420,48 +421,42 @@ supply connection as they are. Rounds are listed with their slack and their
 changes in Runs, section ECO rounds. Each round times the ports as sign-off
 does (Runs, record ECO timed as sign-off reads it). On run 75 the slice's
 round 1 swapped 8 cells to SLVT and added 487 buffers (0.82% of the 1%), and
-its whole run at 666.7 ps printed SIGNOFF PASS (+2.0 ps, hold +10.2 ps).
-Rounds 1 and 2 of the top on run 81, on the slice's round 1, resized 37
-cells and swapped 91 (0.26% of the 3%), added none, and leave the top 51.2
-ps short at SS on the four crossing ready inputs (``buf0_tx_ready`` into
-slice 0 the worst), which no swap or size reaches: the port buffer is in
-SLVT already and the wire runs about 200 um over the other row's slice,
-where no buffer can stand. ``make handoff-eco`` gathers the top's round
+its round 2, on link targets from the top's rounds on round 1, resized 26
+cells and swapped 10 in all (0.06% of the 3%); its whole run at 666.7 ps
+printed SIGNOFF PASS (+6.3 ps, hold +10.2 ps). Rounds 1 and 2 of the top on
+run 83, on the slice's round 2, resized 27 cells and swapped 48 (0.15% of
+the 3%), added none, and meet 666.7 ps at SS by 2.9 ps (hold +7.0 ps);
+its whole run printed SIGNOFF PASS. ``make handoff-eco`` gathers the top's round
 ``ECO_ROUND_hpr_top`` (2 by default) and the slice's round
-``ECO_SLICE_ROUND`` (1).
+``ECO_SLICE_ROUND`` (2).
 
 Open items
 ----------
 
-The slice is signed off at 1.44 GHz (its whole run of run 75 printed SIGNOFF
-PASS) and at 1.5 GHz (its ECO round 1). The top of run 81 is not, at either
-clock: its setup misses on the four crossing ready inputs, and its views
-serve chip timing with that miss. Each item below is open.
+Both levels are signed off at 1.44 GHz (the whole runs of runs 75 and 83
+printed SIGNOFF PASS) and at 1.5 GHz (the whole runs of the slice's round 2
+and the top's round 2 on it printed SIGNOFF PASS). Each item below is open.
 
 ================================  ==========================================================  ===========
 item                              figure                                                      run
 ================================  ==========================================================  ===========
-top setup at 1.44 GHz             sign-off's setup -38.2 ps at SS on ``buf0_tx_ready`` into   run 81
-                                  slice 0, and the other three crossing ready inputs (4 of
-                                  19,598 endpoints, 53.4 ps in all), on the pending list;
-                                  hold +7.6 ps at FF
-DRC coverage                      sign-off's weighted draws reach 69 of the slice's 342       runs 75, 81
-                                  windows in one run and part of the top's 1,911 (a
+DRC coverage                      sign-off's weighted draws reach 69 of the slice's 342       runs 75, 83
+                                  windows in one run and 383 of the top's 1,911 (a
                                   ``tool:`` row for each level); the project's check runs
                                   the flow's deck on every 20 um tile of the final GDS and
-                                  finds nothing beyond the stock rules on the slice of run
-                                  75 (90 tiles) or the top of run 81 (500 tiles). Markers
-                                  at the SRAMs' and register files' edges, which have no
-                                  layout in the GDS, are not judged and belong to
+                                  finds nothing beyond the stock rules on any tile of the
+                                  slice of run 75, the top of run 83 or their ECO rounds.
+                                  Markers at the SRAMs' and register files' edges, which
+                                  have no layout in the GDS, are not judged and belong to
                                   chip-level DRC with the real macros
-1.5 GHz ECO                       the slice's round 1 is signed off at 666.7 ps (+2.0 ps);    ECO rounds
-                                  the top's round 2 misses by 51.2 ps at SS on the four
-                                  crossing ready inputs (pending list), so the top's 1.5
-                                  GHz views are estimates; its whole-die DRC was not run
+margins                           setup +10.3 ps at 1.44 GHz and +2.9 ps at 1.5 GHz at the    runs 83,
+                                  top, on sign-off's extraction; flat timing of the ECO       ECO rounds
+                                  rounds on the router's extraction reads -9.0 ps at SS
+                                  inside replica 2, which sign-off's passes
 SRAM and register file timing     typical views alone, so figures through them are estimates  all
 supply from a bump map            not analysed                                                none
 ================================  ==========================================================  ===========
 
 The 1.44 GHz figures of the delivered database come with the sign-off runs
-of runs 75 and 81; those of release 1.0 with commit bc0ecb7 (README, section
+of runs 75 and 83; those of release 1.0 with commit bc0ecb7 (README, section
 Release 1.0).

@@ -792,12 +792,12 @@ and every figure that rests on them is an estimate. The ECO raises the clock
 by 4.2% and may resize or swap at most 3% of the instances of a level and add
 at most 1%.
 
-The rounds on the final layouts (runs 75 and 81), with sign-off's setup
+The rounds on the final layouts (runs 75 and 83), with sign-off's setup
 slack at SS and hold slack at FF in ps (round 0 at 694.4 ps, the later
 rounds at 666.7 ps), and the changed cells as a share of the frozen level's
 standard cells (Runs, section ECO rounds). Each round times the ports as
 sign-off does (Runs, record ECO timed as sign-off reads it), and the top's
-rounds read the slice's round 1.
+rounds read the slice's round 2.
 
 =====  =========  ======  =====  =====  ===============  =====  =========================
 round  level      setup   hold   added  resized or       SLVT   sign-off
@@ -805,19 +805,20 @@ round  level      setup   hold   added  resized or       SLVT   sign-off
 =====  =========  ======  =====  =====  ===============  =====  =========================
 0      hpr_slice  +17.0   +10.8  0      0                12.6%  PASS (run 75)
 1      hpr_slice  +2.0    +10.2  0.82%  0.01%            12.9%  PASS
-0      hpr_top    -38.2   +7.6   0      0                2.2%   open (run 81)
-1      hpr_top    -50.6   +7.6   0      0.21%            2.3%   slack check only
-2      hpr_top    -51.2   +7.6   0      0.26%            2.4%   open (whole run)
+2      hpr_slice  +6.3    +10.2  0.82%  0.06%            12.9%  PASS
+0      hpr_top    +10.3   +8.3   0      0                2.1%   PASS (run 83)
+1      hpr_top    -1.1    +7.0   0      0.14%            2.2%   slack check only
+2      hpr_top    +2.9    +7.0   0      0.15%            2.2%   PASS
 =====  =========  ======  =====  =====  ===============  =====  =========================
 
-The top's rounds leave the four crossing ready inputs short
-(``buf0_tx_ready`` into slice 0 the worst), which the frozen top misses at
-1.44 GHz too. Each runs from a port buffer already in SLVT over some 200 um
-of M7 across the other row's slice, where no buffer can stand, so neither a
-swap nor a size reaches it. A slice round with link targets from the top's
-misses (Runs, record Link targets for the slice's second round) shortened
-such inputs inside the slice on the layouts of runs 48 and 60, and was not
-run on these.
+The top's rounds on the slice's round 1 left three crossing ready inputs
+up to 2.3 ps short (``buf1_tx_ready`` into slice 1 the worst). Each runs
+from a port buffer already in SLVT over some 200 um of M7 across the other
+row's slice, where no buffer can stand, so neither a swap nor a size at the
+top reaches it. The slice's round 2 takes link targets from those rounds
+(Runs, record Link targets for the slice's second round), which shorten
+the ready inputs' paths inside the slice, and the top's rounds on its
+views meet 666.7 ps.
 
 Link budgets
 ~~~~~~~~~~~~
@@ -825,13 +826,17 @@ Link budgets
 Every link between a top pin or a top register and a slice register is timed
 at the top on the slice's timing views. Port delays on both levels count from
 the mean clock arrival at the level's registers, and the top's registers are
-brought to the slices' mean arrival by delay buffers behind their clock taps,
-so that both levels count from the same time. The clock reaches a slice's pin
-at about 188 ps at SS and the slice's registers 205.5 ps later on average, so
-the top's registers stand at about 405 ps (run 81). The two clock paths share
-only the clock pin, and the 5% derates cost each boundary path about 40 ps at
-SS (27 ps on the late launch, 13 ps on the early capture). That cost is part
-of the inside share of each link.
+brought to the slices' mean arrival by delay buffers ahead of their clock
+taps beside the clock pin, so that both levels count from the same time. The
+clock reaches a slice's pin at about 188 ps at SS and the slice's registers
+205.5 ps later on average, so the top's registers stand at about 405 ps (runs
+81 and 83, whose trees are the same). The two clock paths share only the
+clock pin, and the 5% derates cost each boundary path about 40 ps at SS (27 ps
+on the late launch, 13 ps on the early capture). On a port link that cost
+does not depend on the tree: the launch counts from the reference register's
+clock arrival, and the check takes no common clock path back on it, also
+where the reference's taps hang on the trunk (Runs, record Spaced ready
+crossings). That cost is part of the inside share of each link.
 
 The outside share at the top's pins is the specification's (40% for port
 links, 50% for buffer links). A slice is one partition for four places, and a
@@ -855,9 +860,12 @@ extraction lumps each straight M7 run into one resistor with the coupling
 at the far end, which reads such a wire about 25 ps slower than the flow's
 own extraction (76 against 49 ps, run 41). The two ready inputs fan out to
 every output register's enable, so the slice cannot give them more than
-90 ps of its share; their crossings (51 ps at sign-off, run 50) carry a
-wide rule on M7 that the router draws at the least width, since ASAP7's
-cuts must be as wide as their metal, so they are as wide as the others. The least input delay of 5% (34.7 ps) is
+90 ps of its share. Their crossings keep the two M7 tracks on either side
+empty (a rule of five times M7's spacing), so that sign-off's extraction puts
+no neighbour's coupling on the far end of the run: 41.6 ps with 126.6 ps of
+slew at the pin into slice 0 (run 83), where a neighbour on the next track
+had made it 77.9 ps with 236 ps (run 81). A wider wire cannot be drawn, since
+ASAP7's cuts must be as wide as their metal. The least input delay of 5% (34.7 ps) is
 what the top guarantees ahead of a link input at FF: over a crossing its
 BUFx16f port buffer and wire give it, and on a link to its own row the top
 adds hold buffers, which fit there since such a link spends no time on a
