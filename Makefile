@@ -90,9 +90,11 @@ own-checks:
 # slice's whole run first, since the top's run reads its verdict, the own
 # checks but the whole-die DRC, and each level's ECO round and its run. the
 # second, beside it, runs the whole-die DRC of each level and then of each
-# ECO round once the first lane has built it (SIGNOFF_DRC_JOBS sessions; the
-# top's DRC alone takes some 165 minutes at 7). every step runs even when one
-# before it fails, and a DRC that was stopped goes on from its finished tiles
+# ECO round once the first lane has built it (SIGNOFF_DRC_JOBS sessions; from
+# a clean checkout at 8 the top's DRC and its round's took some 80 minutes
+# each, and this lane ended 85 minutes after the first). every step runs even
+# when one before it fails, and a DRC that was stopped goes on from its
+# finished tiles
 SIGNOFF_STEPS := signoff-hpr_slice signoff-hpr_top own-checks check \
 	eco-hpr_slice eco-signoff-hpr_slice eco-hpr_top eco-signoff-hpr_top
 SIGNOFF_DRC_STEPS := own-drc-hpr_slice own-drc-hpr_top eco-drc-hpr_slice eco-drc-hpr_top
