@@ -460,5 +460,6 @@ supply from a bump map            not analysed                                  
 The 1.44 GHz figures of the delivered database come with the sign-off runs
 of runs 75 and 83; those of release 1.0 with commit bc0ecb7 (README, section
 Release 1.0). ``make signoff`` rebuilt both levels and their ECO rounds from
-a clean checkout of commit 7dc7415 with the same final DEF and netlists, byte
-for byte, and passed every step (README, section Status).
+clean checkouts of commits 7dc7415 and 7cf4a89 (the second with an empty
+home) with the same final DEF and netlists, byte for byte, and passed every
+step (README, section Status).
