@@ -31,7 +31,7 @@ CI_LAYOUT_hpr_slice := final.gds reports/layout_check.txt
 CI_NETLIST_hpr_slice := final_equivalence.log
 CI_LAYOUT_hpr_top := final.gds reports/layout_check.txt
 CI_NETLIST_hpr_top := final_equivalence.log
-CI_STEPS := ci-design-hpr_slice ci-design-hpr_top ci-mutants unit formal formal-fault sim-checks sim-checks-fault \
+CI_STEPS := ci-design-hpr_slice ci-design-hpr_top ci-mutants unit formal formal-fault sim-checks sim-checks-fault sim-lanes sim-lanes-fault \
 	ci-layout-hpr_slice early-hpr_slice floorplan-check-hpr_slice ci-equivalence-hpr_slice \
 	ci-layout-hpr_top early-hpr_top floorplan-check-hpr_top ci-equivalence-hpr_top
 

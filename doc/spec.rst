@@ -1075,6 +1075,20 @@ target                      what it checks
 ``make sim-checks-fault``   learning seed 1 on a copy whose allocator never
                             initializes a state word, passing only when the checker
                             reports it
+``make sim-lanes``          seven runs (formats, contention, AHB and reset, both
+                            seeds where there are two) on copies of the top whose
+                            four slices take 4 and 5 rewrite lanes, where formats
+                            1 and 5, or format 5, take a second pass. At the
+                            default of 8 lanes no format needs a second pass, so
+                            the ten runs cannot show a fault in the comparison of
+                            a format's rewrite count with the lane count. The
+                            workload and learning runs are left out, since they
+                            hold the block to one header a cycle and its latency
+                            limits, which fewer than 6 lanes do not give
+``make sim-lanes-fault``    formats seed 1 at 4 lanes on a copy whose ingress
+                            counts two rewrites fewer than each format has,
+                            passing only when the bench reports a wrong
+                            compressed window
 ==========================  ==========================================================
 
 Coverage and mutants are judged by the sign-off on the top's bench, which holds

@@ -103,6 +103,80 @@ sim-checks-fault: $(CHECKS_BUILD)/fault/rtl/top/hpr_allocator.sv
 		echo "FAULT MISSED: the state checker said nothing, see $(CHECKS_BUILD)/fault/learning-1.log"; exit 1; \
 	fi
 
+# the bench with the slices at fewer rewrite lanes
+# The top builds its slices at the default of 8 lanes, where every format passes in one
+# cycle, so the second pass and the lane count's comparison with a format's rewrites never
+# act there. These copies of the top give all four slices LANES lanes: at 4 formats 1 and 5
+# take a second pass, at 5 format 5 alone. The workload and learning runs are left out,
+# since they hold the block to one header a cycle and to its latency limits, which fewer
+# than 6 lanes do not give (Specification, section Function).
+LANES_BUILD = $(SIM_BUILD)/lanes
+LANES_COUNTS ?= 4 5
+LANES_RUNS ?= formats-1 formats-2 contention-1 contention-2 ahb-1 resets-1 resets-2
+LANES_FAULT_RUN := formats-1
+
+.PHONY: sim-lanes sim-lanes-fault
+
+# a build folder is named by its lane count, with a suffix for a copy that holds a fault
+$(LANES_BUILD)/%/rtl/hpr_top.sv: rtl/top/hpr_top.sv
+	@mkdir -p $(@D)
+	@lanes=$(firstword $(subst -, ,$*)); \
+	sed "s/^  hpr_slice u_slice\([0-3]\) (/  hpr_slice #(.REWRITE_LANES ($$lanes)) u_slice\1 (/" $< > $@.new; \
+	if test $$(grep -c "hpr_slice #(.REWRITE_LANES ($$lanes)) u_slice" $@.new) -ne 4; then \
+		echo "sim-lanes: $< no longer instantiates u_slice0 to u_slice3 as this copy expects"; rm -f $@.new; exit 1; \
+	fi; \
+	mv $@.new $@
+
+# the design's files, each taken from the build folder's rtl/ where a copy stands there
+$(LANES_BUILD)/%/hpr_tb: $(LANES_BUILD)/%/rtl/hpr_top.sv $(SIM_MODELS) $(SIM_BENCH) $(SIM_DESIGN)
+	@mkdir -p $(@D)
+	verilator --binary --timing --x-initial unique -Wno-fatal -Wno-WIDTH -j $(SIM_THREADS) \
+		--Mdir $(@D) --top-module hpr_tb -o hpr_tb $(SIM_MODELS) \
+		$(foreach file,$(SIM_DESIGN),$(firstword $(wildcard $(@D)/rtl/$(notdir $(file))) $(file))) $(SIM_BENCH) \
+		> $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; exit 1)
+
+$(LANES_BUILD)/%.log: sim-force
+	@dir=$(@D); run=$(notdir $*); test=$(word 1,$(subst -, ,$(notdir $*))); seed=$(word 2,$(subst -, ,$(notdir $*))); \
+	extra=$$(test $$test = resets && echo "+verilator+rand+reset+2 +verilator+seed+$$seed"); \
+	$$dir/hpr_tb +test=$$test +seed=$$seed +verilator+error+limit+30 $$extra +period_ns=$(SIM_PERIOD_NS) > $@ 2>&1; \
+	echo "lanes $$(basename $$dir) $$run: $$(grep -E '^BENCH' $@ | tail -1), $$(grep -c -E '%Error|Assertion failed' $@) errors"
+
+sim-lanes-%: $(LANES_BUILD)/%/hpr_tb
+	@$(MAKE) --no-print-directory -j $(SIM_THREADS) $(foreach run,$(LANES_RUNS),$(LANES_BUILD)/$*/$(run).log)
+
+sim-lanes:
+	@$(MAKE) --no-print-directory -j 2 $(foreach lanes,$(LANES_COUNTS),$(LANES_BUILD)/$(lanes)/hpr_tb)
+	@failed=0; for lanes in $(LANES_COUNTS); do \
+		$(MAKE) --no-print-directory sim-lanes-$$lanes; \
+		for run in $(LANES_RUNS); do \
+			log=$(LANES_BUILD)/$$lanes/$$run.log; \
+			if test "$$(grep -E '^BENCH' $$log | tail -1)" != "BENCH PASS" || grep -q -E "%Error|Assertion failed" $$log; then \
+				grep -H -m 3 -E "%Error|BENCH FAIL" $$log; failed=$$((failed + 1)); \
+			fi; \
+		done; \
+	done; \
+	echo "lanes: $$(( $(words $(LANES_COUNTS)) * $(words $(LANES_RUNS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The ingress of this copy counts two rewrites fewer than each format has, so that at 4
+# lanes formats 1 and 5 take one pass and lose their last carried fields. The lane bench
+# must fail on it.
+$(LANES_BUILD)/4-fault/rtl/hpr_ingress_pkg.sv: rtl/slice/hpr_ingress_pkg.sv
+	@mkdir -p $(@D)
+	sed "s/rewrite_count = number + 1;/rewrite_count = number - 1;/" $< > $@
+	@if cmp -s $< $@; then echo "sim-lanes-fault: $< did not change"; rm -f $@; exit 1; fi
+
+$(LANES_BUILD)/4-fault/hpr_tb: $(LANES_BUILD)/4-fault/rtl/hpr_ingress_pkg.sv
+
+sim-lanes-fault: $(LANES_BUILD)/4-fault/hpr_tb
+	@log=$(LANES_BUILD)/4-fault/$(LANES_FAULT_RUN).log; \
+	$(MAKE) --no-print-directory $$log; \
+	if grep -q -E "Assertion failed.*buf[0-3]_tx frame [0-9]+: window" $$log; then \
+		echo "FAULT CAUGHT: $$(grep -m 1 -o -E 'buf[0-3]_tx frame [0-9]+: window.*' $$log)"; \
+	else \
+		echo "FAULT MISSED: the lane bench saw no wrong compressed header, see $$log"; exit 1; \
+	fi
+
 # proofs
 # Each proves a property of the ingress or the allocator, with its inputs free, from the first reset on.
 # FORMAL_ROOT names the tree whose rtl/ is read, so that a copy with a fault can be proven too.
