@@ -1083,8 +1083,9 @@ target                      what it checks
                             the ten runs cannot show a fault in the comparison of
                             a format's rewrite count with the lane count. The
                             workload and learning runs are left out, since they
-                            hold the block to one header a cycle and its latency
-                            limits, which fewer than 6 lanes do not give
+                            hold the block to one header a cycle and the ingress
+                            to 13 cycles of latency, which fewer than 6 lanes do
+                            not give
 ``make sim-lanes-fault``    formats seed 1 at 4 lanes on a copy whose ingress
                             counts two rewrites fewer than each format has,
                             passing only when the bench reports a wrong

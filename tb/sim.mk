@@ -108,8 +108,8 @@ sim-checks-fault: $(CHECKS_BUILD)/fault/rtl/top/hpr_allocator.sv
 # cycle, so the second pass and the lane count's comparison with a format's rewrites never
 # act there. These copies of the top give all four slices LANES lanes: at 4 formats 1 and 5
 # take a second pass, at 5 format 5 alone. The workload and learning runs are left out,
-# since they hold the block to one header a cycle and to its latency limits, which fewer
-# than 6 lanes do not give (Specification, section Function).
+# since they hold the block to one header a cycle and the ingress to 13 cycles of latency,
+# which fewer than 6 lanes do not give (Specification, section Function).
 LANES_BUILD = $(SIM_BUILD)/lanes
 LANES_COUNTS ?= 4 5
 LANES_RUNS ?= formats-1 formats-2 contention-1 contention-2 ahb-1 resets-1 resets-2
